@@ -161,3 +161,9 @@ min = 6.25
 [[goal]]
 figure = "bench_event_cycles"
 max = 48.0
+
+# Outline fixed at RTL freeze: die 3,400 x 2,090 um, which gives 52% core
+# utilization with the south pad row setting the width
+[[goal]]
+figure = "die_area_um2"
+max = 7106000.0
