@@ -15,6 +15,7 @@ SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 all: gds views
 
 include tools/tools.mk
+include make/power.mk make/views.mk
 
 # ---- GDS ----
 BONDPAD_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -45,30 +46,6 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/3_place.def
 	LAYOUT_DIR=$(LAYOUT_DIR) DEF_FILE=$< openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# Static drop and current density at 1.25 x each workload's power, fast corner. The check
-# reads whatever layout is there and never starts the flow to make one.
-POWER_DEF       ?= $(LAYOUT_DIR)/final.def
-POWER_DIR       ?= $(BUILD)/power
-POWER_SCALE     ?= 1.25
-POWER_WORKLOADS := flood shift bist
-TECH_LEF        := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-
-.PHONY: check-power-grid
-check-power-grid:
-	@test -f $(POWER_DEF) || { echo "check-power-grid: no layout at $(POWER_DEF)"; exit 1; }
-	@mkdir -p $(POWER_DIR)
-	@status=0; for workload in $(POWER_WORKLOADS); do \
-	  mkdir -p $(POWER_DIR)/$$workload; \
-	  WORKLOAD=$$workload DEF_FILE=$(POWER_DEF) OUT_DIR=$(POWER_DIR)/$$workload POWER_SCALE=$(POWER_SCALE) THREADS=4 \
-	    openroad -no_splash -threads 4 -exit scripts/power_grid_check.tcl > $(POWER_DIR)/$$workload/check.log 2>&1 \
-	    || status=1; \
-	  grep -E '^(power|sources|ir) |^power_grid_check' $(POWER_DIR)/$$workload/check.log; \
-	done; \
-	python3 scripts/power_grid_density.py --lef $(TECH_LEF) --report $(POWER_DIR)/density.txt \
-	  $(addprefix $(POWER_DIR)/,$(POWER_WORKLOADS)) > $(POWER_DIR)/density.log 2>&1 || status=1; \
-	grep -v ' sram ' $(POWER_DIR)/density.log; \
-	exit $$status
-
 # Clock trees and utilization of the routed chip, read from final.def and its
 # views as they are. Like the grid check they never start the flow.
 .PHONY: check-clocks check-utilization
@@ -79,20 +56,6 @@ check-utilization:
 	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 openroad -no_splash -threads 2 -exit scripts/utilization.tcl \
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(core|cells|macros|left out|utilization)' $(LAYOUT_DIR)/utilization.log; exit $$status
-
-# ---- hand-off views ----
-VIEWS_DIR := $(BUILD)/views
-
-views: $(LAYOUT_DIR)/final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(LAYOUT_DIR)/final.lef $(VIEWS_DIR)/$(TOP).lef
-	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
-	for corner in slow fast; do \
-	  cp $(LAYOUT_DIR)/final_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib; \
-	  cp $(LAYOUT_DIR)/final_$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; \
-	done
-	for mode in func shift bist; do cp $(LAYOUT_DIR)/final_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc; done
 
 # ---- sign-off ----
 # The sign-off command, then the project's own checks of what it does not
