@@ -168,3 +168,6 @@ equivalence: $(EQ_NETLIST)
 	python3 tools/eqcheck/hold_pads.py $(EQ_DIR)/job.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/netlist.v \
 	  $(EQ_DIR)/in/stages/*.v
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+
+# Netlist simulations for activity and the lane bench
+include tools/activity.mk tools/lane_bench.mk

@@ -1,0 +1,1 @@
+# Netlist simulations that give each workload its switching activity

@@ -1,0 +1,1 @@
+# Lane-level testbench of the accumulate and mean arithmetic
