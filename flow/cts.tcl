@@ -21,6 +21,8 @@ report_cts
 set clock_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
 set unbuffered {}
 foreach pin [all_registers -clock_pins] {
+    # spare flops have their clock tied low
+    if {[string match spare_* [get_full_name $pin]]} continue
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set driver_cell ""

@@ -20,9 +20,11 @@ if {$timing_driven} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin
+source [file dirname [info script]]/spare_cells.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+write_spare_report $layout_dir/spare_cells.txt
 
 # reports at the slow corner
 estimate_parasitics -placement
