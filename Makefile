@@ -66,9 +66,12 @@ OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-re
 scan-sim-final:
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(BUILD)/scan_sim_final
 
+# SIGNOFF_FLAGS takes --record or --release for a run of record.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 

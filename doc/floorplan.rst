@@ -270,10 +270,13 @@ eight chains whose lengths differ by at most one. Grouping by domain keeps
 the number of domain changes along a chain to a few, so no lockup latch is
 placed, and the shift paths at those changes get hold repair with the
 rest. A chain never ends on a synchronizer's first stage
-(``stage1_reg``). On the current netlist the core clock holds 7,979 of the
-8,334 flops, so chains 0 to 6 stay in that domain and chain 7 takes the
-ADC, SPI, event and CCD flops after its share of it (four domain changes).
-Every chain has 1,041 or 1,042 flops. The chain order is written to
+(``stage1_reg``). Each chain starts on an ADC-domain flop next to its scan
+input pad, so the scan input is timed against ``adc_clk``, the clock of its
+own port. On the current netlist the core clock holds 6,823 of the 7,178
+flops, the ADC clock 191, the SPI clock 139 and the two divided clocks 25.
+Chains 0 to 6 change domain once, from their ADC head into the core clock,
+and chain 7 takes the SPI and divided-clock flops after its share (five
+domain changes). Every chain has 897 or 898 flops. The chain order is written to
 ``build/layout/scan_chains.txt`` for the shift simulation.
 
 Placement
@@ -285,6 +288,87 @@ fanout limit of 8 builds the ``scan_en`` and reset trees), and repairs setup
 at the slow corner before detailed placement. Both the slow and fast
 Liberty views of the cells, pads and SRAMs are loaded. The placed design
 is written as ``3_place.odb`` and ``3_place.def``.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late fix can be made in the metal
+layers alone. ``flow/spare_cells.tcl`` places them in the placement stage,
+after setup repair and before detailed placement. There are 45 clusters of
+seven cells, 315 in all (1.0% of the cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Inputs
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - (drive the others)
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 1 each
+     - low
+   * - ``sg13g2_inv_2``
+     - 1
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - data low, select high
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - D and ``RESET_B`` high, ``CLK`` low
+
+The low tie carries eight inputs and the high tie three, inside the kit's
+fanout limit of 8. Cells are named ``spare_<region>_<n>_<cell>`` and their
+tie nets ``spare_<region>_<n>_low`` and ``_high``. The gates and ties are
+marked dont-touch, so repair leaves them alone. The flip-flops are left
+free, because a dont-touch flop stops the clock tree builder, and the tree
+step skips them, since their clock is tied. The flip-flop passes the
+equivalence check of the placed netlist, so each cluster has one. A spare
+flop is not on a scan chain.
+
+The regions are found by querying each block's registers by instance name.
+Each region gets clusters in proportion to its register count (synthesis
+keeps no hierarchy in the names of the logic gates, so the registers stand
+for the logic), at least one each, and the clusters are placed at k-means
+centers of that region's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Clusters
+   * - lane 0 (``u_core.g_lane[0]``)
+     - 1,823
+     - 11
+   * - lane 1 (``u_core.g_lane[1]``)
+     - 1,823
+     - 11
+   * - bias maps (``u_core.g_bias``)
+     - 484
+     - 3
+   * - control (``u_regs``, ``u_seq``, ``u_spi``, ``u_mbist``)
+     - 2,494
+     - 15
+   * - packetizer and FIFO (``u_pack``, ``u_fifo``)
+     - 119
+     - 1
+   * - ADC port (``u_adc``, ``u_ingress``)
+     - 287
+     - 2
+   * - event port (``u_evt``)
+     - 136
+     - 2
+
+The placement stage writes each cluster's center after legalization to
+``build/layout/spare_cells.txt``. On the current layout the lane clusters
+spread over the whole central band (x from 475 to 2,824 um), the control
+clusters lie in the eastern third of the core, next to the SPI pads and
+the register file, and the port clusters stand among the ADC capture and
+event transmitter logic. Utilization of the routed chip rose from 51.7% to
+51.8% with them.
 
 Checks
 ------
