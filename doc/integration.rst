@@ -1,159 +1,455 @@
 Neva-FEP integration notes
 ==========================
 
-Neva-FEP is delivered as a finished chip on IHP SG13G2: one flat level,
-``neva_fep``, with its pad ring, seal ring and fill. These notes are for
-the team that puts it into a package and onto the camera's front-end
-board. Its behaviour at the pads is given in the Neva-FEP interface, and
-its design in the Neva-FEP specification.
+Neva-FEP is delivered as a finished chip on IHP SG13G2, a single flat
+level ``neva_fep`` of 3,400 x 2,090 um with its pad ring, seal ring and
+metal fill. It runs on a 115 MHz core clock (``clk``), takes samples from
+a 100 MHz ADC port, drives the CCD clock phases and sends events on a
+forwarded-clock byte port. A host configures it over SPI. These notes are
+for the team that bonds it into a package and puts it on the camera's
+front-end board, and for the team that tests it. What the chip does at its
+pads and registers is in the Neva-FEP interface, and why it is built that
+way is in the Neva-FEP specification.
+
+Supplies and pads
+-----------------
+
+The chip has 69 pads: 51 signal pads (26 inputs, 25 outputs), five core
+supply pairs and four I/O supply pairs. Every signal pad is a kit I/O cell
+that takes both supplies. The order of every pad on its edge is fixed in
+the Neva-FEP floorplan, section Pads. The south row keeps the pin order of
+the previous camera chip, so the existing front-end board fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Nominal
+     - Characterized range
+     - Pads
+   * - core ``VDD``, ``VSS``
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - 5 pairs: 2 on the south edge, 1 on each other edge
+   * - I/O ``IOVDD``, ``IOVSS``
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - 4 pairs, 1 on each edge
+
+The two pads of a pair stand side by side, VDD or IOVDD first in the
+edge's order (west to east on the south and north edges, south to north on
+the west and east edges). Bond pads are 70 x 70 um, and their centers lie
+105 um inside the die edge. The centers of the supply pads are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Positions
+     - Pads
+     - Bond pad centers x, y (um)
+   * - south
+     - 7, 8
+     - VDD, VSS
+     - (849, 105), (930, 105)
+   * - south
+     - 21, 22
+     - IOVDD, IOVSS
+     - (1983, 105), (2064, 105)
+   * - south
+     - 27, 28
+     - VDD, VSS
+     - (2469, 105), (2550, 105)
+   * - north
+     - 1, 2
+     - IOVDD, IOVSS
+     - (399, 1985), (552, 1985)
+   * - north
+     - 11, 12
+     - VDD, VSS
+     - (1929, 1985), (2082, 1985)
+   * - west
+     - 1, 2
+     - IOVDD, IOVSS
+     - (105, 390), (105, 521)
+   * - west
+     - 6, 7
+     - VDD, VSS
+     - (105, 1045), (105, 1176)
+   * - east
+     - 1, 2
+     - IOVDD, IOVSS
+     - (3295, 442), (3295, 683)
+   * - east
+     - 4, 5
+     - VDD, VSS
+     - (3295, 1165), (3295, 1406)
+
+The pad list view gives the same for every pad. Every core supply pad must
+be bonded, because the core grid is designed for current entering at all
+five pairs. We sized the grid for a peak of 100 mW at 1.32 V, about 76 mA
+a rail (Neva-FEP specification, section Power grid). Sign-off measured
+63.9 mW on the flood workload at the fast corner, 28.3 mW of it in the
+pads.
+
+Power-up and reset
+------------------
+
+The Neva-FEP specification gives no order between the core and the I/O
+supply, only that ``rst_n`` is low while they ramp. The host then brings
+the chip up as follows:
+
+1. Apply both supplies with ``rst_n``, ``test_mode`` and ``scan_en`` low,
+   and with ``clk`` and ``adc_clk`` running.
+2. Once both supplies are within range, hold ``rst_n`` low for at least
+   100 ns more, then release it.
+3. Wait 100 ns and read ``ID`` over SPI. It must read 0x4E460001.
+
+Both clocks must run when ``rst_n`` rises, because each domain leaves reset
+through a synchronizer on its own clock. The clk logic is out of reset
+within 3 clk cycles, the ADC side within 3 ``adc_clk`` cycles, and
+``evt_clk`` and ``ccd_clk`` start within 6 clk cycles. The SPI side needs
+no clock, so the first frame 100 ns after the release works. The chip then
+holds its processing pipeline in soft reset, with the sequencer stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 100 ns
+     - Every flop is cleared and the registers take their reset values.
+       ``evt_clk`` and ``ccd_clk`` stop low, and ``evt_valid``,
+       ``evt_data``, ``spi_miso``, ``overflow`` and ``ccd_phase`` are 0.
+   * - ``CTRL.soft_reset`` = 1
+     - none
+     - The processing pipeline, ``DROP_COUNT``, ``EVENT_COUNT`` and
+       ``overflow`` are cleared. The configuration and the sequencer keep
+       running.
+   * - ``spi_cs_n`` high
+     - 200 ns between frames
+     - The SPI frame logic is cleared.
+
+The soft reset needs no minimum because the chip holds the pipeline in
+reset until the ADC side has acknowledged and the event transmitter has
+finished the packet in flight (at most 48 clk cycles). ``STATUS.pipe_reset``
+shows when that is over.
+
+Programming over SPI
+--------------------
+
+The host is an SPI master in mode 0 at up to 10 MHz. A frame is a read
+bit, a 15-bit word address, a turnaround byte of zeros, and then 32-bit data
+words at the address and the ones after it, all most significant bit
+first. A write takes effect when the 32nd bit of a word has arrived. For
+example, writing 0x00000002 to ``CTRL`` (address 0x0001) is the 56-bit frame
+0x000100 00000002, and reading ``ID`` sends 0x800000 and clocks 32 more
+bits in on ``spi_miso``. A single-word frame takes 5.6 us at 10 MHz.
+
+The configuration is loaded with ``CTRL.soft_reset`` still set, in this
+order:
+
+1. The thresholds, overscan, loop, stretch and tag-delay registers, 0x0008
+   to 0x000E. ``TAG_DELAY`` is the board's latency from a phase change on
+   ``ccd_phase`` to the matching sample at the ADC port, in clk cycles,
+   and must be measured on the board.
+2. The hot-pixel table and the sequencer table, 0x0010 to 0x003F, as one
+   burst of 48 words (156 us).
+3. The four bias maps, 0x1000 to 0x17FF, which hold the column-to-column
+   offsets of each channel. One burst of all 2,048 words takes about
+   6.6 ms.
+
+Tables and bias maps can also be written while frames run. A new table
+entry is used from the next pixel or step, and a bias write waits for a
+free cycle of its map.
+
+Starting frames
+---------------
+
+1. Write ``CTRL`` = 0x00000000, which clears ``soft_reset`` and leaves
+   ``seq_run`` at 0.
+2. Read ``STATUS`` until ``pipe_reset`` (bit 0) is 0.
+3. Write ``CTRL`` = 0x00000002 to run the sequencer freely, or 0x00000006
+   to have each frame wait for a rising edge on ``frame_sync``.
+
+The table starts at step 0, which normally carries the frame mark, so the
+first frame is complete and is numbered frame 0. If ``seq_run`` is set
+before the pipeline has left reset, the frame mark can pass unseen and
+the first frame is discarded. To restart processing without losing the
+configuration, the host writes ``CTRL`` with ``soft_reset`` set and then
+clears it again, and can keep ``seq_run`` set throughout.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test on all 13 SRAMs at once, in normal mode at the
+full clock, with no tester. The host runs it over SPI:
+
+1. Write ``CTRL`` = 0x00000001 (soft reset) and read ``STATUS`` until
+   ``pipe_reset`` is 1.
+2. Write ``COMMAND`` (0x0002) = 0x00000001, which is ``bist_start``.
+3. Read ``STATUS`` until ``bist_busy`` (bit 1) is 0 and ``bist_done``
+   (bit 2) is 1. ``bist_fail`` (bit 3) is then the OR of the fail bits in
+   ``BIST_RESULT`` (0x0004): bits 7 to 0 for the line buffers of channels
+   7 to 0, bits 11 to 8 for bias maps 3 to 0 and bit 12 for the event FIFO.
+4. Write ``COMMAND`` = 0x00000002 (``clear_status``) and reload all four
+   bias maps, which BIST has overwritten.
+5. Start frames as above.
+
+The March pass is {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0} over the 512 words of every macro, ten operations a word, so it
+takes 5,120 clk cycles, 44.52 us at 115 MHz (8.6955 ns). One cycle of set-up
+before it and four cycles after it, to finish the last compare and drop the
+macros' ``BIST_EN``, make ``bist_busy`` last 5,125 cycles (44.56 us). A
+host that polls ``STATUS`` at 10 MHz therefore sees the end on about the
+eighth read. A ``bist_start`` while the pipeline runs is refused and sets
+``STATUS.refused``, as does any bias map access during BIST.
+
+Board timing
+------------
+
+The board drives every input with the strength of an ``sg13g2_buf_4`` and
+loads every output with 10 pF. All budgets are at the pads, against the
+port's own clock at its pad, and were closed with these loads (Neva-FEP
+interface, section Port timing). A board that loads an output more heavily
+or drives an input more slowly is outside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Budget at the pads
+   * - ``clk``
+     - 115 MHz (8.6955 ns)
+     - core clock from the board
+   * - ``adc_sync``, ``adc_data[15:0]``
+     - ``adc_clk``, 100 MHz, asynchronous to clk
+     - the ADC changes them 1.0 to 4.5 ns after the rising edge of
+       ``adc_clk``, so they are valid from 4.5 to 11.0 ns
+   * - ``evt_valid``, ``evt_data[7:0]``
+     - ``evt_clk``, 57.5 MHz (17.391 ns), forwarded
+     - they change after the rising edge of ``evt_clk`` and are valid
+       7.0 ns before the next one, where the receiver samples them
+   * - ``ccd_phase[11:0]``
+     - ``ccd_clk``, 28.75 MHz (34.783 ns), forwarded
+     - they change after the rising edge of ``ccd_clk`` and are valid
+       14 ns before the next one
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sck``, up to 10 MHz
+     - they settle within 45 ns after a rising edge of ``spi_sck`` and are
+       sampled on the next one
+   * - ``spi_miso``
+     - ``spi_sck``
+     - it changes after a rising edge and is valid 40 ns before the next,
+       so the host samples it on the rising edge
+   * - ``frame_sync``
+     - none
+     - high and low times of at least three clk cycles (26 ns)
+   * - ``overflow``
+     - none
+     - a level, asynchronous to every board clock
+   * - ``rst_n``
+     - none
+     - asynchronous, low for at least 100 ns
+   * - ``test_mode``, ``scan_en``
+     - none
+     - tied low on the camera board
+
+The forwarded clocks leave through the same pad type as their data, so the
+receiver and the CCD clock drivers should see clock and data over traces
+of matched length. Note that a mode 0 master that changes ``spi_mosi`` and
+``spi_cs_n`` on the falling edge of ``spi_sck`` settles 50 ns after the
+rising edge at 10 MHz, which is outside the 45 ns budget. The capture path
+inside the chip is short, so such a master still has tens of ns of setup,
+but that case was not signed off. At 9 MHz or less the falling edge comes
+at least 55 ns before the next rising edge, which is the time that the
+signed-off budget leaves the chip.
+
+Scan test
+---------
+
+Every flop is a scan flop on one of eight chains. Chain i enters at
+``adc_data[i]`` and leaves at ``evt_data[i]``, and the chains hold 897 or
+898 flops, 7,178 in all. The tester sets up the chip as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Value
+   * - ``test_mode``
+     - 1, static
+   * - ``rst_n``
+     - 1 through shift and capture
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``clk``
+     - shift clock of 25 MHz at most (40 ns), flops on the rising edge
+   * - ``adc_data[7:0]``
+     - scan inputs of chains 7 to 0
+   * - ``evt_data[7:0]``
+     - scan outputs of chains 7 to 0
+
+In test mode every clock inside the chip, ``adc_clk``, ``spi_sck``,
+``evt_clk`` and ``ccd_clk`` included, is ``clk`` through a clock mux, and
+every asynchronous clear comes straight from ``rst_n``. The clock gates
+take their test enable from ``scan_en``, so every gated flop shifts. The
+tester drives only ``clk`` as a clock, and the forwarded clock pads carry
+it. The other inputs (``adc_clk``, ``adc_sync``, ``adc_data``,
+``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``scan_en``, ``rst_n``) are data
+then, applied within 8 ns after the rising edge of ``clk``. The outputs
+change after that edge and are valid 8 ns before the next one.
+
+A full load or unload of the longest chain takes 898 shift clocks, 35.9 us
+at 25 MHz. The scan description view lists each chain's flops in shift
+order.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout and places them in
-``build/views/``.
+``make views`` builds every view from the signed-off layout into
+``build/views/``. Each file is also a make target of its own, for example
+``make build/views/neva_fep_pads.csv``. A view that fails its check is not
+written, and make stops there.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Corner or mode
      - Content
    * - layout
      - ``neva_fep.gds``
-     - the full chip with seal ring and metal fill, merged with the kit's
+     - 
+     - the whole chip with seal ring and metal fill, merged with the kit's
        pad, standard cell and SRAM layouts
    * - abstract
      - ``neva_fep.lef``
+     - 
      - die outline, pad pins and obstructions
-   * - timing
-     - ``neva_fep_slow.lib``, ``neva_fep_fast.lib``
-     - one Liberty view per corner, each written in a session with that
-       corner alone
    * - netlist
      - ``neva_fep.v``
-     - the final gate netlist with scan chains, pads and macros
+     - 
+     - the final gate netlist with scan chains, pads and SRAMs, without
+       bond pads, corner cells, I/O fillers and the core's fill and decap
+       cells
+   * - timing
+     - ``neva_fep_slow.lib``, ``neva_fep_typ.lib``, ``neva_fep_fast.lib``
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - a timing model of the chip in function mode, each written in a
+       session with that corner's cells, pads and SRAMs alone
    * - parasitics
-     - ``neva_fep_slow.spef``, ``neva_fep_fast.spef``
+     - ``neva_fep_slow.spef``, ``neva_fep_typ.spef``, ``neva_fep_fast.spef``
+     - the three corners
      - extracted from the routed layout
    * - constraints
      - ``neva_fep_func.sdc``, ``neva_fep_shift.sdc``,
        ``neva_fep_bist.sdc``
-     - one file per mode, as signed off
+     - func, shift, bist
+     - each mode's constraints as sign-off reads them, with clocks
+       propagated and the shared files written in place
+   * - pad list
+     - ``neva_fep_pads.csv``
+     - 
+     - one row a pad, see below
+   * - scan description
+     - ``neva_fep_scan.txt``
+     - shift
+     - test mode settings, shift clock and each chain's flops, see below
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
-kit characterizes the SRAMs at -55 C rather than -40 C for the fast corner,
-and the SRAM views are the kit's abstract models. Figures that rest on
-them are estimates.
+Only one corner is loaded in the session of each timing view. With several
+loaded, the fast view would take the slow corner's clock-to-output and
+hide hold misses at the next level. The kit's extraction rules hold a
+single model, so the three SPEF files are one extraction, and sign-off
+applies its own RC spread at each corner.
 
-Pads and supplies
------------------
-
-The chip has 69 pads: 51 signal pads, 5 core supply pairs and 4 I/O supply
-pairs. The Neva-FEP floorplan gives the order and place of every pad. The
-south row keeps the previous camera chip's pin order for the ADC and event
-ports, so the existing front-end board fits.
+The pad list has one row for each of the 69 pads, by edge and in the order
+of the floorplan:
 
 .. list-table::
    :header-rows: 1
 
-   * - Supply
-     - Pads
-     - Edges
-     - Voltage
-   * - core ``VDD``, ``VSS``
-     - 5 pairs
-     - 2 south, 1 on each other edge
-     - 1.2 V (1.08 to 1.32 V)
-   * - I/O ``IOVDD``, ``IOVSS``
-     - 4 pairs
-     - 1 on each edge
-     - 3.3 V (3.0 to 3.6 V)
+   * - Column
+     - Content
+   * - ``edge``, ``position``
+     - edge of the die, and place from 1 (west to east on the south and
+       north edges, south to north on the west and east edges)
+   * - ``pad``
+     - the port on the pad, or ``vdd``, ``vss``, ``iovdd``, ``iovss``
+   * - ``instance``, ``cell``
+     - the pad cell in the netlist and its kit cell
+   * - ``supply``
+     - the supply net of a supply pad, ``-`` for a signal pad
+   * - ``bond_x_um``, ``bond_y_um``
+     - center of the bond pad, from the die's lower left corner
 
-Every core supply pad must be bonded. The grid is designed for current
-entering at all five pairs, and the IR drop and current density figures
-hold only then. The grid is sized for a peak of 100 mW (Neva-FEP
-specification, section Power grid), which is about 76 mA at 1.32 V.
+It is read from the final layout's DEF and held to the pad tables of the
+Neva-FEP floorplan and interface: the edge and order of every pad, the
+frozen positions of the south row, the count of 69, the 81 um pitch of
+the south row, each cell against the port's direction or the supply, and
+each bond pad on its pad's net, on the pad cell's axis between the cell and
+the die edge. Any difference fails the build of the view, and it was seen
+to fail on a floorplan with ``adc_clk`` and ``adc_sync`` swapped and on a
+layout with ``adc_data[0]`` and ``adc_data[1]`` swapped.
 
-Board requirements
-------------------
+The scan description opens with the values that set up the test and then
+gives each chain:
 
-The chip's port timing is closed for inputs driven with the strength of an
-``sg13g2_buf_4`` and for 10 pF on every output. The budgets at the pads are
-in the Neva-FEP interface, section Port timing. A board that loads an
-output more heavily, or drives an input more slowly, is outside them.
+.. code-block:: text
 
-The forwarded clocks ``evt_clk`` and ``ccd_clk`` leave through the same
-pad type as their data, and the budgets are measured against the clock at
-its pad. The receiver and the CCD clock drivers should therefore see clock
-and data over traces of matched length. The receiver samples ``evt_data``
-and ``evt_valid`` on the rising edge of ``evt_clk``.
+   test_mode 1
+   scan_en 1 shift, 0 capture
+   rst_n 1
+   shift_clock clk port clk period_ns 40 edge rising
+   chains 8
 
-The board's latency from a phase change on ``ccd_phase`` to the matching
-sample at the ADC port is taken out by ``TAG_DELAY``, in clk cycles. It
-must be measured on the board and loaded with the sequencer table.
+   chain 0 scan_in adc_data[0] scan_out evt_data[0] length 898
+   1 u_core.u_adc_reset.stage2_reg$_DFF_PN0_ sg13g2_sdfrbpq_1
+   ...
 
-The SPI budget assumes that ``spi_mosi`` and ``spi_cs_n`` settle within
-45 ns of a rising edge of ``spi_sck``. A mode 0 master that changes them on
-the falling edge settles later than that at 10 MHz. The capture path inside
-the chip is short, so such a master still has tens of ns of setup, but
-that case is outside the signed-off budget.
-
-``frame_sync`` is asynchronous, and each of its high and low times must
-last at least three clk cycles. ``overflow`` is a level for the board's
-monitoring and is asynchronous to every board clock.
-
-On the camera board ``test_mode`` and ``scan_en`` are tied low.
-
-Reset and power-up
-------------------
-
-``rst_n`` must be low while the supplies ramp, and must stay low for at
-least 100 ns after both supplies are within range and ``clk`` and
-``adc_clk`` run. Both clocks must be running when ``rst_n`` rises,
-because each domain leaves reset through a synchronizer on its own clock,
-and the divided clocks start from ``clk``. While ``rst_n`` is low,
-``evt_clk`` and ``ccd_clk`` are stopped low and the outputs are at their
-reset values.
-
-After ``rst_n`` rises the chip comes up with the processing pipeline in
-soft reset and the sequencer stopped. The host then loads the
-configuration and starts frames as the Neva-FEP specification, section
-Host procedures, describes.
-
-Test modes
-----------
-
-Scan test runs with ``test_mode`` high. Every flop lies on one of eight
-chains, chain i entering at ``adc_data[i]`` and leaving at ``evt_data[i]``.
-In test mode ``adc_clk``, ``spi_sck``, ``evt_clk`` and ``ccd_clk`` are all
-replaced by ``clk``, so the tester drives only ``clk``, at up to 25 MHz,
-and the forwarded clock pads carry ``clk``. ``scan_en`` high shifts and low
-captures. Every asynchronous clear then comes straight from ``rst_n``,
-which the tester holds high during shift. The port timing in shift is in
-the Neva-FEP interface, section Port timing.
-
-The hand-off contains the chains' order in the netlist but no test
-patterns. The chains are checked by a flush simulation of the stitched
-netlist.
-
-Memory BIST runs in normal mode over SPI, at the full 115 MHz. It needs no
-tester and can be run on the board at power-up, with the pipeline in soft
-reset. It overwrites the bias maps, so the host reloads them afterwards.
-The sequence is in the Neva-FEP specification, section Host procedures.
-During BIST the SRAMs draw their peak current, and the power grid is sized
-for it.
+Position 1 is the flop next to the scan input. Each chain is traced in the
+final netlist link by link, from the scan input pad through any buffers to
+the first flop, from each flop to the next, and through the test mux to the
+scan output pad. The trace also checks that every flop's scan enable comes
+from ``scan_en`` with one polarity, that its clock reaches the ``clk`` pad
+in test mode, and that the test muxes pass the chains when ``test_mode``
+is 1. The shift period and ``test_mode`` value come from the shift
+constraints and are held to the Neva-FEP interface. The view fails on a
+chain list whose order differs from the netlist, which was seen with two
+flops of chain 0 swapped.
 
 Known limits
 ------------
 
+- The kit characterizes the SRAMs at -55 C rather than -40 C for the fast
+  corner, so hold and power figures at the fast corner rest on the SRAMs'
+  -55 C view. The SRAM views are the kit's abstract models, and figures
+  that rest on them are estimates.
+- Every netlist simulation (memory BIST, scan shift and capture, reset) is
+  zero-delay with the kit's cell models. Timing rests on static analysis
+  alone, and no simulation with back-annotated delays was run.
+- The static drop and current density of the routed grid are being
+  remeasured, and are given in the run record Power grid: static drop and
+  current density once that is done. This page quotes no IR or EM figure
+  until then.
+- The timing views model function mode only, with the board's driver and
+  load from the constraints. The model writer leaves out path exceptions
+  given with ``-through`` or ``-to``, so the views can be tighter than the
+  chip.
+- No order between the core and I/O supplies has been analyzed or
+  simulated. The only requirement is ``rst_n`` low during the ramp.
+- The hand-off has no scan test patterns. The chains are checked by a
+  flush and capture simulation of the final netlist, and no fault coverage
+  has been computed.
+- The kit's extra DRC rules were not run to the end, as a release run
+  leaves them out above 10,000 cells.
 - The event port carries fewer events than a flood image produces. A dense
   image fills the event FIFO, and whole events are then dropped and
-  counted.
+  counted in ``DROP_COUNT``.
 - Events of different lanes found close together can leave in either
   order. Events of one channel keep their order.
 - The line buffers hold 512 columns per channel.
-- A bias map access from SPI during BIST is refused. A ``bist_start``
-  while the pipeline runs is refused too.
-- The design is not signed off until the sign-off run passes on one clean
-  build. Its state is in the project README.

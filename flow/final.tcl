@@ -6,12 +6,15 @@ source [file dirname [info script]]/settings.tcl
 # clock-to-output and hides hold misses at the next level.
 set view_corner [setting VIEW_CORNER ""]
 if {$view_corner ne ""} {
+    # The extraction has one model, so the typical view reads the slow
+    # corner's SPEF, which is the same file as the fast one.
+    array set view_spef {slow slow typ slow fast fast}
     read_db $layout_dir/final.odb
     define_corners $view_corner
     foreach lib $lib_files($view_corner) { read_liberty -corner $view_corner $lib }
     set ::clock_tree_built 1
     read_constraints
-    read_spef -corner $view_corner $layout_dir/final_$view_corner.spef
+    read_spef -corner $view_corner $layout_dir/final_$view_spef($view_corner).spef
     write_timing_model -corner $view_corner -library_name ${top}_$view_corner \
         $layout_dir/final_$view_corner.lib
 } else {
@@ -52,7 +55,7 @@ if {$view_corner ne ""} {
     report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
 
     # timing views, one session a corner
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         exec env VIEW_CORNER=$corner [info nameofexecutable] -no_splash -exit [info script] \
             > $layout_dir/final_$corner.lib.log 2>@1
         puts "wrote $layout_dir/final_$corner.lib"

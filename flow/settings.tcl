@@ -26,11 +26,15 @@ foreach master $sram_masters { lappend lef_files $sram_dir/lef/$master.lef }
 set lib_files(slow) [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set lib_files(typ) [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 set lib_files(fast) [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend lib_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    lappend lib_files(typ) $sram_dir/lib/${master}_typ_1p20V_25C.lib
     # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
     lappend lib_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
