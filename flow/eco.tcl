@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 set stage_start [clock seconds]
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 6_eco_start
 
 # Placement and connections before the repair, to find what it changes
@@ -91,7 +91,7 @@ puts "stage time [expr {[clock seconds] - $stage_start}] s"
 
 save_stage 6_eco
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 6_eco
 report_clock_skew
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end

@@ -43,9 +43,11 @@ if {$view_corner ne ""} {
     # The kit's extraction rules hold one model, so both corners take the same
     # SPEF. Sign-off applies its own RC spread per corner.
     extract_parasitics
-    foreach corner {slow fast} {
-        write_spef $layout_dir/final_$corner.spef
-    }
+    write_spef $layout_dir/extracted.spef
+    set dropped [drop_pad_pin_capacitance $layout_dir/extracted.spef $layout_dir/final_slow.spef all]
+    puts [format "extraction: %d port nets without pad pin capacitance (%.3f pF taken off)" {*}$dropped]
+    file delete $layout_dir/extracted.spef
+    file copy -force $layout_dir/final_slow.spef $layout_dir/final_fast.spef
     read_spef $layout_dir/final_slow.spef
 
     report_stage final

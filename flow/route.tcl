@@ -47,7 +47,7 @@ save_stage 5_route
 
 # timing on extracted wires, after saving, since extraction drops the router's patches
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 5_route
 report_clock_skew
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end

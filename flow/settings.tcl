@@ -147,6 +147,77 @@ proc save_stage {name} {
     write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*} $::layout_dir/$name.v
 }
 
+# The extraction counts the metal of a pad cell's pad pin as wire, about
+# 1.5 pF on each port net, which the pad's Liberty already holds as pin
+# capacitance. Sign-off does not annotate those nets, so the flow read input
+# paths up to 3 ns slower than sign-off. This drops the ground capacitance
+# at pad pins from the port nets' parasitics and reads them again. With
+# "all", every other net is copied too, for the hand-off SPEF.
+proc extract_for_timing {{spef ""} {nets ports}} {
+    set raw $::layout_dir/extracted.spef
+    extract_parasitics -for_timing
+    write_spef $raw
+    if {$spef eq ""} { set spef $::layout_dir/port_nets.spef }
+    set dropped [drop_pad_pin_capacitance $raw $spef $nets]
+    read_spef $spef
+    file delete $raw
+    puts [format "extraction: %d port nets without pad pin capacitance (%.3f pF taken off)" {*}$dropped]
+}
+
+proc drop_pad_pin_capacitance {raw spef nets} {
+    set in [open $raw]
+    set out [open $spef w]
+    set header 1
+    set block {}
+    set port_nets 0
+    set taken 0.0
+    while {[gets $in line] >= 0} {
+        if {$header} {
+            if {[string match {\*D_NET *} $line]} {
+                set header 0
+            } else {
+                puts $out $line
+                continue
+            }
+        }
+        if {$line eq "" && ![llength $block]} continue
+        lappend block $line
+        if {$line ne "*END"} continue
+
+        # one net: pad pins are the instance pins of IO pad cells
+        set is_port 0
+        set pad_nodes {}
+        foreach entry $block {
+            if {[string match {\*P *} $entry]} { set is_port 1 }
+            if {[regexp {^\*I (\S+) \S+ \*D sg13g2_IOPad} $entry -> node]} { lappend pad_nodes $node }
+        }
+        if {$is_port && [llength $pad_nodes]} {
+            set kept {}
+            set net_taken 0.0
+            set section ""
+            foreach entry $block {
+                if {[string index $entry 0] eq "*"} { set section $entry }
+                if {$section eq "*CAP" && [llength $entry] == 3 && [lindex $entry 1] in $pad_nodes} {
+                    set net_taken [expr {$net_taken + [lindex $entry 2]}]
+                    continue
+                }
+                lappend kept $entry
+            }
+            lassign [lindex $kept 0] keyword name total
+            lset kept 0 [format "%s %s %g" $keyword $name [expr {max(0.0, $total - $net_taken)}]]
+            puts $out [join $kept \n]\n
+            incr port_nets
+            set taken [expr {$taken + $net_taken}]
+        } elseif {$nets eq "all"} {
+            puts $out [join $block \n]\n
+        }
+        set block {}
+    }
+    close $in
+    close $out
+    return [list $port_nets $taken]
+}
+
 set_thread_count $threads
 
 # timing modes
@@ -202,7 +273,8 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set setup_repair_margin 0.05
-# Hold into the SRAMs needed 0.1 ns of margin at the fast corner.
+# Hold into the SRAMs needed 0.1 ns of margin at the fast corner, twice the
+# flow's hold optimism against sign-off (see the ECO margin below).
 set hold_slack_margin 0.1
 
 # global route
@@ -216,6 +288,8 @@ set droute_iterations 64
 set route_seed 1
 
 # ECO
-# Extraction here is nominal, while sign-off takes the slow corner at maximum
-# RC, so the last setup repair keeps more slack in hand.
-set eco_setup_margin 0.2
+# Extraction here is nominal, while sign-off scales capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one. On the signed-off layout that left the
+# flow up to 0.215 ns optimistic on setup and 0.049 ns on hold, so the last
+# repair keeps 0.25 ns of setup and 0.1 ns of hold in hand.
+set eco_setup_margin 0.25
