@@ -282,11 +282,11 @@ Modes
      - ``test_mode`` = 0, ``scan_en`` = 0, none on ``BIST_EN``
      - as in ``func``
 
-The ``bist`` mode deliberately sets no value on the ``BIST_EN`` pins. A
-case value there would switch off either the functional or the BIST
-inputs of the macros, and the paths from ``mbist`` to ``BIST_EN``,
-``BIST_MEN`` and the other BIST pins would not be timed at 115 MHz. Left
-free, both sets of paths are timed at both corners.
+The ``bist`` mode sets no value on the ``BIST_EN`` pins. The macros'
+timing views give ``BIST_EN`` no arc and no condition, so the functional
+and the BIST pins are timed alike whatever it holds, and with it free the
+path from ``mbist`` to ``BIST_EN`` itself is timed at 115 MHz too, at both
+corners.
 
 Clock-domain crossings
 ----------------------
