@@ -11,13 +11,13 @@ BENCH_KIT    := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 BENCH_TOP    := $(shell python3 -c "import json;print(json.load(open('design.json'))['bench']['top'])")
 BENCH_SRC    := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_PERIOD := $(shell python3 -c "import json;print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+# The SRAMs are the project's own models in tb/, which read and write as the
+# kit's and can plant a stuck bit for the BIST runs.
 BENCH_MODELS := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-                $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-                $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+                tb/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                tb/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 BENCH_ARGS   := --timescale 1ns/10fs -DFUNCTIONAL
 BENCH_BINARY := $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP)
 
@@ -40,7 +40,7 @@ define bench_runs
 	done < $(BENCH_DIR)/$(2)/runs.txt; exit $$failed
 endef
 
-$(BENCH_DIR)/files.f: design.json
+$(BENCH_DIR)/files.f: design.json tools/tools.mk
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL) $(BENCH_MODELS) $(BENCH_SRC) > $@
 
@@ -50,7 +50,7 @@ bench: $(BENCH_DIR)/files.f
 
 # The kit's pad models declare the pad pin inout, which Verilator refuses on a
 # top input unless ASSIGNIN is turned off.
-$(BENCH_BINARY): $(BENCH_DIR)/files.f $(RTL) $(BENCH_SRC)
+$(BENCH_BINARY): $(BENCH_DIR)/files.f $(RTL) $(BENCH_SRC) $(filter tb/%,$(BENCH_MODELS))
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-ASSIGNIN $(BENCH_ARGS) \
 	  --top-module $(BENCH_TOP) -f $< -Mdir $(BENCH_DIR)/verilator/obj -j 4 \
