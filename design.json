@@ -60,13 +60,15 @@
       "+test=workload",
       "+test=spi +seed=1",
       "+test=processing +seed=1",
-      "+test=processing +seed=2",
+      "+test=processing +seed=2 +adc_ppm=-4000",
       "+test=bist +seed=1",
+      "+test=bist_faults +sram_fault2=g_lane[1].u_lane.g_channel[0]:300:4:0 +bist_result2=10 +sram_fault3=g_bias[2]:17:30:1 +bist_result3=400 +sram_fault4=u_fifo:511:0:1 +bist_result4=1000",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
+      "+test=test_mode +seed=1",
       "+test=flood36",
       "+test=marks +seed=1",
-      "+test=marks +seed=2"
+      "+test=marks +seed=2 +adc_ppm=4000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,28 +6,47 @@ Neva-FEP is verified at its pads by one self-checking testbench,
 front-end board, the SPI host and the event receiver, and compares every
 packet with a reference model, ``fep_model``. Nothing in the bench looks
 inside the chip, so the same bench runs on the RTL and on every netlist.
+A second, smaller bench checks the lane's arithmetic on its own (see Lane
+bench below).
 
 Testbench
 ---------
 
-The bench has five parts, all in ``tb/``.
+The bench has six parts, all in ``tb/``.
 
 Clocks
   ``clk`` runs at the period that sign-off passes as ``+period_ns``
   (8.696 ns). ``adc_clk`` runs 0.13% to 0.39% slow of 100 MHz, depending on
   the seed, so its phase against ``clk`` drifts through every value during a
-  run.
+  run. ``+adc_ppm=N`` sets the offset instead, in parts per million, and a
+  negative value makes the clock faster than 100 MHz.
 
 Board
   The board model watches ``ccd_phase`` and produces the eight CCD outputs.
   A channel shows its pixel's baseline level while phase bit 0 is high and
   its signal level while bit 1 is high, and random values at all other
   times. The board sees ``ccd_phase`` late by ``TAG_DELAY`` minus 14 clk
-  cycles, so that its latency follows the register. Bits 2, 3 and 4 step the board's column, row and frame the same way
-  the pixel, row and frame marks step the chip's. The eight channels are
+  cycles, so that its latency follows the register. Bits 2, 3 and 4 step
+  the board's column, row and frame the same way the pixel, row and frame
+  marks step the chip's. The eight channels are
   sampled together at the start of each sample set and sent during the next
   one, with ``adc_data`` changing 1.0 to 4.5 ns after ``adc_clk`` rises.
-  In the processing run one ``adc_sync`` in 16 is left out.
+  In the processing run one ``adc_sync`` in 16 is left out. A window level
+  can also swing, one sample set above it and the next below it, as
+  described under Board timing and tag delay.
+
+SRAM models
+  Both macros are simulated by the project's own models, which read and
+  write as the kit's functional models do, and which are also given to
+  sign-off for the netlists. ``+sram_faultN=FRAGMENT:ADDRESS:BIT:VALUE``
+  sticks one bit of one word at VALUE in every macro whose hierarchical
+  name contains FRAGMENT, from the end of the BIST run before the Nth to
+  the end of the Nth. The name is compared without backslashes and spaces,
+  so ``g_bias[2]`` finds the same macro in the RTL and in a flat netlist.
+  A read of that word returns the stuck bit, and a write that also reads
+  returns the written word, as the kit's model does. A BIST run counts only
+  once ``BIST_EN`` has been high for 4,096 cycles, so that a random start
+  state that sets it before reset counts for nothing.
 
 SPI host
   Mode 0 at 10 MHz. ``spi_mosi`` and ``spi_cs_n`` change on the falling
@@ -72,10 +91,25 @@ the window's level, so a tagged sample never catches a level change as long
 as the chip's own latency from the pad to its ingress stays within about
 60 ns of what the tag delay assumes.
 
-Because every tagged sample of a window has the same value, a mean is exact
-for any count from 1 to 16. The count of a window cannot be forced at the
-pads, since ``adc_clk`` is asynchronous, but whether it is 0 decides
-validity, and the tables make it either certainly 0 or certainly 1 or more.
+The count of a window cannot be forced at the pads, since ``adc_clk`` is
+asynchronous, but whether it is 0 decides validity, and the tables make it
+either certainly 0 or certainly 1 or more. Only the least count is known:
+a 12-period window (417 ns) holds 5 or 6 sample sets of 80 ns, and a
+window of 37 periods or more holds at least 16, so its count is exactly 16.
+
+The samples of a window therefore differ only in a way that leaves the
+mean at the window's level for every count that the window can have. The
+board adds a swing to the level in one sample set and subtracts it in the
+next. An even count then sums to exactly count times the level, and an odd
+count is off by one swing, which rounds away while the swing is less than
+half the count. The bench checks this for every pixel when it builds the
+image, for both parities and every count from the least one to 16, and
+lowers the swing until it holds. The processing and marks runs use a swing
+of 2 in the 12-period windows (least count 5) and up to 20,000 in the
+37-period and 46-period windows of the second processing frame, where the
+count is always 16 and any swing is exact. The one- and two-set windows
+keep a flat level. Windows with arbitrary samples and every count from 0
+to 20 are left to the lane bench.
 
 The marks run sets ``TAG_DELAY`` to other values, up to the largest (63
 cycles, 548 ns). The board then delays its view of the phases by the
@@ -149,8 +183,10 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        the address, in a data word and in the second word of a burst, a cut
        read, and a whole frame sent during ``rst_n``.
      - R1
-   * - ``+test=processing +seed=1``, ``+seed=2``
-     - Five directed frames against the model: 12-period windows with
+   * - ``+test=processing +seed=1``, ``+seed=2 +adc_ppm=-4000``
+     - Five directed frames against the model, the second run with
+       ``adc_clk`` 0.4% fast, and with window levels that swing from set to
+       set as described above: 12-period windows with
        overscan over two columns and a constant offset (the model must
        return the same image for every row after the first), bad-column
        flags and hot pixels, one of them not valid; 148-clk and 20-set
@@ -160,7 +196,14 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        and one above the threshold, plateaus and a single overscan column;
        a fifth frame that wraps the frame number to 0. Events at the first
        and last rows and columns. Sequencer table, thresholds and hot
-       pixels are rewritten while the sequencer holds between frames.
+       pixels are rewritten while the sequencer holds between frames. Last,
+       after ``rst_n``, a frame of 1,024 empty rows and three rows of six
+       pixels: the pixel rows are all row 1023, and the events of the
+       middle row must give row 1022. The line buffers still hold the rows
+       of the frame before, so the threshold (20,000) lies above every
+       pixel of that frame and of the first pixel row, and the board's row
+       phase stays high through the empty rows, so that the model sees
+       them as one.
      - R6
    * - ``+test=bist +seed=1``
      - ``bist_start`` written mid-packet in traffic is refused and no packet
@@ -172,26 +215,63 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        the pipeline stays in reset until BIST ends and then runs on the
        cleared maps.
      - R3
+   * - ``+test=bist_faults`` with ``+sram_fault2`` to ``+sram_fault4``
+       and ``+bist_result2`` to ``+bist_result4``
+     - Five BIST runs under soft reset. Runs 1 and 5 find good memories.
+       Run 2 has word 300 bit 4 of the line buffer of channel 4 stuck at 0,
+       run 3 word 17 bit 30 of bias map 2 stuck at 1, and run 4 word 511
+       bit 0 of the event FIFO stuck at 1. After each run ``bist_busy`` is
+       0, ``bist_done`` 1, ``pipe_reset`` 1, ``bist_fail`` is set exactly
+       when a fault was planted, and ``BIST_RESULT`` holds exactly the
+       faulted macro's bit (0x10, 0x400, 0x1000) and nothing else.
+       ``clear_status`` clears ``bist_done``. The maps are then reloaded
+       and a frame is compared with the model. The run fails unless some of
+       its BIST runs expect a fault and some do not.
+     - R3
    * - ``+test=resets +seed=1``, ``+seed=2``
-     - Soft reset set in six packet trains, with its last SPI edge at a
-       chosen byte and clk offset of a packet: the packet in flight ends
+     - Soft reset set in twelve packet trains, with its last SPI edge at a
+       chosen byte and clk offset of a packet, the odd bytes with seed 1 and
+       the even ones with seed 2, so the two runs meet all 24: the packet in
+       flight ends
        whole with its own data and CRC, no packet starts after it, and
        ``EVENT_COUNT``, ``DROP_COUNT`` and ``overflow`` are 0. Soft reset
        released in the middle of a frame: nothing of that frame is
        reported and the next frame is frame 0. An SPI frame cut by
        ``spi_cs_n`` in traffic. ``rst_n`` for 100 ns in mid-packet, with the
        ports checked every 3 ns while it is low, register reset values and
-       bias maps kept after it. Soft reset, an SPI frame and ``rst_n``
-       together, and full recovery after each reset.
+       bias maps kept after it. ``rst_n`` for 100 ns in each cycle of the
+       three crossings, each time from a chip just out of reset: in each
+       half clk cycle from 0 to 3.5 after an ``adc_clk`` edge while samples
+       cross the ingress FIFO, in each clk cycle from 0 to 5 after the last
+       SPI edge of the write that sets ``soft_reset``, and in each clk cycle
+       from 0 to 15 after the write that clears it, while the reset
+       acknowledge runs. Seed 1 takes the even points and seed 2 the odd
+       ones. After each, ``CTRL``, ``STATUS``, ``EVENT_THRESHOLD``,
+       ``EVENT_COUNT`` and a sequencer step read their reset values. Soft
+       reset, an SPI frame and ``rst_n`` together, and full recovery after
+       each group.
      - R5, R1
+   * - ``+test=test_mode +seed=1``
+     - ``test_mode`` raised in traffic at most 20 ns before ``rst_n`` falls
+       for 100 ns. While it is low the ports are checked every 3 ns:
+       ``evt_valid``, ``spi_miso``, ``overflow`` and ``ccd_phase`` 0, and
+       ``evt_data`` 0. The interface gives ``evt_data`` both a reset value
+       and the scan outputs in test mode, so ``adc_data`` is held at 0,
+       which makes the two agree. ``test_mode`` falls 60 ns into the reset,
+       and from then on ``ccd_clk`` and ``evt_clk`` must be stopped low as
+       well. After release every register reads its reset
+       value, the bias maps are kept, and a frame is compared with the
+       model.
+     - R2
    * - ``+test=flood36``
      - The flood at 36-period pixels without stretch, where no pixel may be
        lost. ``clear_status`` with no drop pending clears ``overflow`` and
        keeps ``DROP_COUNT``; during drops ``overflow`` is set again at once;
        soft reset clears ``DROP_COUNT``, ``EVENT_COUNT`` and the pin.
      - R7
-   * - ``+test=marks +seed=1``, ``+seed=2``
-     - Two groups of three frames that run back to back, each group at its
+   * - ``+test=marks +seed=1``, ``+seed=2 +adc_ppm=4000``
+     - The second run with ``adc_clk`` 0.4% slow. Two groups of three
+       frames that run back to back, each group at its
        own ``TAG_DELAY`` (21 and 63 with seed 1, 40 and 52 with seed 2).
        Overscan over columns 6 and 7 carries a constant offset of 1500 to
        2500, so the first row of every frame must keep the offset (overscan
@@ -201,9 +281,77 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        with what it loaded, so that its accesses meet the lanes' bias reads.
      - none
 
-The remaining findings are covered elsewhere: R2 by the scan shift
+The remaining findings are covered elsewhere: R2 also by the scan shift
 simulation, R4 by placed timing at the ports, R8 and R9 by the power-grid
 runs.
+
+Lane bench
+----------
+
+``tests/lane/lane_tb.sv`` instantiates ``lane`` alone (``LANES`` = 2, lane
+1, channels 4 to 7) and plays the ingress stream, the bias maps and the
+packetizer around it. ``make lane-bench`` builds it in Verilator and runs
+it in well under a second, and it passes when its last line is
+``LANE PASS``.
+
+Four frames of 6 rows by 12 columns are sent. Every cycle carries a sample
+of another channel than the cycle before, or a mark, or now and then an
+invalid cycle, so the one-cycle accumulate loop changes channel in every
+cycle, and samples sit right before and after each pixel mark. The other
+lane's channels carry real tags and the lane's own channels also carry
+discard tags, all of which must be ignored. The baseline count of a window
+steps through 0 to 20 and the signal count is random in 0 to 20. A
+window's samples are all 65535, all 0, one random level, or random, and
+biases of -16384 and 16383, flags and hot pixels come in at random. Samples
+sent before a row mark must be cleared by it.
+
+The bench computes every pixel as the Neva-FEP interface, section
+Processing, defines it, from the first 16 samples of each window in the
+order sent: ``R[n] = round(2^21 / n)``, the mean
+``(sum * R[n] + 2^20) >> 21``, the difference, the bias, saturation to 16 bits, and 0 for an
+invalid or masked pixel. It finds the events by the 3x3 rule and compares
+each event's six words with the lane's. All expected events must arrive,
+and every window count from 0 to 20 must have been shown by some event.
+With the reciprocal truncated instead of rounded, a change made by hand to
+a copy of the bench, it reports 17 wrong words and ends with ``LANE
+FAIL``.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and the runs must catch 26 and 14 of them. They catch 29 and 19. Three
+mutants that once survived are now caught: ``bist_wen`` stuck at 1 at the
+line buffer of channel 4, where every March read also writes and returns
+the written word, and a March that only writes, both by ``bist_faults``,
+and a row counter that wraps instead of saturating at 1023, by the last
+frame of the processing runs. Two survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+   * - ``u_adc_reset_bypass`` input A1 stuck at 0, so that the ADC domain
+       is held in reset whenever ``test_mode`` is 1
+     - The bench raises ``test_mode`` only around a chip reset. While
+       ``rst_n`` is low both versions clear the domain, and once
+       ``test_mode`` is 0 the functional path decides. The two differ only
+       while ``test_mode`` and ``rst_n`` are both high, and the interface
+       gives no behaviour there that the pads could show (in the RTL the
+       scan chains are a wire from ``adc_data`` to ``evt_data``). That mode
+       belongs to the scan shift simulation.
+   * - ``set_tag`` loaded on the reads of channels 1 to 7 instead of on
+       channel 0
+     - Channel k then takes the tag that was current when channel k-1 was
+       read, at most 60 ns after channel 0, so near a tag change its window
+       moves by up to one sample set. The tables hold the board's level for
+       two periods (70 ns) on each side of every window, since the phase
+       between a sample set and the delayed tag is not fixed at the pads.
+       Every set that moves in or out therefore carries the window's level,
+       no window loses its only set, and the means stay exact. A level that
+       changed inside the guard would show the mutant, but would also make
+       the results of a correct chip depend on the ADC phase.
 
 Figures
 -------
@@ -230,24 +378,29 @@ Running the bench
 ``make bench`` runs every run in the four-state simulator and
 ``make bench-verilator`` builds and runs the bench in Verilator, which
 sign-off uses. Both print one line for each run with its time, and keep the
-logs in ``build/bench/``. The commands are in ``tools/``.
+logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
+bench, with its log in ``build/lane_bench/``. The commands are in
+``tools/``.
+
+All twelve runs together take about 16 ms of simulated time and must stay
+under 40 s of wall time in Verilator, because the gate simulations and the
+mutants repeat them many times.
 
 Not covered
 -----------
 
-- Column and row numbers saturating at 511 and 1023, since frames are at
-  most 14 columns by 8 rows.
+- Column numbers saturating at 511, since rows are at most 16 columns
+  long. Row numbers saturate in the last frame of the processing runs.
 - An early ``adc_sync`` (only missing ones are sent).
 - The exact instant at which a read samples its register (bit 15).
 - ``clear_status`` and a drop in the same cycle, which the pads cannot
   time; the run checks only that drops set ``overflow`` again.
-- Scan mode: ``test_mode`` and ``scan_en`` stay 0. The Neva-FEP interface
-  gives only which pads carry the scan chains in test mode, so the bench
-  has nothing to check there. Resets and clocks in test mode are left to
-  the scan shift simulation.
-- A failing BIST. The bench cannot make a memory fail from the pads, so it
-  checks only that a good memory passes, in 5,120 cycles, and is left
-  cleared. A March element that writes where it should read, or a read that
-  also writes back the same data, passes on a good memory as well.
+- Scan shift and capture: ``scan_en`` stays 0. Test mode is entered only
+  around a chip reset. The Neva-FEP interface gives which pads carry the
+  scan chains and the reset values, but no behaviour of the chip while
+  ``test_mode`` is high and ``rst_n`` is high, so the bench does not run
+  the chip in test mode. That is left to the scan shift simulation.
+- Faults other than one stuck bit, and faults outside BIST. The stuck bits
+  are planted in three of the 13 macros.
 - An SPI bias access in the same cycle as a lane's bias read. The marks run
   makes such meetings likely but cannot time one.

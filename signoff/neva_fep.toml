@@ -1,6 +1,10 @@
-include = "signoff/neva_fep.limits.toml"
+include = ["signoff/neva_fep.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 4
+
+# routine: the main DRC rules; full: the extra rules too (signoff/decks_full.toml)
+[vars]
+decks = "routine"
 
 [files]
 synth = "build/synth/neva_fep.v"
@@ -30,9 +34,11 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[mode]]
 name = "func"
@@ -111,8 +117,3 @@ scheme = "other"
 from = ["u_core.u_regs.spi_read_data"]
 to = ["u_core.u_spi.shift_out"]
 reason = "read data held in clk from its request until the next word; spi_sck loads it at least eight periods later (interface, SPI)"
-
-# Over 10,000 cells a release run leaves out the kit's extra rules, which take
-# most of the deck time on this die.
-[decks]
-extra_rules = false

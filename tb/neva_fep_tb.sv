@@ -225,9 +225,15 @@ module neva_fep_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // 0.13% to 0.39% slow by default; +adc_ppm sets the offset from 100 MHz
+  // instead, negative for a faster clock.
   initial begin
+    int adc_ppm;
     #1;
     adc_period = 10.0 + 0.013 * (1 + seed % 3);
+    if ($value$plusargs("adc_ppm=%d", adc_ppm))
+      adc_period = 10.0 * (1.0 + adc_ppm / 1.0e6);
+    $display("adc_clk period %.4f ns", adc_period);
     #(0.37 * seed);
     forever #(adc_period / 2.0) adc_clk = ~adc_clk;
   end
@@ -241,6 +247,13 @@ module neva_fep_tb;
   logic [15:0] set_sent [8];
   int adc_slot;
   bit adc_skip_syncs;
+  bit board_quiet;
+  bit set_parity;
+
+  // Each window level alternates by this much above and below it from one
+  // sample set to the next.
+  int baseline_swing [8][fep_model::MAX_ROWS][fep_model::MAX_COLUMNS];
+  int signal_swing [8][fep_model::MAX_ROWS][fep_model::MAX_COLUMNS];
 
   initial begin
     board_row = 0;
@@ -248,6 +261,12 @@ module neva_fep_tb;
     board_last_phase = 0;
     adc_slot = 0;
     adc_skip_syncs = 0;
+    board_quiet = 0;
+    set_parity = 0;
+    foreach (baseline_swing[channel, row, column]) begin
+      baseline_swing[channel][row][column] = 0;
+      signal_swing[channel][row][column] = 0;
+    end
     for (int channel = 0; channel < fep_model::channel_count; channel++) begin
       set_sampled[channel] = 0;
       set_sent[channel] = 0;
@@ -301,9 +320,11 @@ module neva_fep_tb;
   function automatic logic [15:0] ccd_level(int channel);
     if (board_row < fep_model::row_limit && board_column < fep_model::column_limit) begin
       if (board_phase[P_BASE] === 1'b1)
-        return fep_model::baseline_level[channel][board_row][board_column][15:0];
+        return 16'(fep_model::baseline_level[channel][board_row][board_column] +
+                   (set_parity ? 1 : -1) * baseline_swing[channel][board_row][board_column]);
       if (board_phase[P_SIG] === 1'b1)
-        return fep_model::signal_level[channel][board_row][board_column][15:0];
+        return 16'(fep_model::signal_level[channel][board_row][board_column] +
+                   (set_parity ? 1 : -1) * signal_swing[channel][board_row][board_column]);
     end
     return board_random() % 65536;
   endfunction
@@ -314,6 +335,7 @@ module neva_fep_tb;
     bit sync;
     if (adc_slot == 0) begin
       board_follow();
+      set_parity = !set_parity;
       for (int channel = 0; channel < fep_model::channel_count; channel++) begin
         set_sent[channel] = set_sampled[channel];
         set_sampled[channel] = ccd_level(channel);
@@ -322,8 +344,8 @@ module neva_fep_tb;
     sync = adc_slot == 0 && !(adc_skip_syncs && board_random() % 16 == 0);
     delay = 1.0 + 0.1 * (board_random() % 36);
     #(delay);
-    adc_data = set_sent[adc_slot];
-    adc_sync = sync;
+    adc_data = board_quiet ? 16'd0 : set_sent[adc_slot];
+    adc_sync = sync && !board_quiet;
     adc_slot = (adc_slot + 1) % 8;
   end
 
@@ -881,6 +903,37 @@ module neva_fep_tb;
   // and an offset, which the overscan columns carry alone
   int wanted [8][fep_model::MAX_ROWS][fep_model::MAX_COLUMNS];
 
+  // A window's count is not known at the pads, only its least value, so a
+  // swing is kept only where the mean of every count from that value to 16
+  // is still the level, whichever parity the window starts on.
+  int window_swing;
+  int window_min_count;
+
+  initial begin
+    window_swing = 0;
+    window_min_count = 16;
+  end
+
+  function automatic bit swing_exact(int level, int swing);
+    for (int count = window_min_count; count <= 16; count++)
+      for (int sign = -1; sign <= 1; sign += 2)
+        if (fep_model::cds_mean(count * level + (count % 2) * sign * swing, count) != level)
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic int level_swing(int level);
+    int swing;
+    swing = window_swing;
+    if (swing > level)
+      swing = level;
+    if (swing > 65535 - level)
+      swing = 65535 - level;
+    while (swing > 0 && !swing_exact(level, swing))
+      swing--;
+    return swing;
+  endfunction
+
   function automatic void set_pixel(int channel, int row, int column, int difference, int baseline);
     int signal;
     signal = baseline - difference;
@@ -898,6 +951,8 @@ module neva_fep_tb;
     end
     fep_model::baseline_level[channel][row][column] = baseline;
     fep_model::signal_level[channel][row][column] = signal;
+    baseline_swing[channel][row][column] = level_swing(baseline);
+    signal_swing[channel][row][column] = level_swing(signal);
   endfunction
 
   function automatic void build_image(int offset, int baseline_low, int baseline_high);
@@ -1420,6 +1475,8 @@ module neva_fep_tb;
     fep_model::hot_pixel[15] = hot_entry(2, 4, 9, 1);
     offset = random_range(1500, 2500);
     work(DO_INVALID);
+    window_swing = 2;
+    window_min_count = 5;
     work(DO_IMAGE, offset, 20000, 40000);
 
     load_settings();
@@ -1444,6 +1501,8 @@ module neva_fep_tb;
     end
     work(DO_HITS, 12, 1000, 20000);
     work(DO_INVALID);
+    window_swing = 20000;
+    window_min_count = 16;
     work(DO_IMAGE, 0, 65535, 65535);
     for (int channel = 0; channel < fep_model::channel_count; channel++) begin
       set_pixel(channel, 1, 2, 0, 65535);
@@ -1468,6 +1527,7 @@ module neva_fep_tb;
     work(DO_NOISE, -40, 40);
     work(DO_HITS, 10, 100, 900);
     work(DO_INVALID);
+    window_swing = 0;
     work(DO_IMAGE, 0, 10000, 50000);
     for (int channel = 0; channel < fep_model::channel_count; channel++)
       for (int row = 0; row < frame_rows; row++)
@@ -1499,6 +1559,8 @@ module neva_fep_tb;
     fep_model::hot_pixel[5] = hot_entry(6, 2, 9, 1);
     fep_model::hot_pixel[15] = 0;
     work(DO_INVALID);
+    window_swing = 2;
+    window_min_count = 5;
     work(DO_IMAGE, random_range(-300, 300), 20000, 40000);
     load_settings();
     load_table(1, 24);
@@ -1524,6 +1586,80 @@ module neva_fep_tb;
     drain(2000.0);
     check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT");
     check_register(A_DROP_COUNT, 0, "DROP_COUNT");
+
+    saturated_rows_frame();
+  endtask
+
+  // A frame of 1024 empty rows and then three rows of six pixels, so that
+  // the pixel rows are all row 1023. The line buffers still hold the last
+  // frame's rows, so the threshold is set above every pixel of that frame
+  // and of the first pixel row, and the only centers are in the middle
+  // row, reported as row 1022. The board counts one row for all the empty
+  // ones, since its row phase stays high through them.
+  task automatic saturated_rows_frame();
+    int found;
+    int tail [8];
+
+    chip_reset(100.0);
+    model_frame = 0;
+    frame_columns = 6;
+    frame_rows = 4;
+    fep_model::pixel_loop = frame_columns - 1;
+    fep_model::row_loop = 1023;
+    fep_model::stretch_add = 0;
+    fep_model::stretch_modulus = 0;
+    fep_model::overscan_enable = 0;
+    fep_model::event_threshold = 20000;
+    fep_model::split_threshold = 9000;
+    for (int entry = 0; entry < fep_model::hot_count; entry++)
+      fep_model::hot_pixel[entry] = 0;
+    for (int step = 0; step < fep_model::step_count; step++)
+      fep_model::seq_table[step] = 0;
+    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, 4, 0, 0);
+    fep_model::seq_table[1] = step_entry(1, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 3, 0, 0);
+    fep_model::seq_table[2] = step_entry(2, 1 << P_ROW, TAG_DISCARD, 0, 0, 0, 0, 1, 1, 2);
+    pixel_body(3, 12, 12);
+    fep_model::seq_table[11] = step_entry(11, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 4, 0, 0);
+    pixel_body(12, 12, 12);
+    fep_model::seq_table[20] = step_entry(20, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 4, 0, 0);
+    pixel_body(21, 12, 12);
+    fep_model::seq_table[29] = step_entry(29, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 3);
+
+    // board rows 1 to 3 are the pixel rows; row 0 is never shown
+    work(DO_NOISE, -20, 40);
+    for (int channel = 0; channel < fep_model::channel_count; channel++) begin
+      wanted[channel][2][random_range(1, 2)] = random_range(22000, 30000);
+      wanted[channel][2][4] = random_range(22000, 30000);
+    end
+    work(DO_VALID);
+    window_swing = 2;
+    window_min_count = 5;
+    work(DO_IMAGE, 0, 20000, 40000);
+
+    load_settings();
+    load_table(0, 30);
+    set_control(0, 0, 1);
+    check_status(6'b000000, 6'b111111, "after release for the saturated rows");
+    for (int channel = 0; channel < fep_model::channel_count; channel++)
+      tail[channel] = fep_model::expected_tail[channel];
+    found = fep_model::expected_total;
+    start_frame(1);
+    for (int channel = 0; channel < fep_model::channel_count; channel++)
+      for (int index = tail[channel]; index < fep_model::expected_tail[channel]; index++) begin
+        fep_model::packet_t packet;
+        packet = fep_model::expected[channel][index % fep_model::QUEUE_DEPTH];
+        if (packet[186:177] != 2)
+          fail($sformatf("model: saturated frame has a center on row %0d", packet[186:177]));
+        packet[186:177] = 10'd1022;
+        packet[15:0] = fep_model::packet_crc(packet);
+        fep_model::expected[channel][index % fep_model::QUEUE_DEPTH] = packet;
+      end
+    $display("saturated rows: %0d events", fep_model::expected_total - found);
+    if (fep_model::expected_total == found)
+      fail("saturated rows: no event to show the row number");
+    wait_holding();
+    drain(2000.0);
+    check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after the saturated rows");
   endtask
 
   // ---------------------------------------------------------- frame helpers
@@ -1658,6 +1794,62 @@ module neva_fep_tb;
     check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after BIST");
   endtask
 
+  // The SRAM models plant a stuck bit in BIST run N when +sram_faultN names
+  // a macro, and +bist_resultN gives the BIST_RESULT that the interface then
+  // calls for, in hex. A BIST run without it must read 0.
+  task automatic test_bist_faults();
+    logic [31:0] expected [6];
+    logic [31:0] value;
+    real started;
+    real limit;
+    int faulty;
+
+    faulty = 0;
+    for (int run = 1; run <= 5; run++) begin
+      expected[run] = 0;
+      case (run)
+        1: void'($value$plusargs("bist_result1=%h", expected[run]));
+        2: void'($value$plusargs("bist_result2=%h", expected[run]));
+        3: void'($value$plusargs("bist_result3=%h", expected[run]));
+        4: void'($value$plusargs("bist_result4=%h", expected[run]));
+        default: void'($value$plusargs("bist_result5=%h", expected[run]));
+      endcase
+      if (expected[run] != 0)
+        faulty++;
+    end
+    if (faulty == 0 || faulty == 5)
+      fail("bist_faults needs +bist_resultN for some runs and not for others");
+
+    power_up();
+    traffic_setup(3, 5);
+    limit = 5120 * clk_period;
+    for (int run = 1; run <= 5; run++) begin
+      write_register(A_COMMAND, 32'h1);
+      started = spi_last_edge;
+      read_register(A_STATUS, value);
+      while (value[S_BIST_BUSY] === 1'b1 && $realtime < started + 4.0 * limit)
+        read_register(A_STATUS, value);
+      if ($realtime - started < limit - 1000.0)
+        fail($sformatf("BIST run %0d ended after %.1f us", run, ($realtime - started) / 1000.0));
+      check_status({2'b00, expected[run] != 0, 3'b101}, 6'b111111, $sformatf("after BIST run %0d", run));
+      check_register(A_BIST_RESULT, expected[run], $sformatf("BIST_RESULT of run %0d", run));
+      write_register(A_COMMAND, 32'h2);
+      check_status(6'b000001, 6'b110111, $sformatf("after clear_status in BIST run %0d", run));
+      $display("BIST run %0d: BIST_RESULT %h", run, expected[run]);
+    end
+
+    // the chip works on after the last, clean, run
+    load_bias(frame_columns);
+    set_control(0, 0, 1);
+    wait_pipe_reset(0);
+    model_frame = 0;
+    work(DO_TRAFFIC);
+    start_frame(1);
+    wait_holding();
+    drain(2000.0);
+    check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after the BIST runs");
+  endtask
+
   // ------------------------------------------------------------- reset run
 
   // Soft reset with its last SPI edge at a chosen byte of a packet in flight.
@@ -1668,7 +1860,7 @@ module neva_fep_tb;
     real deadline;
 
     // let the FIFO fill with part of the frame first
-    received = packets_received + random_range(4, 24);
+    received = packets_received + random_range(2, 12);
     deadline = $realtime + 100000.0;
     while (packets_received < received && $realtime < deadline)
       #100;
@@ -1683,11 +1875,46 @@ module neva_fep_tb;
       fail("a packet was still in flight 48 clk cycles after soft reset");
     fep_model::clear_expected();
     received = packets_received;
-    #(8000.0);
+    #(5000.0);
     if (packets_received != received || rx_index != 0)
       fail($sformatf("a packet started %.1f ns after soft reset", last_start_time - written));
     if (overflow !== 1'b0)
       fail("overflow pin high in soft reset");
+  endtask
+
+  // Writes CTRL and lets rst_n fall cycles_after clk cycles after the
+  // frame's last rising spi_sck edge, before spi_cs_n rises.
+  task automatic reset_after_write(logic [31:0] value, int cycles_after);
+    spi_words[0] = value;
+    spi_request_read = 0;
+    spi_request_address = A_CTRL;
+    spi_request_count = 1;
+    spi_request_stop = -1;
+    spi_request = 1;
+    @(negedge spi_cs_n);
+    #(SPI_HALF + 55 * 2 * SPI_HALF + cycles_after * clk_period + 0.1);
+    chip_reset(100.0);
+    wait (!spi_request);
+  endtask
+
+  task automatic check_fresh_chip(string when);
+    check_register(A_CTRL, 32'h1, {"CTRL ", when});
+    check_status(6'b000001, 6'b111111, when);
+    check_register(A_EVENT_THRESHOLD, 32'h100, {"EVENT_THRESHOLD ", when});
+    check_register(A_EVENT_COUNT, 0, {"EVENT_COUNT ", when});
+    check_register(A_SEQ_STEP + 1, 0, {"SEQ_STEP[1] ", when});
+  endtask
+
+  // Reloads what rst_n cleared and starts a traffic frame
+  task automatic restart_traffic();
+    fep_model::event_threshold = 'h100;
+    load_settings();
+    load_table(0, 27);
+    set_control(0, 0, 1);
+    wait_pipe_reset(0);
+    model_frame = 0;
+    work(DO_TRAFFIC);
+    start_frame(1);
   endtask
 
   task automatic test_resets();
@@ -1695,7 +1922,7 @@ module neva_fep_tb;
     int ends_before;
     int cycles;
 
-    cycles = 6;
+    cycles = 12;
     void'($value$plusargs("cycles=%d", cycles));
     power_up();
     traffic_setup(3, 5);
@@ -1707,10 +1934,9 @@ module neva_fep_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       int byte_index;
       int offset;
-      byte_index = (cycle * 7 + seed * 5) % 24;
-      offset = (cycle + seed) % 2;
-      if (cycle == 0)
-        byte_index = (seed % 2) ? 23 : 0;
+      // odd bytes with seed 1, even ones with seed 2
+      byte_index = (2 * cycle + seed) % 24;
+      offset = (cycle / 2 + seed) % 2;
 
       // soft reset at a chosen byte of a packet
       soft_reset_in_packet(byte_index, offset);
@@ -1726,7 +1952,7 @@ module neva_fep_tb;
       frame_sync = 1;
       #60;
       frame_sync = 0;
-      #(random_range(2000, 12000));
+      #(random_range(1000, 6000));
       set_control(0, 1, 1);
       model_frame = 0;
       wait_frame_end(ends_before);
@@ -1761,6 +1987,46 @@ module neva_fep_tb;
     model_frame = 0;
     work(DO_TRAFFIC);
     start_frame(1);
+    wait_holding();
+    drain(2000.0);
+
+    // rst_n in each half clk cycle of the ingress FIFO's pointer crossing,
+    // from an adc_clk edge. Each point starts from a fresh chip whose
+    // pipeline has just left soft reset, so that samples cross all the time.
+    chip_reset(100.0);
+    for (int point = 0; point < 4; point++) begin
+      int half_cycles;
+      half_cycles = 2 * point + 1 - seed % 2;
+      set_control(0, 0, 1);
+      wait_pipe_reset(0);
+      #(random_range(0, 1000));
+      @(posedge adc_clk);
+      #(half_cycles * clk_period / 2.0 + 0.1);
+      chip_reset(100.0);
+      check_fresh_chip($sformatf("after rst_n %0d half cycles after adc_clk", half_cycles));
+    end
+
+    // soft reset and rst_n together: rst_n in each clk cycle of the request
+    // crossing of the CTRL write that sets soft_reset
+    for (int point = 0; point < 3; point++) begin
+      int cycles_after;
+      cycles_after = 2 * point + 1 - seed % 2;
+      set_control(0, 0, 1);
+      wait_pipe_reset(0);
+      #(random_range(0, 1000));
+      reset_after_write(32'h7, cycles_after);
+      check_fresh_chip($sformatf("after rst_n %0d cycles after setting soft_reset", cycles_after));
+    end
+
+    // rst_n in each clk cycle of the reset acknowledge after soft_reset clears
+    for (int point = 0; point < 8; point++) begin
+      int cycles_after;
+      cycles_after = 2 * point + 1 - seed % 2;
+      #(random_range(0, 1000));
+      reset_after_write(32'h4, cycles_after);
+      check_fresh_chip($sformatf("after rst_n %0d cycles after clearing soft_reset", cycles_after));
+    end
+    restart_traffic();
     wait_holding();
     drain(2000.0);
 
@@ -1865,6 +2131,8 @@ module neva_fep_tb;
         work(DO_HIT, channel, 1, random_range(1, 3), random_range(4000, 6000));
       offset = random_range(1500, 2500);
       work(DO_INVALID);
+      window_swing = 2;
+      window_min_count = 5;
       work(DO_IMAGE, offset, 20000, 40000);
       load_settings();
       load_bias(frame_columns);
@@ -1903,6 +2171,95 @@ module neva_fep_tb;
     check_register(A_DROP_COUNT, 0, "DROP_COUNT");
   endtask
 
+  // ------------------------------------------------------------ test mode
+
+  // The interface gives the reset values of the ports and registers, and in
+  // test mode the scan outputs on evt_data. The bench enters test mode in
+  // traffic with adc_data at 0, so that the scan path carries 0 as well, and
+  // leaves it while rst_n is still low, as a tester does. ccd_clk and evt_clk
+  // carry clk in test mode and are checked only once test_mode is 0.
+  task automatic test_test_mode();
+    logic [31:0] value;
+    real remaining;
+
+    power_up();
+    traffic_setup(3, 5);
+    set_control(0, 0, 1);
+    wait_pipe_reset(0);
+    work(DO_TRAFFIC);
+    start_frame(1);
+    wait_in_packet(random_range(0, 23));
+
+    board_quiet = 1;
+    receiver_on = 0;
+    seq_check_on = 0;
+    #(random_range(0, 20));
+    test_mode = 1;
+    #(random_range(1, 20));
+    rst_n = 0;
+    rx_index = 0;
+    #1;
+    remaining = 99.0;
+    while (remaining > 3.0) begin
+      if (evt_valid !== 1'b0 || evt_data !== 8'd0 || spi_miso !== 1'b0 || overflow !== 1'b0 ||
+          ccd_phase !== 12'd0)
+        fail($sformatf("during rst_n in test mode: evt_valid %b evt_data %h spi_miso %b overflow %b ccd_phase %h",
+                       evt_valid, evt_data, spi_miso, overflow, ccd_phase));
+      if (!test_mode)
+        check_reset_outputs();
+      if (remaining < 40.0)
+        test_mode = 0;
+      #3.0;
+      remaining -= 3.0;
+    end
+    #(remaining);
+    rst_n = 1;
+    board_quiet = 0;
+    receiver_on = 1;
+    packets_mark = packets_received;
+    fep_model::clear_expected();
+    #100.0;
+    spi_idle_from = 0;
+
+    // every register at its reset value, bias maps kept
+    spi_transfer(1, A_ID, 15, -1);
+    for (int index = 0; index < 15; index++) begin
+      logic [31:0] expected;
+      case (index)
+        A_ID: expected = 32'h4E460001;
+        A_CTRL: expected = 32'h1;
+        A_STATUS: expected = 32'h1;
+        A_EVENT_THRESHOLD: expected = 32'h100;
+        A_SPLIT_THRESHOLD: expected = 32'h40;
+        default: expected = 0;
+      endcase
+      if (spi_read_words[index] !== expected)
+        fail($sformatf("register %h reads %h after rst_n in test mode, expected %h", index,
+                       spi_read_words[index], expected));
+    end
+    spi_transfer(1, A_HOT_PIXEL, 48, -1);
+    for (int index = 0; index < 3 * fep_model::hot_count; index++)
+      if (spi_read_words[index] !== 0)
+        fail($sformatf("register %h reads %h after rst_n in test mode, expected 0", A_HOT_PIXEL + index,
+                       spi_read_words[index]));
+    check_bias(frame_columns);
+
+    // and the chip runs again
+    load_settings();
+    load_table(0, 27);
+    set_control(0, 0, 1);
+    wait_pipe_reset(0);
+    model_frame = 0;
+    work(DO_TRAFFIC);
+    start_frame(1);
+    wait_holding();
+    drain(2000.0);
+    read_register(A_EVENT_COUNT, value);
+    if (value !== packets_received - packets_mark || value == 0)
+      fail($sformatf("EVENT_COUNT %0d after test mode, %0d packets received", value,
+                     packets_received - packets_mark));
+  endtask
+
   initial begin
     #2;
     packets_mark = 0;
@@ -1921,6 +2278,10 @@ module neva_fep_tb;
         test_resets();
       "marks":
         test_marks();
+      "bist_faults":
+        test_bist_faults();
+      "test_mode":
+        test_test_mode();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
