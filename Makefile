@@ -76,12 +76,13 @@ signoff: gds
 	exit $$status
 
 # ---- continuous integration ----
-# Bench on the RTL, the flow through placement, equivalence of the placed
+# Bench and lane bench on the RTL, the flow through placement, equivalence of the placed
 # netlist, the early sign-off of its constraints and the floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS)
+	$(MAKE) lane-bench
 	$(MAKE) place check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_place.v
 	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/3_place.def
