@@ -1,24 +1,67 @@
 # Static drop and current density at 1.25 x each workload's power, fast corner. The check
-# reads whatever layout is there and never starts the flow to make one.
+# reads whatever layout is there and never starts the flow to make one. Its activity
+# comes from netlist simulations of the final netlist, which it starts when they are
+# missing or older than the netlist.
 POWER_DEF       ?= $(LAYOUT_DIR)/final.def
+POWER_SPEF      ?= $(LAYOUT_DIR)/final_fast.spef
+POWER_NETLIST   ?= $(LAYOUT_DIR)/final.v
+POWER_CHAINS    ?= $(LAYOUT_DIR)/scan_chains.txt
 POWER_DIR       ?= $(BUILD)/power
 POWER_SCALE     ?= 1.25
 POWER_WORKLOADS := flood shift bist
+ACTIVITY_DIR    ?= $(POWER_DIR)/activity
 TECH_LEF        := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SRAM_MACROS     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['macros']))")
+SRAM_LIBS       := $(foreach macro,$(SRAM_MACROS),$(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: check-power-grid
+# The layout's files are never prerequisites, since make would then rebuild the
+# layout from them. A stamp with their checksums stands in and changes only when
+# they do.
+ACTIVITY_INPUTS := $(ACTIVITY_DIR)/layout.sha256 $(BENCH_SRC) $(filter tb/%,$(BENCH_MODELS)) design.json constraints/shift.sdc \
+                   tests/activity/sram_access.sv tests/activity/scan_activity_tb.sv scripts/activity_run.py
+
+$(ACTIVITY_DIR)/layout.sha256: FORCE
+	@for file in $(POWER_NETLIST) $(POWER_CHAINS); do \
+	  test -f $$file || { echo "check-power-grid: no layout file $$file"; exit 1; }; done
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_NETLIST) $(POWER_CHAINS) | cmp -s - $@ || sha256sum $(POWER_NETLIST) $(POWER_CHAINS) > $@
+
+$(ACTIVITY_DIR)/%/activity.saif: $(ACTIVITY_INPUTS)
+	$(call activity_sim,$*,$(POWER_NETLIST),$(POWER_CHAINS),$(ACTIVITY_DIR))
+
+$(ACTIVITY_DIR)/%/sram_power.tsv: $(ACTIVITY_DIR)/%/activity.saif scripts/activity_sram.py
+	python3 scripts/activity_sram.py --counts $(@D)/sram_counts.tsv --saif $(@D)/nets.saif \
+	  --scope $$(python3 -c "import json;print(json.load(open('$(@D)/activity.json'))['scope'])") \
+	  --netlist $(POWER_NETLIST) $(addprefix --lib ,$(SRAM_LIBS)) --out $@
+
+.PHONY: activity check-power-grid FORCE
+.SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(ACTIVITY_DIR)/$(workload)/activity.saif)
+activity: $(foreach workload,$(POWER_WORKLOADS),$(ACTIVITY_DIR)/$(workload)/sram_power.tsv)
+FORCE:
+
+# The three workloads run side by side on one thread each, since the grid
+# solver uses little more.
 check-power-grid:
-	@test -f $(POWER_DEF) || { echo "check-power-grid: no layout at $(POWER_DEF)"; exit 1; }
-	@mkdir -p $(POWER_DIR)
-	@status=0; for workload in $(POWER_WORKLOADS); do \
+	@for file in $(POWER_DEF) $(POWER_SPEF) $(POWER_NETLIST) $(POWER_CHAINS); do \
+	  test -f $$file || { echo "check-power-grid: no layout file $$file"; exit 1; }; done
+	@$(MAKE) --no-print-directory activity
+	@status=0; jobs=""; for workload in $(POWER_WORKLOADS); do \
 	  mkdir -p $(POWER_DIR)/$$workload; \
-	  WORKLOAD=$$workload DEF_FILE=$(POWER_DEF) OUT_DIR=$(POWER_DIR)/$$workload POWER_SCALE=$(POWER_SCALE) THREADS=4 \
-	    openroad -no_splash -threads 4 -exit scripts/power_grid_check.tcl > $(POWER_DIR)/$$workload/check.log 2>&1 \
-	    || status=1; \
-	  grep -E '^(power|sources|ir) |^power_grid_check' $(POWER_DIR)/$$workload/check.log; \
+	  scope=$$(python3 -c "import json;print(json.load(open('$(ACTIVITY_DIR)/'+'$$workload'+'/activity.json'))['scope'])") || exit 1; \
+	  WORKLOAD=$$workload DEF_FILE=$(POWER_DEF) SPEF_FILE=$(POWER_SPEF) OUT_DIR=$(POWER_DIR)/$$workload \
+	    POWER_SCALE=$(POWER_SCALE) THREADS=1 ACTIVITY_FILE=$(ACTIVITY_DIR)/$$workload/activity.saif \
+	    ACTIVITY_SCOPE=$$scope SRAM_POWER=$(ACTIVITY_DIR)/$$workload/sram_power.tsv \
+	    openroad -no_splash -threads 1 -exit scripts/power_grid_check.tcl > $(POWER_DIR)/$$workload/check.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for workload in $(POWER_WORKLOADS); do \
+	  grep -E '^(power|annotated|sources|ir|timing view) |^power_grid_check' $(POWER_DIR)/$$workload/check.log; \
 	done; \
 	python3 scripts/power_grid_density.py --lef $(TECH_LEF) --report $(POWER_DIR)/density.txt \
 	  $(addprefix $(POWER_DIR)/,$(POWER_WORKLOADS)) > $(POWER_DIR)/density.log 2>&1 || status=1; \
 	grep -v ' sram ' $(POWER_DIR)/density.log; \
+	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes'); \
+	echo "run: commit $$commit, layout $(POWER_DEF) sha256 $$(sha256sum $(POWER_DEF) | cut -c1-16)" \
+	  | tee $(POWER_DIR)/run.txt; \
 	exit $$status
-

@@ -10,15 +10,25 @@ set drop_limit_pct [setting IR_LIMIT_PCT 2.0]
 set supply 1.32
 set activity_file [setting ACTIVITY_FILE ""]
 set activity_scope [setting ACTIVITY_SCOPE ""]
+set sram_file [setting SRAM_POWER ""]
+set spef_file [setting SPEF_FILE $layout_dir/final_fast.spef]
+set annotated_min_pct [setting ANNOTATED_MIN_PCT 95]
 
-# Toggles per clk cycle on every signal net, and the share of cycles in which each SRAM port
-# is accessed. These are estimates until a netlist simulation of the workload is read
-# through ACTIVITY_FILE. Shift toggles every flop in a 0011 pattern at the 25 MHz clock.
+# Every figure comes from a netlist simulation of the workload, so a missing
+# activity or SRAM table stops the check rather than falling back to a guess.
 array set workload_sdc {flood constraints/func.sdc shift constraints/shift.sdc bist constraints/bist.sdc}
-array set register_activity {flood 0.2 shift 0.5 bist 0.05}
-array set sram_access {flood 0.1 shift 0.0 bist 1.0}
 if {![info exists workload_sdc($workload)]} {
     puts "power_grid_check: unknown workload '$workload' (flood, shift or bist)"
+    exit 1
+}
+foreach {name path} [list activity $activity_file "SRAM power" $sram_file parasitics $spef_file] {
+    if {$path eq "" || ![file isfile $path]} {
+        puts "power_grid_check: no $name file for $workload ('$path')"
+        exit 1
+    }
+}
+if {$activity_scope eq ""} {
+    puts "power_grid_check: no ACTIVITY_SCOPE for $activity_file"
     exit 1
 }
 file mkdir $out_dir
@@ -26,7 +36,7 @@ file mkdir $out_dir
 # design at the fast corner
 if {[catch {
     foreach lef $lef_files { read_lef $lef }
-    # The SRAMs get their power from the access energy below, so their Liberty stays out.
+    # The SRAMs get their power from the access counts below, so their Liberty stays out.
     # With it read, the analysis would add the timing view's own estimate on top.
     foreach lib $lib_files(fast) {
         if {![string match *RM_IHPSG13* $lib]} { read_liberty $lib }
@@ -41,79 +51,75 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
 read_sdc $root/$workload_sdc($workload)
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
-estimate_parasitics -placement
+if {[catch {read_spef $spef_file} message]} {
+    puts "power_grid_check: cannot read $spef_file: $message"
+    exit 1
+}
 set clock_period [get_property [get_clocks clk] period]
 set clock_mhz [expr {1000.0 / $clock_period}]
 
-# signal activity
-if {$activity_file ne ""} {
-    set options [expr {$activity_scope ne "" ? [list -scope $activity_scope] : {}}]
-    if {[string match *.saif $activity_file]} {
-        read_saif {*}$options $activity_file
-    } else {
-        read_vcd {*}$options $activity_file
-    }
-    set activity_source "simulation, $activity_file"
-} else {
-    # Activity relative to a clock came out infinite, so the density is given per ns instead.
-    set density [expr {$register_activity($workload) / $clock_period}]
-    set_power_activity -global -density $density
-    set_power_activity -pins [all_registers -output_pins] -density $density
-    set activity_source "estimate, $register_activity($workload) per clk cycle on every signal net"
-}
-
-# SRAM access energy and leakage from the macro Liberty
-proc liberty_text {master} {
-    set path [lsearch -inline $::lib_files(fast) *$master*]
-    set file [open $path]
-    set text [read $file]
-    close $file
-    return $text
-}
-
-# Largest clock-pin energy of one port over its access states, in pJ
-proc port_energy {text port} {
-    set start [string first "pin(${port}_CLK)" $text]
-    if {$start < 0} { return 0.0 }
-    set end [string first "pin(" $text [expr {$start + 10}]]
-    set block [string range $text $start $end]
-    set energy 0.0
-    foreach {all rise} [regexp -all -inline {rise_power\("scalar"\)\s*\{\s*values\s*\(([0-9.eE+-]+)\)} $block] {
-        set energy [expr {max($energy, $rise)}]
-    }
-    return $energy
-}
-
-set sram_power 0.0
-set sram_count 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $sram_masters} continue
-    if {![info exists sram_energy($master)]} {
-        set text [liberty_text $master]
-        set sram_energy($master) 0.0
-        foreach port {A B} { set sram_energy($master) [expr {$sram_energy($master) + [port_energy $text $port]}] }
-        regexp -line {^\s*cell_leakage_power\s*:\s*([0-9.eE+-]+)} $text -> leakage
-        set sram_leakage($master) [expr {$leakage * 1e-9}]
-    }
-    set power [expr {$sram_access($workload) * $sram_energy($master) * 1e-12 * $clock_mhz * 1e6 + $sram_leakage($master)}]
-    set instance_power([$inst getName]) $power
-    set sram_power [expr {$sram_power + $power}]
-    incr sram_count
-}
-if {$sram_count != 13} {
-    puts "power_grid_check: found $sram_count SRAMs, expected 13"
+# signal activity from the simulation
+if {[catch {read_saif -scope $activity_scope $activity_file} message]} {
+    puts "power_grid_check: cannot read $activity_file: $message"
     exit 1
 }
-foreach master [array names sram_energy] {
-    puts [format "sram %s: %.1f pJ a cycle with every port accessed, %.2f uW leakage" \
-        $master $sram_energy($master) [expr {1e6 * $sram_leakage($master)}]]
+
+# Share of the cell pins whose activity came from the file, as sign-off counts its own.
+# Pins of the clock network take the clock's own activity whatever the file says.
+set pins 0
+set left_out {}
+array set origins {}
+foreach inst [get_cells *] {
+    if {![string match CORE* [[[sta::sta_to_db_inst $inst] getMaster] getType]]} continue
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+        incr pins
+        set origin [lindex [get_property $pin activity] 2]
+        incr origins($origin)
+        if {$origin ni {saif clock} && [llength $left_out] < 10} { lappend left_out [get_full_name $pin] }
+    }
+}
+set annotated [expr {[info exists origins(saif)] ? $origins(saif) : 0}]
+set annotated_pct [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
+puts [format "annotated %s: %d of %d cell pins (%.2f%%) from %s" $workload $annotated $pins $annotated_pct $activity_file]
+puts "annotated $workload by origin: [lmap origin [lsort [array names origins]] {format {%s %d} $origin $origins($origin)}]"
+if {$left_out ne ""} { puts "not from the simulation, first: [join $left_out {, }]" }
+if {$annotated_pct < $annotated_min_pct} {
+    puts [format "power_grid_check: %.2f%% of the cell pins annotated, under %.0f%%" $annotated_pct $annotated_min_pct]
+    exit 1
+}
+
+# SRAM power from the access counts, one row an instance
+set file [open $sram_file]
+gets $file
+set sram_power 0.0
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name master enabled access pins_w leakage total
+    set sram_row($name) $total
+}
+close $file
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {![info exists sram_row($name)]} {
+        puts "power_grid_check: no SRAM power for [$inst getName] in $sram_file"
+        exit 1
+    }
+    set instance_power([$inst getName]) $sram_row($name)
+    set sram_power [expr {$sram_power + $sram_row($name)}]
+    unset sram_row($name)
+    incr sram_count
+}
+if {[array size sram_row] || $sram_count == 0} {
+    puts "power_grid_check: $sram_file lists SRAMs that the layout lacks: [array names sram_row]"
+    exit 1
 }
 
 # cell power, taken before the pads leave the supply nets
 set scene [sta::cmd_scene]
+set groups [sta::design_power $scene]
+set clock_power [lindex $groups 15]
 set cell_power 0.0
 foreach inst [get_cells *] {
     set db_inst [sta::sta_to_db_inst $inst]
@@ -124,8 +130,38 @@ foreach inst [get_cells *] {
 }
 set total_power [expr {$cell_power + $sram_power}]
 report_power > $out_dir/power.rpt
-puts [format "power %s: cells %.2f mW, SRAMs %.2f mW, total %.2f mW (clk %.1f MHz; %s)" \
-    $workload [expr {1e3 * $cell_power}] [expr {1e3 * $sram_power}] [expr {1e3 * $total_power}] $clock_mhz $activity_source]
+puts [format "power %s: cells %.2f mW (clock network %.2f mW), SRAMs %.2f mW (%d), total %.2f mW, at %.2f x %.2f mW (clk %.1f MHz)" \
+    $workload [expr {1e3 * $cell_power}] [expr {1e3 * $clock_power}] [expr {1e3 * $sram_power}] $sram_count \
+    [expr {1e3 * $total_power}] $scale [expr {1e3 * $scale * $total_power}] $clock_mhz]
+set channel [open $out_dir/power.tsv w]
+puts $channel "workload\tcells_mw\tclock_mw\tsram_mw\ttotal_mw\tscale\tannotated_pins\tpins\tannotated_pct"
+puts $channel [join [list $workload [format %.3f [expr {1e3 * $cell_power}]] [format %.3f [expr {1e3 * $clock_power}]] \
+    [format %.3f [expr {1e3 * $sram_power}]] [format %.3f [expr {1e3 * $total_power}]] $scale $annotated $pins \
+    [format %.2f $annotated_pct]] \t]
+close $channel
+
+# The grid solver adds the timing view's own power to the power it is given,
+# which doubled the current once activity was read. So every pin is set idle
+# and every clock slowed to a period of 1 s, and what the timing view still
+# gives an instance is taken off its power below. Deleting the clocks or holding
+# their sources with case analysis crashes the power engine.
+set_power_activity -global -density 0 -duty 0
+set_power_activity -pins [get_pins -hierarchical *] -density 0 -duty 0
+foreach clock [all_clocks] {
+    create_clock -name [get_name $clock] -period 1e9 [get_property $clock sources]
+}
+set left_over 0.0
+foreach inst [get_cells *] {
+    set name [[sta::sta_to_db_inst $inst] getName]
+    if {![info exists instance_power($name)]} continue
+    set own($name) [lindex [sta::instance_power $inst $scene] 3]
+    set left_over [expr {$left_over + $own($name)}]
+}
+puts [format "timing view left %s: %.3f mW, taken off the instance powers" $workload [expr {1e3 * $left_over}]]
+if {$left_over > 0.5 * $scale * $total_power} {
+    puts [format "power_grid_check: the timing view still gives %.3f mW" [expr {1e3 * $left_over}]]
+    exit 1
+}
 
 # Core supply pins of the pad cells: where each net meets them is where its current enters
 set core_pads {sg13g2_IOPadVdd sg13g2_IOPadVss}
@@ -255,21 +291,35 @@ proc write_shapes {file} {
 }
 write_shapes $out_dir/shapes.csv
 
-# Every instance gets its measured power times the scale. Once the pads are off the supply
-# nets the timing view gives no power of its own, which would otherwise add to these.
-if {[lindex [sta::design_power $scene] 3] > 1e-9} {
-    puts "power_grid_check: the timing view still gives power, so instance powers would count twice"
+# Every instance gets its measured power times the scale, less what the timing
+# view adds. The density check compares the solver's total with what it got.
+set given 0.0
+set excess 0.0
+foreach name [array names instance_power] {
+    set power [expr {$scale * $instance_power($name) - ([info exists own($name)] ? $own($name) : 0.0)}]
+    if {$power < 0.0} {
+        set excess [expr {$excess - $power}]
+        set power 0.0
+    }
+    set_pdnsim_inst_power -inst $name -power $power
+    set given [expr {$given + $power}]
+}
+# Where the timing view gives an instance more than we do, the solver sees the
+# larger figure, which errs high. Only a small share of that is allowed.
+puts [format "timing view above ours %s: %.3f mW in all" $workload [expr {1e3 * $excess}]]
+if {$excess > 0.01 * $scale * $total_power} {
+    puts [format "power_grid_check: the timing view gives %.3f mW more than we measured" [expr {1e3 * $excess}]]
     exit 1
 }
-foreach name [array names instance_power] {
-    set_pdnsim_inst_power -inst $name -power [expr {$scale * $instance_power($name)}]
-}
+set channel [open $out_dir/power.tsv a]
+puts $channel "given_mw\t[format %.3f [expr {1e3 * $given}]]"
+close $channel
 
 # drop per net
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set summary [open $out_dir/ir.tsv w]
-puts $summary "workload\tnet\tpower_mw\tscale\tdrop_mv\tdrop_scaled_mv\tdrop_scaled_pct\tlimit_pct\tworst_instance\tverdict"
+puts $summary "workload\tnet\tpower_mw\tscale\tdrop_mv\tdrop_scaled_mv\tdrop_scaled_pct\tlimit_pct\tworst_instance\tx_um\ty_um\tverdict"
 set failures 0
 foreach net {VDD VSS} {
     set sources [write_sources $net $out_dir/$net.vsrc]
@@ -286,6 +336,8 @@ foreach net {VDD VSS} {
     gets $file
     set worst 0.0
     set worst_instance ""
+    set worst_x 0.0
+    set worst_y 0.0
     set pins 0
     while {[gets $file line] >= 0} {
         set fields [split $line ,]
@@ -293,7 +345,7 @@ foreach net {VDD VSS} {
         set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
         if {$drop > $worst} {
             set worst $drop
-            set worst_instance [lindex $fields 0]
+            lassign $fields worst_instance - - worst_x worst_y
         }
         incr pins
     }
@@ -307,11 +359,11 @@ foreach net {VDD VSS} {
     set scaled_pct [expr {100.0 * $scaled / $supply}]
     set ok [expr {$scaled_pct <= $drop_limit_pct}]
     if {!$ok} { incr failures }
-    puts [format "ir %-5s %-3s %s  drop %.2f mV at peak, %.2f mV = %.2f%% at %.2f x (limit %.2f%%), worst at %s" \
+    puts [format "ir %-5s %-3s %s  drop %.2f mV at peak, %.2f mV = %.2f%% at %.2f x (limit %.2f%%), worst at %s (%.1f, %.1f)" \
         $workload $net [expr {$ok ? "pass" : "FAIL"}] [expr {1e3 * $worst}] [expr {1e3 * $scaled}] \
-        $scaled_pct $scale $drop_limit_pct $worst_instance]
+        $scaled_pct $scale $drop_limit_pct $worst_instance $worst_x $worst_y]
     puts $summary [join [list $workload $net [format %.2f [expr {1e3 * $total_power}]] $scale [format %.3f [expr {1e3 * $worst}]] \
-        [format %.3f [expr {1e3 * $scaled}]] [format %.3f $scaled_pct] $drop_limit_pct $worst_instance \
+        [format %.3f [expr {1e3 * $scaled}]] [format %.3f $scaled_pct] $drop_limit_pct $worst_instance $worst_x $worst_y \
         [expr {$ok ? "pass" : "FAIL"}]] \t]
 }
 close $summary

@@ -158,6 +158,19 @@ def main():
     lines = []
     failures = 0
     for directory in args.directories:
+        # The grid analysis must have taken exactly the instance powers it was given.
+        power_table = directory / "power.tsv"
+        log = directory / "check.log"
+        if not power_table.is_file() or not log.is_file():
+            print(f"power_grid_density: no power.tsv or check.log in {directory}")
+            return 1
+        table = [line.split("\t") for line in power_table.read_text().splitlines()]
+        row = dict(zip(table[0], table[1]))
+        given = float(dict(line for line in table[2:] if len(line) == 2).get("given_mw", "nan"))
+        analysed = [1e3 * float(value) for value in re.findall(r"^Total power\s*:\s*(\S+) W", log.read_text(), re.M)]
+        if len(analysed) != 2 or not all(abs(value - given) <= 0.01 * given for value in analysed):
+            print(f"power_grid_density: {directory.name} grid analysis took {analysed} mW, we gave {given:.2f} mW")
+            return 1
         for net in ("VDD", "VSS"):
             if not (directory / f"{net}.current.csv").is_file() or not (directory / "shapes.csv").is_file():
                 print(f"power_grid_density: no currents for {net} in {directory}")

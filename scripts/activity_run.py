@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+"""Switching activity of one workload from a netlist simulation of the chip"""
+import argparse
+import hashlib
+import json
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHAINS = 8
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--workload", required=True, choices=("flood", "shift", "bist"))
+parser.add_argument("--netlist", default="build/layout/final.v")
+parser.add_argument("--chains", default="build/layout/scan_chains.txt")
+parser.add_argument("--out", default="build/power/activity")
+parser.add_argument("--dump", required=True,
+                    help="simulator options that write the activity, with @FILE@ and @FROM@ (in ticks)")
+parser.add_argument("--tick-fs", type=float, required=True, help="simulator time step in fs")
+parser.add_argument("simulator", nargs=argparse.REMAINDER,
+                    help="simulator command after --, with @TOP@ and @FILES@")
+args = parser.parse_args()
+simulator = args.simulator[1:] if args.simulator[:1] == ["--"] else args.simulator
+if not simulator:
+    sys.exit("activity_run: no simulator command after --")
+
+netlist = Path(args.netlist).resolve()
+if not netlist.is_file():
+    sys.exit(f"activity_run: no netlist {netlist}")
+design = json.loads((ROOT / "design.json").read_text())
+out = Path(args.out).resolve() / args.workload
+out.mkdir(parents=True, exist_ok=True)
+monitor = ROOT / "tests/activity/sram_access.sv"
+
+
+def run(name, top, files, plusargs, window=None, stop=False):
+    """One simulation; with a window the activity is written from its start"""
+    file_list = out / f"{name}.f"
+    file_list.write_text("".join(f"{path}\n" for path in files))
+    command = [word.replace("@TOP@", top).replace("@FILES@", str(file_list)) for word in simulator]
+    saif = None
+    if window:
+        saif = out / f"{name}.saif"
+        saif.unlink(missing_ok=True)
+        ticks = round(window[0] * 1e6 / args.tick_fs)
+        command += [word.replace("@FILE@", str(saif)).replace("@FROM@", str(ticks))
+                    for word in shlex.split(args.dump)]
+        plusargs = plusargs + [f"+activity_from_ns={window[0]:.3f}", f"+activity_to_ns={window[1]:.3f}"]
+        if stop:
+            plusargs.append("+activity_stop")
+    log = out / f"{name}.log"
+    (out / f"{name}.cmd").write_text(shlex.join(command + plusargs) + "\n")
+    start = time.time()
+    with open(log, "w") as stream:
+        result = subprocess.run(command + plusargs, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    print(f"activity_run: {args.workload} {name}, exit {result.returncode}, {time.time() - start:.0f} s, log {log}")
+    if result.returncode != 0:
+        sys.exit(f"activity_run: the simulation failed, see {log}")
+    return text, saif
+
+
+def saif_totals(saif, window, scope):
+    """Checks the file's span against the window and sums the toggles under the scope"""
+    text = saif.read_text()
+    unit = re.search(r"\(TIMESCALE\s+([0-9.]+)\s*(fs|ps|ns)\)", text)
+    duration = re.search(r"\(DURATION\s+([0-9.]+)\)", text)
+    if not unit or not duration:
+        sys.exit(f"activity_run: {saif} has no TIMESCALE or DURATION")
+    scale = float(unit.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[unit.group(2)]
+    span = float(duration.group(1)) * scale
+    if abs(span - (window[1] - window[0])) > 0.01:
+        sys.exit(f"activity_run: {saif} spans {span:.3f} ns, the window {window[1] - window[0]:.3f} ns")
+    inside = text.split(f"(INSTANCE {scope.split('/')[-1]}\n", 1)
+    if len(inside) != 2:
+        sys.exit(f"activity_run: no instance {scope} in {saif}")
+    toggles = [int(value) for value in re.findall(r"\(TC (\d+)\)", inside[1])]
+    return len(toggles), sum(toggles)
+
+
+def sram_counts(text, scope_prefix):
+    rows = []
+    pattern = re.compile(r"^ACTIVITY sram (\S+) port (\w) pins (\w+) men (\d) wen (\d) ren (\d) cycles (\d+)", re.M)
+    for path, port, pins, men, wen, ren, cycles in pattern.findall(text):
+        instance = path.replace("\\", "")
+        if not instance.startswith(scope_prefix):
+            sys.exit(f"activity_run: SRAM counter {path} lies outside {scope_prefix}")
+        instance = instance[len(scope_prefix):].rsplit(".", 1)[0]
+        rows.append((instance, port, pins, men, wen, ren, cycles))
+    unknown = re.findall(r"^ACTIVITY sram (\S+) port (\w) unknown (\d+)", text, re.M)
+    return rows, unknown
+
+
+def pin_saif(saif, netlist_path, scope, target):
+    """The simulation's net activity given to every cell pin on the net
+
+    The simulator writes the nets of the flat netlist, while the power analysis
+    reads activity by pin, instance by instance, so each net's record is copied
+    to the pins that the netlist connects to it.
+    """
+    text = saif.read_text()
+    head = text.split("(INSTANCE", 1)[0]
+    scope_names = scope.split("/")
+    section = text.split(f"(INSTANCE {scope_names[-1]}\n", 1)[1]
+    records = {}
+    for name, record in re.findall(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)", section, re.M):
+        records[name.replace("\\", "")] = record
+    cells = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+    connection = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+    lines = [head.rstrip("\n")] + [f"(INSTANCE {name}" for name in scope_names]
+    pins = found = 0
+    for _, instance, body in cells.findall(netlist_path.read_text()):
+        entries = []
+        for pin, net in connection.findall(body):
+            if not net or "'" in net:
+                continue
+            pins += 1
+            record = records.get(net.lstrip("\\"))
+            if record:
+                found += 1
+                entries.append(f"({pin} {record})")
+        # The analysis finds an instance by its plain name and fails on an escaped
+        # dot, so names go in as they are. A '/' or a parenthesis it cannot take.
+        name = instance.lstrip("\\")
+        if re.search(r"[/()\s]", name):
+            sys.exit(f"activity_run: instance {name} cannot be named in SAIF")
+        if entries:
+            lines += [f"(INSTANCE {name}", "(NET", *entries, ")", ")"]
+    lines += [")"] * len(scope_names) + [")"]
+    target.write_text("\n".join(lines) + "\n")
+    return pins, found
+
+
+def chain_lengths():
+    lengths = [0] * CHAINS
+    for line in Path(args.chains).read_text().splitlines():
+        chain, _ = line.split()
+        if not 0 <= int(chain) < CHAINS:
+            sys.exit(f"activity_run: {args.chains} lists chain {chain}, expected 0 to {CHAINS - 1}")
+        lengths[int(chain)] += 1
+    if min(lengths) == 0:
+        sys.exit(f"activity_run: {args.chains} leaves a chain empty")
+    return lengths
+
+
+def bench_plusargs(test):
+    for entry in design["bench"]["plusargs"]:
+        words = entry.split()
+        if words[0] == f"+test={test}":
+            return words + [f"+period_ns={design['clocks'][0]['period_ns']}"]
+    sys.exit(f"activity_run: design.json runs no +test={test}")
+
+
+def figure(text, name):
+    match = re.search(rf"^FIGURE {name} ([0-9.eE+-]+)", text, re.M)
+    if not match:
+        sys.exit(f"activity_run: the run printed no FIGURE {name}")
+    return float(match.group(1))
+
+
+def passed(text, word):
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith(("- ", "ACTIVITY "))]
+    return bool(lines) and lines[-1].strip() == f"{word} PASS" and f"{word} FAIL" not in text
+
+
+bench = [netlist, *(ROOT / name for name in design["bench"]["files"]), monitor]
+if args.workload in ("flood", "bist"):
+    # A first run finds the window and must pass; the second writes the activity
+    # over it and ends there.
+    top = design["bench"]["top"]
+    test = "workload" if args.workload == "flood" else "bist"
+    plusargs = bench_plusargs(test)
+    text, _ = run("find", top, bench, plusargs)
+    if not passed(text, "BENCH"):
+        sys.exit(f"activity_run: the bench did not pass in {out / 'find.log'}")
+    if args.workload == "flood":
+        window = (figure(text, "flood_start_ns"), figure(text, "flood_end_ns"))
+    else:
+        match = re.search(r"^ACTIVITY bist_window ([0-9.]+) ([0-9.]+)", text, re.M)
+        if not match:
+            sys.exit("activity_run: no SRAM took BIST_EN in the BIST run")
+        window = (float(match.group(1)), float(match.group(2)))
+    text, saif = run("window", top, bench, plusargs, window, stop=True)
+    runs = {"window": (text, saif, plusargs)}
+else:
+    # Shift at the tester clock, a random fill and the 0011 flush; the one that
+    # toggles more is kept.
+    top = "scan_activity_tb"
+    lengths = chain_lengths()
+    sdc = (ROOT / "constraints/shift.sdc").read_text()
+    period = float(re.search(r"^set shift_period ([0-9.]+)", sdc, re.M).group(1))
+    longest = max(lengths)
+    window = ((longest + 4) * period, (2 * longest + 4) * period)
+    files = [netlist, ROOT / "tests/activity/scan_activity_tb.sv", monitor]
+    runs = {}
+    for pattern in ("random", "flush"):
+        plusargs = [f"+pattern={pattern}", f"+period_ns={period}"] + \
+                   [f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)]
+        text, saif = run(pattern, top, files, plusargs, window)
+        if not passed(text, "SHIFT"):
+            sys.exit(f"activity_run: the shift run did not pass in {out / (pattern + '.log')}")
+        runs[pattern] = (text, saif, plusargs)
+
+scope = f"{top}/dut"
+totals = {name: saif_totals(saif, window, scope) for name, (_, saif, _) in runs.items()}
+chosen = max(totals, key=lambda name: totals[name][1])
+text, saif, plusargs = runs[chosen]
+for name, (nets, toggles) in totals.items():
+    print(f"activity_run: {args.workload} {name}: {nets} nets, {toggles} toggles in "
+          f"{window[0]:.1f} to {window[1]:.1f} ns{' (kept)' if name == chosen else ''}")
+
+shutil.copyfile(saif, out / "nets.saif")
+pins, found = pin_saif(saif, netlist, scope, out / "activity.saif")
+print(f"activity_run: {args.workload} {found} of {pins} cell pins on a simulated net")
+if pins == 0 or found < 0.95 * pins:
+    sys.exit(f"activity_run: the simulation covers {found} of {pins} cell pins, under 95%")
+rows, unknown = sram_counts(text, top + ".dut.")
+if not rows:
+    sys.exit("activity_run: the run printed no SRAM counts")
+if unknown:
+    # Clock edges with an unknown enable can only come from an X start, which
+    # every window lies past.
+    sys.exit(f"activity_run: {len(unknown)} SRAM ports saw unknown enables, first {unknown[0]}")
+with open(out / "sram_counts.tsv", "w") as table:
+    table.write("instance\tport\tpins\tmen\twen\tren\tcycles\n")
+    for row in rows:
+        table.write("\t".join(row) + "\n")
+
+head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True).stdout.strip()
+dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                       capture_output=True, text=True).stdout.strip()
+record = {
+    "workload": args.workload,
+    "run": chosen,
+    "top": top,
+    "scope": scope,
+    "plusargs": plusargs,
+    "from_ns": window[0],
+    "to_ns": window[1],
+    "nets": totals[chosen][0],
+    "toggles": totals[chosen][1],
+    "alternatives": {name: value[1] for name, value in totals.items()},
+    "cell_pins": pins,
+    "cell_pins_simulated": found,
+    "netlist": str(netlist),
+    "netlist_sha256": hashlib.sha256(netlist.read_bytes()).hexdigest(),
+    "commit": head + ("+" if dirty else ""),
+}
+(out / "activity.json").write_text(json.dumps(record, indent=1) + "\n")
+print(f"activity_run: {args.workload} written to {out / 'activity.saif'}")
