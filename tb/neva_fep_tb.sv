@@ -1698,6 +1698,7 @@ module neva_fep_tb;
     while (value[S_BIST_BUSY] === 1'b1 && $realtime < started + 4.0 * limit)
       read_register(A_STATUS, value);
     length = $realtime - started;
+    $display("BIST busy for %.1f us by STATUS polling, 5120 clk cycles are %.2f us", length / 1000.0, limit / 1000.0);
     if (value[S_BIST_DONE] !== 1'b1 || value[S_BIST_BUSY] !== 1'b0)
       fail($sformatf("BIST did not finish: STATUS %h", value));
     else if (value[S_BIST_FAIL] !== 1'b0)
