@@ -392,7 +392,8 @@ and fails when any of these does not hold:
      - every port on the edge that the Neva-FEP interface gives it, the
        south signal pads in the order above, supply pads per edge as above
    * - scan
-     - no plain flop, one scan enable root, eight chains from
+     - no plain flop but the spare flops (named ``spare_*``, clock on a low
+       tie), one scan enable root, eight chains from
        ``adc_data[i]`` to ``evt_data[i]`` that cover every flop once, differ
        in length by at most one and never end on ``stage1_reg``
    * - layers

@@ -207,6 +207,7 @@ proc tree_root {net} {
 
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 set enables {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
@@ -220,11 +221,23 @@ foreach inst $cells {
             dict set enables [expr {$inverted ? "inverted " : ""}][$root getName] 1
         }
     } elseif {[string match sg13g2_df* $master]} {
-        incr plain_flops
+        # A spare flop stays off the chains: its clock is tied low.
+        set clock_net [[$inst findITerm CLK] getNet]
+        set tied 0
+        if {$clock_net ne "NULL"} {
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_tielo]} { set tied 1 }
+            }
+        }
+        if {[string match spare_* [$inst getName]] && $tied} {
+            incr spare_flops
+        } else {
+            incr plain_flops
+        }
     }
 }
 check scan_swap [expr {$plain_flops == 0 && [dict size $scan_flops] > 0 && [dict size $enables] == 1}] \
-    "[dict size $scan_flops] scan flops, $plain_flops plain flops, scan enable from [dict keys $enables]"
+    "[dict size $scan_flops] scan flops, $plain_flops plain flops, $spare_flops spare flops, scan enable from [dict keys $enables]"
 
 set lengths {}
 set chain_faults {}
