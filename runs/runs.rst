@@ -109,3 +109,23 @@ macros; utilization is over the core.
      - 0
      - 1,889,475 (51.7%)
      - Sign-off runs
+   * - spare cells (45 clusters, 315 cells)
+     - 1159800
+     - routed, partial sign-off
+     - +0.242 (sign-off +1.082)
+     - 0
+     - +0.146 (sign-off +0.118)
+     - 3 edges
+     - 0
+     - 1,894,252 (51.8%)
+     - Floorplan, section Spare cells
+   * - port nets without pad pin capacitance, ECO margin 0.25 ns
+     - 534a364
+     - routed, GDS, partial sign-off
+     - +1.083 (sign-off +1.082)
+     - 0
+     - +0.146 (sign-off +0.118)
+     - 3 edges
+     - 0
+     - 1,894,136 (51.8%)
+     - Timing correlation between the flow and sign-off

@@ -444,58 +444,61 @@ sign-off puts at +1.6 to +3.3 ns.
 Margins
 -------
 
-The margins are set in the layout settings. We propose to change the
-parasitics first, since no margin can mend a load that is not there, and
-then to lower the two margins that the extracted stages use:
+The margins are set in the layout settings. No margin can mend a load that
+is not there, so the parasitics were changed first:
 
-- drop the nets that join only a port, its pad cell and its bond pad from
-  the SPEF before the router's timer reads it, in the route, ECO and final
-  stages
-- read the slow corner's parasitics with C times 1.12 and the fast corner's
-  with 0.88, for every mode's scene. In our trial, ``read_spef -corner
-  fast`` left the shift and BIST fast scenes without wires (hold -0.24 ns
-  there), so each scene's annotation needs checking.
+- The route, ECO and final stages write the extraction, take the ground
+  capacitance at the pad cells' ``pad`` pins off the 51 port nets (54.0 pF
+  in all, about 1.5 pF a net, which the pads' Liberty already holds as pin
+  capacitance) and read those nets again (``extract_for_timing`` and
+  ``drop_pad_pin_capacitance`` in the layout settings). The final SPEF
+  views are written the same way. The wires of those nets keep their
+  capacitance.
+- The per-corner spread of capacitance (1.12 slow, 0.88 fast) was not added
+  to the flow. In the trial above, ``read_spef -corner fast`` left the shift
+  and BIST fast scenes without wires, and a flow whose scenes are not all
+  annotated is worse than a nominal one with a margin.
+
+The margins then follow from the optimism that is left without the spread:
+up to 0.215 ns of setup below 2 ns of slack and 0.049 ns of hold below
+0.2 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Setting
      - Stage
-     - Now (ns)
-     - Proposed (ns)
+     - Before (ns)
+     - After (ns)
      - Reason
    * - ``setup_slack_margin``
      - placement
      - 0.0
      - 0.0
-     - estimates before the tree, repaired again later, not measured here
+     - estimates before the tree, repaired again later, not correlated
    * - ``setup_repair_margin``
      - clock tree, global route
      - 0.05
      - 0.05
-     - estimates, not measured here
+     - estimates, not correlated
    * - ``hold_slack_margin``
      - clock tree, global route, ECO
      - 0.1
-     - 0.05
-     - 0.016 ns of hold optimism is left below 0.2 ns once the fast corner
-       reads its own capacitance. Keep 0.1 while it reads the nominal file,
-       with which SRAM inputs read up to 0.049 ns better than at sign-off.
+     - 0.1
+     - twice the 0.049 ns of hold optimism at the SRAM inputs
    * - ``eco_setup_margin``
      - ECO on extracted wires
      - 0.2
-     - 0.1
-     - 0.019 ns of setup optimism is left below 2 ns once the port nets are
-       dropped and the slow corner is scaled. The final route after the ECO
-       took another 0.04 ns of the worst slack (+0.242 to +0.202 ns), so
-       0.06 ns of the margin is spoken for. Keep 0.2 without the scaling,
-       under which the optimism reaches 0.215 ns.
+     - 0.25
+     - above the 0.215 ns of setup optimism without the corner spread
 
 Before and after
 ----------------
 
-The row for the next layout is left empty until that layout has been built
-with the changes above and signed off.
+The layout after the change is the one with spare cells, rebuilt with the
+new extraction (commit 534a364, ``final.def`` sha256 6aaf545d…). Its
+sign-off figures come from a partial run (``--only`` on the layout, logic
+and timing checks, all passing) of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -506,18 +509,32 @@ with the changes above and signed off.
      - Sign-off setup, slow (ns)
      - Flow hold, fast (ns)
      - Sign-off hold, fast (ns)
-   * - this layout (f05ad894…)
+   * - before (f05ad894…)
      - 0.0, 0.05, 0.1, 0.2
      - +0.202
      - +1.041
      - +0.145
      - +0.122
-   * - next layout
-     -
-     -
-     -
-     -
-     -
+   * - spare cells, old extraction (19173c63…)
+     - 0.0, 0.05, 0.1, 0.2
+     - +0.242
+     - +1.082
+     - +0.146
+     - +0.118
+   * - after (6aaf545d…)
+     - 0.0, 0.05, 0.1, 0.25
+     - +1.083
+     - +1.082
+     - +0.146
+     - +0.118
+
+The flow's worst setup slack is now within 1 ps of sign-off's. Its worst
+path is a FIFO read (``u_core.u_fifo.dout_b[23]``), the kind that led
+sign-off's list on the earlier layout, and the port and reset paths no
+longer lead its list (the worst of them, ``overflow``, has +2.55 ns). Hold
+still reads 0.028 ns better in the flow, inside its 0.1 ns margin. The ECO
+repaired less than before (cell area 1,894,136 um2 against 1,894,252),
+since the port paths no longer looked short of slack.
 
 Not checked
 -----------
