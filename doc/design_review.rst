@@ -4,7 +4,9 @@ Neva-FEP design review
 The plan was reviewed twice before design work began, each time
 independently of its authors. Each finding below is a case that was worked
 through the plan and shown to fail, and the design was changed as stated.
-R1 to R9 come from the first review, S1 to S5 from the second.
+R1 to R9 come from the first review, S1 to S5 from the second. C1 to C9
+come from a read of the first signed-off layout's documents and records,
+before the release. They changed no RTL.
 
 Bench runs are named by their ``+test`` value. Results are from the commit
 that the README's figures name: every bench run passes in Verilator and in
@@ -167,6 +169,89 @@ recorded in the runs folder.
        timed at both corners.
      - Sign-off timing in ``bist`` mode at the slow and fast corners:
        met.
-
-The bench run ``overflow`` answers no finding. It checks the drops,
-``DROP_COUNT``, the ``overflow`` pin and ``clear_status``.
+   * - C1
+     - medium
+     - The own IR drop and current density checks gave every net one
+       guessed toggle rate, so none of the flood, shift and BIST figures
+       was measured, and the flood power (100.3 mW) was far from
+       sign-off's.
+     - Activity comes from zero-delay simulations of the final netlist
+       (flood window of ``workload``, scan shift with random fill and
+       flush, a whole March pass of ``bist``), SRAM power from the
+       simulated access counts. A missing activity file fails the check.
+     - ``make check-power-grid`` in the release run: every rail and layer
+       within its limit (run record Power grid, release figures in the
+       README).
+   * - C2
+     - medium
+     - The kit's extra DRC rules had never run to the end on any layout.
+     - None needed: the rules were run to completion with the main rules.
+     - Run record The kit's extra DRC rules: 0 markers counted on the
+       layout before the spare cells and on the release layout.
+   * - C3
+     - medium
+     - Three mutants survived: two in BIST compare logic, which only a
+       failing memory reaches, and one in the test-mode reset bypass,
+       which no run drove.
+     - None in the design. The bench's own SRAM models can plant a stuck
+       bit in one macro during one BIST pass.
+     - Bench ``bist_faults`` (a line buffer, a bias map and the FIFO in
+       turn, exactly that macro's result bit set) and ``test_mode``:
+       pass. Mutants: 29 of 30 and 19 of 20 caught. Survivors 14
+       (test-mode reset of the ADC domain, seen only with ``test_mode``
+       and ``rst_n`` both high) and 97 (an ingress tag moment that the
+       guard times hide) are listed in the verification plan.
+   * - C4
+     - low
+     - The soft-reset sweep covered 12 of the 24 byte positions of a
+       packet, and no reset met each cycle of a transfer between clocks.
+     - None in the design.
+     - Bench ``resets``: all 24 byte positions, and resets at every cycle
+       of the ingress, SPI request and reset acknowledge transfers, at
+       their minimum length, alone and together, from a random start:
+       pass.
+   * - C5
+     - low
+     - Every tagged window held one level, so a mean was exact for any
+       count, and a fault in the sum or the count that kept their ratio
+       went unseen. ``adc_clk`` ran only slower than nominal.
+     - None in the design.
+     - Bench windows with differing samples, a lane bench with counts 0
+       to 20, full-scale values and a channel change in every cycle
+       (``make lane-bench``, in CI), and ``adc_clk`` 0.4% fast
+       (``processing`` seed 2) and slow (``marks`` seed 2): pass.
+   * - C6
+     - medium
+     - On the same layout the flow read +0.222 ns of setup slack and
+       sign-off +1.041 ns, so the flow's margins rested on nothing
+       measured.
+     - The flow's extraction counted the pad cells' pad pin metal as wire
+       (about 1.5 pF on each port net). It is now taken off, and the ECO
+       setup margin is 0.25 ns, above the 0.215 ns by which the flow's
+       nominal extraction is optimistic.
+     - Run record Timing correlation: flow +1.083 ns against sign-off
+       +1.082 ns on the release layout.
+   * - C7
+     - low
+     - Sign-off counted 29,930 excepted endpoints of 75,619 with no table
+       of what each exception covers and proves.
+     - None in the design.
+     - Specification, section Timing exceptions: every exception with
+       its modes, endpoint count and proof. The only one inside one
+       clock, the scan links, rests on the equivalence proof with
+       ``scan_en`` at 0 and the shift mode's hold timing.
+   * - C8
+     - low
+     - The layout had no spare cells, so a late fix would need a new
+       base layer set.
+     - 45 clusters of NAND, NOR, inverter, mux and flip-flop with their
+       ties (315 cells, 1.0%) placed by region.
+     - Floorplan, section Spare cells. Sign-off's structure, equivalence
+       and placement checks pass with them and ask for no entry.
+       Utilization 51.8%.
+   * - C9
+     - low
+     - The BIST result on the final netlist was shown only as a pass, with
+       no record of each macro's bit or of a failing one.
+     - None in the design.
+     - Run record Memory BIST on the final netlist.

@@ -88,9 +88,38 @@ the west and east edges). Bond pads are 70 x 70 um, and their centers lie
 The pad list view gives the same for every pad. Every core supply pad must
 be bonded, because the core grid is designed for current entering at all
 five pairs. We sized the grid for a peak of 100 mW at 1.32 V, about 76 mA
-a rail (Neva-FEP specification, section Power grid). Sign-off measured
-63.9 mW on the flood workload at the fast corner, 28.3 mW of it in the
-pads.
+a rail (Neva-FEP specification, section Power grid).
+
+The core draws the following at the fast corner (1.32 V, -40 C), from
+zero-delay simulations of the final netlist, with drop and current density
+at 1.25 times each workload's power. The figures come from the project's
+power-grid check of the release layout (run records Power grid and Sign-off
+runs). Each rail may drop 2% (26.4 mV), and each supply wire and via may
+carry 70% of the technology LEF's DC limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Core power
+     - Drop VDD / VSS at 1.25 x
+     - Worst current density at 1.25 x
+   * - flood, 115 MHz
+     - 37.9 mW (SRAMs 2.0 mW)
+     - 3.93 / 3.92 mV (0.30%)
+     - 24.3% (Metal1, VSS)
+   * - scan shift, 25 MHz (the peak)
+     - 38.3 mW (SRAMs 7.8 mW)
+     - 3.01 / 2.52 mV (0.23%)
+     - 10.6% (Metal1, VDD)
+   * - memory BIST, 115 MHz
+     - 110.2 mW (SRAMs 75.0 mW)
+     - 8.92 / 7.53 mV (0.68%)
+     - 29.1% (Metal1, VDD)
+
+BIST draws the most, for the 45 us of a March pass, since every macro is
+accessed every cycle. The pads draw from their own supplies and are not in
+these figures (sign-off puts 28.3 mW in the pads during the flood).
 
 Power-up and reset
 ------------------
@@ -429,13 +458,15 @@ Known limits
   corner, so hold and power figures at the fast corner rest on the SRAMs'
   -55 C view. The SRAM views are the kit's abstract models, and figures
   that rest on them are estimates.
-- Every netlist simulation (memory BIST, scan shift and capture, reset) is
-  zero-delay with the kit's cell models. Timing rests on static analysis
-  alone, and no simulation with back-annotated delays was run.
-- The static drop and current density of the routed grid are being
-  remeasured, and are given in the run record Power grid: static drop and
-  current density once that is done. This page quotes no IR or EM figure
-  until then.
+- Every netlist simulation (memory BIST, scan shift and capture, reset,
+  and the activity runs of the power-grid check) is zero-delay, with the
+  kit's cell models and the project's own SRAM models, which read and
+  write as the kit's and can plant a stuck bit. Timing rests on static
+  analysis alone, and no simulation with back-annotated delays was run.
+  BIST timing at 115 MHz rests on the ``bist`` mode's static timing.
+- The IR drop and current density figures rest on zero-delay activity, so
+  glitch power is left out. The clock network's pins take the clock
+  definitions' activity, so gated branches count as running.
 - The timing views model function mode only, with the board's driver and
   load from the constraints. The model writer leaves out path exceptions
   given with ``-through`` or ``-to``, so the views can be tighter than the

@@ -1,0 +1,60 @@
+The kit's extra DRC rules
+=========================
+
+Routine sign-off runs check the GDS with the kit's main rules (591 rules
+and the density deck). The extra rules add 272 more, most of them front-end
+rules run flat on one core, and take most of the deck time on this die. A
+release run of over 10,000 cells leaves them out too. They are run on
+their own, outside CI, with the same configuration and the rule set chosen
+by a variable::
+
+    signoff run signoff/neva_fep.toml -D decks=full --only drc -j 4 \
+        --out build/signoff/drc_full
+
+The first attempt, in the first sign-off run, was stopped after 70 minutes
+in the extra rules. By then it had found three Metal1 fill spacing markers
+(M1Fil.b) in the project's own row fill, which was changed in the next run
+(record Sign-off runs).
+
+Runs to the end
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Cores
+     - Time
+     - Rules
+     - Markers counted
+     - Not counted
+   * - layout of commit a82309f (before the spare cells), sha256
+       0e4475f418e5eb43…
+     - 6
+     - 3,484 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
+   * - release layout (commit 534a364 and later, ``final.def`` sha256
+       6aaf545d…), GDS sha256 ecf5fda4… in the release build
+     - 4
+     - 3,661 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
+
+Both runs read the GDS against the database first (0 shapes missing, 0
+cells differ). The Pad.fR markers lie inside the kit's pad and bond pad
+cells, which sign-off notes and does not count. The front-end part of the
+extra rules (wells, active, poly, implants and their fill) ran for 53
+minutes on one core, and every other part was done 29 minutes into the
+run.
+
+The second run read the GDS built from the layout of commit 534a364 in a
+development folder, on 4 cores from 20:21 to 21:22 UTC. The clean build of
+commit 7ad28d8 gave the same ``final.def`` byte for byte, and its GDS
+equals the checked one record by record once the time stamps of the
+library and cell headers are left out (``scripts/gds_compare.py``, which
+reports DIFFERENT for the layouts before and after the extraction change).
+The later commits change no input of the layout, so every release run
+builds this same GDS.
