@@ -66,7 +66,8 @@ OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-re
 scan-sim-final:
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(BUILD)/scan_sim_final
 
-# SIGNOFF_FLAGS takes --record or --release for a run of record.
+# SIGNOFF_FLAGS takes --record or --release for a run of record, one at a
+# time: a release run compares its figures with the recorded ones.
 SIGNOFF_FLAGS ?=
 
 signoff: gds
