@@ -3,16 +3,16 @@ neva_fep,bench_event_cycles,48
 neva_fep,bench_flood_end_ns,637533
 neva_fep,bench_flood_start_ns,301313
 neva_fep,bench_pixel_rate_mpix,6.2501
-neva_fep,cell_area_um2,782186
+neva_fep,cell_area_um2,786847
 neva_fep,core_area_um2,3.65686e+06
 neva_fep,die_area_um2,7.106e+06
 neva_fep,excepted_endpoints,29930
 neva_fep,exceptions,30
-neva_fep,hold_slack_ns,0.122121
+neva_fep,hold_slack_ns,0.118158
 neva_fep,max_delays_ns,8.696
 neva_fep,period_ns,8.6955
-neva_fep,power_mw,63.9398
-neva_fep,setup_slack_ns,1.04125
+neva_fep,power_mw,63.8461
+neva_fep,setup_slack_ns,1.0818
 neva_fep,synth_cells,31364
 neva_fep,timed_endpoints,75619
-neva_fep,wire_length_um,3.03957e+06
+neva_fep,wire_length_um,3.0586e+06
