@@ -110,6 +110,12 @@ in the tree, layout ``build/layout/final.def`` with sha256 19173c639471aa20
 (x, y) in um. The drop is the worst cell supply pin of the rail, and the
 current is the worst segment of each layer or via class.
 
+The check was run again on the release layout (commit 7ad28d8, ``final.def``
+sha256 6aaf545d…, the spare cells with the new port-net extraction), in
+``make signoff`` of the recorded sign-off run's build. Every power there is
+within 0.01 mW of the tables below and every drop and share is the same
+(flood 37.87 mW, shift 38.34 mW, BIST 110.21 mW).
+
 Scan shift draws 38.34 mW, 1.2% more than the flood, so scan shift is the
 peak. The flood has the larger drop. Every figure passes with room.
 

@@ -125,3 +125,60 @@ it), TM2.bR 0 violations, clock report pass, utilization 51.7%, reset check
 pass, scan shift pass on the final netlist, and IR drop at 1.25 x peak of
 0.96% (BIST), 0.71% (flood) and 0.22% (shift) with current density within
 its limit.
+
+Fourth run (recorded), the release layout
+-----------------------------------------
+
+Layout of commit 7ad28d8, with the spare cells and the flow's new port-net
+extraction, built by ``make`` in a fresh clone with an empty build folder
+(15.5 minutes). ``signoff run signoff/neva_fep.toml --record`` took 28
+minutes on 8 cores and wrote ``runs/signoff.csv``, committed as c2471d0. A
+first try that gave ``--release`` and ``--record`` together stopped at once
+(``SIGNOFF ERROR: CI and releases compare figures with the record``), so the
+release run is a run of its own. The check lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  bench        17 of 17 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 67 s
+    PASS  antenna      1 of 1 items passed, 67 s
+    PASS  grid         11 of 11 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 134 s
+    PASS  electrical   28 of 28 items passed, 139 s
+    PASS  corners      15 of 15 items passed, 152 s
+    PASS  slack        63 of 63 items passed, 154 s
+    PASS  crossings    13 of 13 items passed, 168 s
+    PASS  equiv        6 of 6 items passed, 171 s
+    PASS  macros       11 of 11 items passed, 177 s
+    PASS  coverage     3 of 3 items passed, 183 s
+    PASS  constrained  26 of 26 items passed, 227 s
+    PASS  clocks       33 of 33 items passed, 229 s
+    PASS  exceptions   3 of 3 items passed, 231 s
+    PASS  sdc          34 of 34 items passed, 238 s
+    PASS  routing      6 of 6 items passed, 403 s
+    PASS  power        5 of 5 items passed, 626 s
+    PASS  mutants      2 of 2 items passed, 714 s
+    PASS  gatesim      24 of 24 items passed, 727 s
+    PASS  ir           2 of 2 items passed, 741 s
+    PASS  rtl          7 of 7 items passed, 771 s
+    PASS  lvs          25 of 25 items passed, 1315 s
+    PASS  drc          3 of 3 items passed, 1684 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS neva_fep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Against the third run, setup slack rose from +1.041 to +1.082 ns and hold
+fell from +0.122 to +0.118 ns, cell area rose by 4,661 um2 (spare cells)
+and power fell from 63.94 to 63.85 mW. The own checks of ``make signoff``
+on the same build all passed: TM2.bR 0 violations, clock report pass,
+utilization 51.8%, reset check pass, scan shift pass on the final netlist,
+and IR drop and current density from simulated activity within their
+limits (flood 0.30%, shift 0.23%, BIST 0.68% at 1.25 x; worst density
+29.1% on Metal1 in BIST). The kit's extra DRC rules ran to the end on the
+same layout on their own (run record The kit's extra DRC rules).
