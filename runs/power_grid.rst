@@ -113,8 +113,11 @@ current is the worst segment of each layer or via class.
 The check was run again on the release layout (commit 7ad28d8, ``final.def``
 sha256 6aaf545d…, the spare cells with the new port-net extraction), in
 ``make signoff`` of the recorded sign-off run's build. Every power there is
-within 0.01 mW of the tables below and every drop and share is the same
-(flood 37.87 mW, shift 38.34 mW, BIST 110.21 mW).
+within 0.01 mW of the tables below (flood 37.87 mW, shift 38.34 mW, BIST
+110.21 mW), the worst drops of both rails are the same, and so is each
+workload's worst current density (24.3%, 10.6%, 29.1%). Other shares moved
+a little (shift, VSS Metal1: 9.0% against 9.2%); they were not compared one
+by one.
 
 Scan shift draws 38.34 mW, 1.2% more than the flood, so scan shift is the
 peak. The flood has the larger drop. Every figure passes with room.
