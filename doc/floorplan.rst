@@ -325,7 +325,9 @@ tie nets ``spare_<region>_<n>_low`` and ``_high``. The gates and ties are
 marked dont-touch, so repair leaves them alone. The flip-flops are left
 free, because a dont-touch flop stops the clock tree builder, and the tree
 step skips them, since their clock is tied. The flip-flop passes the
-equivalence check of the placed netlist, so each cluster has one. A spare
+equivalence check of the placed netlist, so each cluster has one. Sign-off's
+structure, equivalence and placement checks pass with the spares and ask for
+no ``[[allow]]`` entry, so the configuration lists none. A spare
 flop is not on a scan chain.
 
 The regions are found by querying each block's registers by instance name.
