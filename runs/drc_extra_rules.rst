@@ -36,7 +36,7 @@ Runs to the end
      - 0
      - 852 Pad.fR markers where a bond pad meets its I/O cell
    * - release layout (commit 534a364 and later, ``final.def`` sha256
-       6aaf545d…), GDS sha256 ecf5fda4… in the release build
+       6aaf545d…)
      - 4
      - 3,661 s
      - 863 and density
@@ -51,10 +51,9 @@ minutes on one core, and every other part was done 29 minutes into the
 run.
 
 The second run read the GDS built from the layout of commit 534a364 in a
-development folder, on 4 cores from 20:21 to 21:22 UTC. The clean build of
-commit 7ad28d8 gave the same ``final.def`` byte for byte, and its GDS
-equals the checked one record by record once the time stamps of the
-library and cell headers are left out (``scripts/gds_compare.py``, which
-reports DIFFERENT for the layouts before and after the extraction change).
-The later commits change no input of the layout, so every release run
-builds this same GDS.
+development folder, on 4 cores from 20:21 to 21:22 UTC. The clean builds of
+commit 7ad28d8 (the recorded run) and c2471d0 (the release run) gave the
+same ``final.def`` byte for byte, and their GDS files equal the checked one
+record by record once the time stamps of the library and cell headers are
+left out (``scripts/gds_compare.py``, which reports DIFFERENT for the
+layouts before and after the extraction change).
