@@ -379,8 +379,8 @@ Running the bench
 ``make bench-verilator`` builds and runs the bench in Verilator, which
 sign-off uses. Both print one line for each run with its time, and keep the
 logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
-bench, with its log in ``build/lane_bench/``. The commands are in
-``tools/``.
+bench, with its log in ``build/lane_bench/``, and CI runs it after the
+sign-off command's function checks. The commands are in ``tools/``.
 
 All twelve runs together take about 16 ms of simulated time and must stay
 under 40 s of wall time in Verilator, because the gate simulations and the
