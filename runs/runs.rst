@@ -129,3 +129,23 @@ macros; utilization is over the core.
      - 0
      - 1,894,136 (51.8%)
      - Timing correlation between the flow and sign-off
+   * - sign-off, fourth run (recorded)
+     - 7ad28d8
+     - SIGNOFF PASS
+     - +1.082
+     - 0
+     - +0.118
+     - 
+     - 0
+     - 1,894,136 (51.8%)
+     - Sign-off runs
+   * - Release 1.0, fresh clone
+     - c2471d0
+     - SIGNOFF PASS (release)
+     - +1.082
+     - 0
+     - +0.118
+     - 
+     - 0
+     - 1,894,136 (51.8%)
+     - Sign-off runs, section Release 1.0

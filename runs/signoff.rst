@@ -182,3 +182,83 @@ and IR drop and current density from simulated activity within their
 limits (flood 0.30%, shift 0.23%, BIST 0.68% at 1.25 x; worst density
 29.1% on Metal1 in BIST). The kit's extra DRC rules ran to the end on the
 same layout on their own (run record The kit's extra DRC rules).
+
+Release 1.0
+-----------
+
+Commit c2471d0, in a fresh clone beside the locked limits, with an empty
+build folder and 8 threads. ``make`` ran from 21:42:39 to 22:00:55 UTC
+(18 minutes, synthesis to GDS and every hand-off view) and gave the same
+``final.def`` (sha256 6aaf545d…) and ``final.v`` (e118b274…) as the
+recorded run. Its GDS equals the one on which the extra DRC rules ran, time
+stamps aside. ``make signoff SIGNOFF_FLAGS=--release`` then ran from
+22:00:56 to 22:35:55 (35 minutes, the sign-off command and every own check)
+and exited 0::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    6 of 6 items passed, 37 s
+    PASS  placement    3 of 3 items passed, 49 s
+    PASS  bench        17 of 17 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 82 s
+    PASS  grid         11 of 11 items passed, 121 s
+    PASS  parasitics   3 of 3 items passed, 132 s
+    PASS  electrical   28 of 28 items passed, 134 s
+    PASS  slack        63 of 63 items passed, 145 s
+    PASS  corners      15 of 15 items passed, 150 s
+    PASS  crossings    13 of 13 items passed, 161 s
+    PASS  equiv        6 of 6 items passed, 162 s
+    PASS  macros       11 of 11 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 172 s
+    PASS  clocks       33 of 33 items passed, 225 s
+    PASS  constrained  26 of 26 items passed, 226 s
+    PASS  sdc          34 of 34 items passed, 226 s
+    PASS  exceptions   3 of 3 items passed, 226 s
+    PASS  routing      6 of 6 items passed, 377 s
+    PASS  power        5 of 5 items passed, 614 s
+    PASS  rtl          7 of 7 items passed, 714 s
+    PASS  ir           2 of 2 items passed, 720 s
+    PASS  gatesim      24 of 24 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 755 s
+    PASS  lvs          25 of 25 items passed, 1320 s
+    PASS  drc          3 of 3 items passed, 1712 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS neva_fep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The drc check noted ``the kit's extra rules were not run: this is a release
+of over 10,000 cells``; they ran to the end on their own on this layout
+(run record The kit's extra DRC rules). The figures equal the recorded
+ones (``record`` passed): setup +1.082 ns, hold +0.118 ns, power 63.85 mW,
+static drop 0.25%, utilization 51.8%, lines 98.8%, branches 96.9%, mutants
+29 of 30 and 19 of 20.
+
+The own checks after it all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - TopMetal2 spacing TM2.bR
+     - 0 violations
+   * - IR drop at 1.25 x, fast corner, simulated activity
+     - flood 3.93 / 3.92 mV (0.30%), shift 3.01 / 2.52 mV (0.23%), BIST
+       8.92 / 7.53 mV (0.68%), VDD / VSS, limit 2%
+   * - power behind those drops
+     - flood 37.87 mW, shift 38.34 mW (the peak), BIST 110.21 mW
+   * - current density at 1.25 x
+     - worst 24.3% flood, 10.6% shift, 29.1% BIST (Metal1), limit 70%
+   * - clock report
+     - pass
+   * - utilization
+     - 51.8% (50% to 54%)
+   * - four-state reset of the final netlist
+     - pass
+   * - scan shift of the final netlist
+     - pass, 8 chains of 897 to 898 flops
