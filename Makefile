@@ -12,10 +12,33 @@ SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
 .PHONY: all rtl bench synth floorplan place cts route eco finish gds views signoff ci clean scan-sim-final
 
-all: gds views
+# Release 1.1 is the 1.0 layout with every SRAM enable held low in scan
+# shift, made in metal only (eco/). The 1.0 database is built as before and
+# is the base of the ECO. A make run with RELEASE=1.1 builds the 1.1 layout,
+# views and checks in $(BUILD)/eco by the same rules, with the ECO stages in
+# place of the flow's stages.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.1)
+LAYOUT_DIR     := $(BUILD)/eco/layout
+VIEWS_DIR      := $(BUILD)/eco/views
+POWER_DIR      := $(BUILD)/eco/power
+RESET_DIR      := $(BUILD)/eco/reset_sim
+SCAN_FINAL_DIR := $(BUILD)/eco/scan_sim_final
+SCAN_FLAGS     := --sram-enables-held
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+OWN_EXTRA      := check-masks
+else ifneq ($(RELEASE),1.0)
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1
+
+# The 1.0 layout first, since it is the ECO's base
+all: gds views eco-synth
+	$(ECO_MAKE) gds views
 
 include tools/tools.mk
 include make/power.mk make/views.mk
+include tools/eco_bench.mk
 
 # ---- GDS ----
 BONDPAD_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -57,22 +80,38 @@ check-utilization:
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(core|cells|macros|left out|utilization)' $(LAYOUT_DIR)/utilization.log; exit $$status
 
+# The 1.1 masks against 1.0: only Metal1 to Metal4 and their vias may differ,
+# and every front-end layer, Via4 and the metals above must be equal.
+.PHONY: check-masks
+check-masks: $(LAYOUT_DIR)/final.gds
+	python3 scripts/gds_layer_compare.py $(BUILD)/layout/final.gds $< --upper-metals --equal Via4
+
 # ---- sign-off ----
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
-# failed.
-OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final
+# failed. `signoff` signs off release 1.1; `signoff-1.0` runs the 1.0
+# configuration on its own layout.
+OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final $(OWN_EXTRA)
 
+SCAN_FINAL_DIR ?= $(BUILD)/scan_sim_final
 scan-sim-final:
-	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(BUILD)/scan_sim_final
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(SCAN_FINAL_DIR) SCAN_FLAGS=$(SCAN_FLAGS)
 
 # SIGNOFF_FLAGS takes --record or --release for a run of record, one at a
 # time: a release run compares its figures with the recorded ones.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS  ?=
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-signoff: gds
+.PHONY: signoff-1.0 signoff-run
+signoff: all
+	$(ECO_MAKE) signoff-run
+
+signoff-1.0: gds
+	$(MAKE) signoff-run
+
+signoff-run:
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
