@@ -1,6 +1,36 @@
-// SRAM macros for the scan test: read data held at 0
+// SRAM macros for the scan test: read data held at 0, enable edges counted
 // The memories are tested by BIST, not by the chains. The kit's models read X
 // from unwritten words, which the capture would load into the chains.
+
+// Edges of one enable pin while the bench holds scan_en high. The step in
+// which scan_en rises is left out, since a gated enable falls in that step.
+// Clock edges that find the enable unknown are counted apart.
+module sram_enable_edges #(
+    parameter string PIN = "A_MEN"
+) (
+    input clk,
+    input enable
+);
+  int unsigned edges = 0;
+  int unsigned unknown = 0;
+  realtime scan_since = 0.0;
+  logic last = 1'bx;
+
+  always @(scan_shift_tb.scan_en)
+    if (scan_shift_tb.scan_en === 1'b1) scan_since = $realtime;
+
+  always @(enable) begin
+    if (scan_shift_tb.scan_en === 1'b1 && $realtime > scan_since
+        && !$isunknown(last) && !$isunknown(enable) && enable !== last)
+      edges++;
+    if (!$isunknown(enable)) last = enable;
+  end
+
+  always @(posedge clk)
+    if (scan_shift_tb.scan_en === 1'b1 && $isunknown(enable)) unknown++;
+
+  final $display("SRAM_ENABLE %m pin %s edges %0d unknown %0d", PIN, edges, unknown);
+endmodule
 
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
     input         A_CLK,
@@ -22,6 +52,9 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     input  [31:0] A_BIST_BM
 );
   assign A_DOUT = '0;
+
+  sram_enable_edges #(.PIN("A_MEN")) u_a_men (.clk(A_CLK), .enable(A_MEN));
+  sram_enable_edges #(.PIN("A_BIST_MEN")) u_a_bist_men (.clk(A_BIST_CLK), .enable(A_BIST_MEN));
 endmodule
 
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
@@ -62,4 +95,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 );
   assign A_DOUT = '0;
   assign B_DOUT = '0;
+
+  sram_enable_edges #(.PIN("A_MEN")) u_a_men (.clk(A_CLK), .enable(A_MEN));
+  sram_enable_edges #(.PIN("B_MEN")) u_b_men (.clk(B_CLK), .enable(B_MEN));
+  sram_enable_edges #(.PIN("A_BIST_MEN")) u_a_bist_men (.clk(A_BIST_CLK), .enable(A_BIST_MEN));
+  sram_enable_edges #(.PIN("B_BIST_MEN")) u_b_bist_men (.clk(B_BIST_CLK), .enable(B_BIST_MEN));
 endmodule
