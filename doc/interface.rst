@@ -99,7 +99,7 @@ Every signal pad is a kit I/O cell. Inputs are ``sg13g2_IOPadIn``, outputs
      - in
      - west
      - none
-     - scan shift enable, used only when test_mode is 1
+     - scan shift enable; 0 in use, because it holds every SRAM enable low
    * - ``frame_sync``
      - in
      - east
@@ -600,3 +600,48 @@ Shared resources
      - the packet is finished with its own data, then the FIFO is cleared
    * - ``clear_status`` and a new drop in one cycle
      - ``overflow`` stays set
+
+Test mode
+---------
+
+``test_mode`` is 1 for scan test only. While it is 1, ``clk`` clocks every
+flip-flop: ``adc_clk`` and ``spi_sck`` are replaced by ``clk`` inside the
+chip, and ``ccd_clk`` and ``evt_clk`` carry ``clk``. The eight scan chains
+enter on ``adc_data[7:0]`` and leave on ``evt_data[7:0]``. With ``scan_en``
+at 1 they shift, and with ``scan_en`` at 0 every flip-flop takes its
+functional input (capture).
+
+Every reset follows ``rst_n`` directly in test mode, without the reset
+synchronizers. ``rst_n`` low clears every flip-flop as in use. While
+``rst_n`` is high, the ADC capture, the pipeline (ingress, lanes and
+packetizer) and the SPI frame logic are out of reset whatever
+``CTRL.soft_reset``, BIST and ``spi_cs_n`` say, and they run on ``clk``
+from the state they are in. Test mode itself clears nothing. A pulse on
+``test_mode`` with ``rst_n`` high and ``scan_en`` at 0 leaves the
+registers, ``STATUS``, ``DROP_COUNT``, ``EVENT_COUNT`` and ``overflow`` as
+they were, apart from what the pipeline does meanwhile, which is nothing
+once the sequencer stands or holds and every event has been sent. When
+``test_mode`` falls, the resets of use apply again at once, so with
+``CTRL.soft_reset`` at 1 the ADC capture and the pipeline return to reset.
+
+Because ``spi_cs_n`` no longer clears the SPI frame logic, that logic takes
+``spi_mosi`` at every ``clk`` edge from the moment ``test_mode`` rises, as
+in a frame. The first word is complete at the 56th edge, so a shorter pulse
+with ``spi_mosi`` at 0 makes no register access and keeps ``spi_miso`` at 0.
+
+SRAMs in scan test
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM enable, ``A_MEN`` and ``B_MEN`` of the macros and the BIST
+enables, is held low while ``scan_en`` is 1. Shift therefore neither reads
+nor writes a macro, and the line buffers, bias maps and event FIFO keep
+their contents through it. Capture is not covered: with ``scan_en`` at 0
+the enable logic drives the macros from the captured flip-flops as in use,
+so a capture cycle can read or write any macro. A test that must keep the
+bias maps asserts ``rst_n`` before ``scan_en`` falls, so that no capture
+cycle starts from a shifted state.
+
+Release 1.0 did not hold the enables. Scan data in the enable registers
+drove them during shift, so the macros were read and written at random and
+shift overwrote the line buffers, bias maps and event FIFO. After scan test
+of a 1.0 chip the host reloads the bias maps.
