@@ -116,12 +116,15 @@ signoff-run:
 	exit $$status
 
 # ---- continuous integration ----
-# Bench and lane bench on the RTL, the flow through placement, equivalence of the placed
+# Function checks of both releases (the 1.1 ones on the patched copy), lane
+# bench on the RTL, the flow through placement, equivalence of the placed
 # netlist, the early sign-off of its constraints and the floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS)
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml --only $(SIGNOFF_CI_CHECKS)
 	$(MAKE) lane-bench
 	$(MAKE) place check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_place.v

@@ -628,6 +628,10 @@ Because ``spi_cs_n`` no longer clears the SPI frame logic, that logic takes
 ``spi_mosi`` at every ``clk`` edge from the moment ``test_mode`` rises, as
 in a frame. The first word is complete at the 56th edge, so a shorter pulse
 with ``spi_mosi`` at 0 makes no register access and keeps ``spi_miso`` at 0.
+When ``test_mode`` falls, ``spi_cs_n`` clears the frame logic again, so
+``spi_cs_n`` must be high at that moment and stay high for 100 ns after
+it, as after ``rst_n``. A frame that starts earlier continues from the bits
+taken in test mode.
 
 SRAMs in scan test
 ~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 diff --git a/tb/neva_fep_tb.sv b/tb/neva_fep_tb.sv
-index 1578f8d..00f14ec 100644
+index 247916d..bd064b2 100644
 --- a/tb/neva_fep_tb.sv
 +++ b/tb/neva_fep_tb.sv
 @@ -377,23 +377,27 @@ module neva_fep_tb;
@@ -39,7 +39,7 @@ index 1578f8d..00f14ec 100644
      fep_model::seq_table[first + 7] = step_entry(first + 7, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 2,
                                                   first, 1);
    endfunction
-@@ -2074,6 +2078,25 @@ module neva_fep_tb;
+@@ -2074,6 +2078,31 @@ module neva_fep_tb;
      wait_holding();
      drain(2000.0);
      check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after recovery");
@@ -53,6 +53,12 @@ index 1578f8d..00f14ec 100644
 +    repeat (40)
 +      @(negedge clk);
 +    test_mode = 0;
++
++    // Hold spi_cs_n high for a while after test_mode falls, because only
++    // then does the frame logic clear. A frame started in the same instant
++    // would go on from the bits taken in test mode in one simulator and
++    // start clean in another.
++    spi_idle_from = $realtime;
 +    check_status(value[5:0], 6'b111111, "after a test_mode pulse");
 +    check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after a test_mode pulse");
 +
@@ -65,7 +71,7 @@ index 1578f8d..00f14ec 100644
    endtask
  
    // ------------------------------------------------------------- marks run
-@@ -2120,6 +2143,12 @@ module neva_fep_tb;
+@@ -2120,6 +2149,12 @@ module neva_fep_tb;
      fep_model::stretch_add = 4;
      fep_model::stretch_modulus = 5;
      directed_frame(4, 5, 12, 12, 12, 12, 4);
@@ -78,7 +84,7 @@ index 1578f8d..00f14ec 100644
      fep_model::seq_table[24] = step_entry(24, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 1, 0, 0);
      fep_model::seq_table[25] = step_entry(25, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 1, 1, 2);
      fep_model::seq_table[26] = step_entry(26, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 1, 0, 3);
-@@ -2144,7 +2173,9 @@ module neva_fep_tb;
+@@ -2144,7 +2179,9 @@ module neva_fep_tb;
        work(DO_IMAGE, offset, 20000, 40000);
        load_settings();
        load_bias(frame_columns);
