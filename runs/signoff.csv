@@ -16,3 +16,20 @@ neva_fep,setup_slack_ns,1.0818
 neva_fep,synth_cells,31364
 neva_fep,timed_endpoints,75619
 neva_fep,wire_length_um,3.0586e+06
+neva_fep-eco,bench_event_cycles,48
+neva_fep-eco,bench_flood_end_ns,637533
+neva_fep-eco,bench_flood_start_ns,301313
+neva_fep-eco,bench_pixel_rate_mpix,6.2501
+neva_fep-eco,cell_area_um2,786847
+neva_fep-eco,core_area_um2,3.65686e+06
+neva_fep-eco,die_area_um2,7.106e+06
+neva_fep-eco,excepted_endpoints,29930
+neva_fep-eco,exceptions,30
+neva_fep-eco,hold_slack_ns,0.121059
+neva_fep-eco,max_delays_ns,8.696
+neva_fep-eco,period_ns,8.6955
+neva_fep-eco,power_mw,63.8513
+neva_fep-eco,setup_slack_ns,1.08167
+neva_fep-eco,synth_cells,31452
+neva_fep-eco,timed_endpoints,75619
+neva_fep-eco,wire_length_um,3.06202e+06
