@@ -6,7 +6,9 @@ independently of its authors. Each finding below is a case that was worked
 through the plan and shown to fail, and the design was changed as stated.
 R1 to R9 come from the first review, S1 to S5 from the second. C1 to C9
 come from a read of the first signed-off layout's documents and records,
-before the release. They changed no RTL.
+before the release. They changed no RTL. E1 to E5 come from an independent
+review of the plan for release 1.1 (Neva-FEP specification, section
+Release 1.1), made before that change was built.
 
 Bench runs are named by their ``+test`` value. Results are from the commit
 that the README's figures name: every bench run passes in Verilator and in
@@ -255,3 +257,55 @@ recorded in the runs folder.
        no record of each macro's bit or of a failing one.
      - None in the design.
      - Run record Memory BIST on the final netlist.
+   * - E1
+     - high
+     - A new bench run for the 1.1 change fails sign-off's design and bench
+       checks, since the bench already has the twelve runs that sign-off
+       allows and may not look at macro pins inside the chip.
+     - The existing ``test_mode`` run is extended in the patched bench:
+       bias maps loaded, 400 cycles of shift with the ADC pads toggling,
+       reset, test mode left, maps read back unchanged.
+     - Passes on the 1.1 RTL and on the 1.1 synthesized and final
+       netlists (sign-off gatesim); fails on the 1.0 final netlist with
+       two of 32 words changed in every map (run record Release 1.1 ECO).
+   * - E2
+     - high
+     - A ``scan_en`` tap chosen by distance alone lands on a net that
+       already drives 8 loads, or ahead of the shift hold repair, so
+       ``electrical`` or shift hold at the fast corner fails, and no
+       buffer may be added.
+     - The ECO script chooses each tap by query among ``scan_en`` nets
+       with fewer than 8 loads and a late enough arrival. ``bist_men`` is
+       gated once at its register, so 15 gates serve 28 pins.
+     - Sign-off ``electrical`` (worst fanout 8) and ``slack`` (hold
+       +0.121 ns at the fast corner, 1.0: +0.118 ns); the ECO stage's
+       table of each tap's loads. No delay inverters were needed.
+   * - E3
+     - high
+     - Incremental routing on the routed database moves neighbouring nets
+       and clock trunks on every layer up to TopMetal1, so ``[frozen]
+       layers`` fails.
+     - Every untouched net is held as special wiring in a scratch session
+       from the DEF, and only the changed nets are routed, on Metal2 to
+       Metal4.
+     - Sign-off ``frozen`` holds Via4 to TopMetal2; the per-layer GDS
+       comparison finds only Metal2 to Metal4, Via1 to Via3 and their
+       fill changed. 41,993 held nets are byte-identical in the DEF.
+   * - E4
+     - high
+     - The route and ECO stages repair antennas with diodes, and a diode
+       on a lengthened enable net is a new cell with front-end layers.
+     - The patch inserts no diode. An antenna is fixed by a layer change
+       or a nearer spare.
+     - Sign-off ``antenna`` and ``frozen`` (no cell added) pass, the
+       router's antenna check finds 0, and the mask comparison holds every
+       front-end layer equal.
+   * - E5
+     - medium
+     - Sign-off's record check fails for a new configuration name, and
+       ``--record`` cannot be combined with ``--release``. The plan also
+       timed all three modes at 115 MHz, where shift runs at 40 ns.
+     - The 1.1 configuration is recorded once and released in a separate
+       run. Modes are stated with their own clocks.
+     - The recorded and release runs of ``neva_fep-eco`` (run record
+       Sign-off runs).

@@ -372,6 +372,45 @@ the register file, and the port clusters stand among the ADC capture and
 event transmitter logic. Utilization of the routed chip rose from 51.7% to
 51.8% with them.
 
+Release 1.1 uses 20 of the 315 spare cells, from 14 of the 45 clusters,
+for the 15 gates that hold the SRAM enables low in scan shift (Neva-FEP
+specification, section Release 1.1). A gate is the cluster's mux2, with
+the enable on ``A0``, the low tie left on ``A1`` and a ``scan_en`` net on
+``S``, or, where that cannot be used, the cluster's inverter and NOR2,
+with the inverted enable and ``scan_en`` on the NOR2. Four mux2 cells
+(``control_3``, ``control_12``, ``lane0_5`` and ``lane1_5``) have their
+output pin under routed Metal2 that leaves no room for a via, and in
+``lane1_9`` the mux2 already gates the other FIFO enable. No cell was moved, and the used
+cells stay dont-touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters used
+     - Gates
+     - Enables gated
+   * - lane 0
+     - 0, 3, 5, 8, 10
+     - 4 mux2, 1 inverter and NOR2
+     - line buffers of lane 0, bias map 0
+   * - lane 1
+     - 0, 1, 5, 7, 9, 10
+     - 5 mux2, 2 inverter and NOR2
+     - line buffers of lane 1, bias map 2, both FIFO enables
+   * - bias maps
+     - 1
+     - 1 mux2
+     - ``bist_men`` at its register
+   * - control
+     - 3, 12
+     - 2 inverter and NOR2
+     - bias maps 1 and 3
+
+The gates added 3,424 um of routed wire on Metal2 to Metal4, at most
+407 um for one gate. The run record Release 1.1 ECO in the runs folder
+lists each gate with its cells, ``scan_en`` tap and wire.
+
 Checks
 ------
 

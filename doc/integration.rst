@@ -93,9 +93,10 @@ a rail (Neva-FEP specification, section Power grid).
 The core draws the following at the fast corner (1.32 V, -40 C), from
 zero-delay simulations of the final netlist, with drop and current density
 at 1.25 times each workload's power. The figures come from the project's
-power-grid check of the release layout (run records Power grid and Sign-off
-runs). Each rail may drop 2% (26.4 mV), and each supply wire and via may
-carry 70% of the technology LEF's DC limit.
+power-grid check of the release 1.1 layout (run record Power grid on the
+1.1 layout), and the last scan shift row from that of the 1.0 layout (run
+records Power grid and Sign-off runs). Each rail may drop 2% (26.4 mV), and
+each supply wire and via may carry 70% of the technology LEF's DC limit.
 
 .. list-table::
    :header-rows: 1
@@ -104,22 +105,29 @@ carry 70% of the technology LEF's DC limit.
      - Core power
      - Drop VDD / VSS at 1.25 x
      - Worst current density at 1.25 x
-   * - flood, 115 MHz
+   * - flood, 115 MHz (the peak)
      - 37.9 mW (SRAMs 2.0 mW)
      - 3.93 / 3.92 mV (0.30%)
      - 24.3% (Metal1, VSS)
-   * - scan shift, 25 MHz (the peak)
-     - 38.3 mW (SRAMs 7.8 mW)
-     - 3.01 / 2.52 mV (0.23%)
-     - 10.6% (Metal1, VDD)
+   * - scan shift, 25 MHz
+     - 30.9 mW (SRAMs 0.26 mW)
+     - 2.51 / 2.15 mV (0.19%)
+     - 9.8% (Metal1, VDD)
    * - memory BIST, 115 MHz
      - 110.2 mW (SRAMs 75.0 mW)
      - 8.92 / 7.53 mV (0.68%)
      - 29.1% (Metal1, VDD)
+   * - scan shift, 25 MHz, release 1.0
+     - 38.3 mW (SRAMs 7.8 mW)
+     - 3.01 / 2.52 mV (0.23%)
+     - 10.6% (Metal1, VDD)
 
 BIST draws the most, for the 45 us of a March pass, since every macro is
-accessed every cycle. The pads draw from their own supplies and are not in
-these figures (sign-off puts 28.3 mW in the pads during the flood).
+accessed every cycle. Of the other two loads the flood draws more. In
+release 1.0 scan shift drew 1.2% more than the flood, because shift read
+and wrote the SRAMs at random (section Scan test). The pads draw from
+their own supplies and are not in these figures (sign-off puts 28.3 mW in
+the pads during the flood).
 
 Power-up and reset
 ------------------
@@ -332,6 +340,17 @@ it. The other inputs (``adc_clk``, ``adc_sync``, ``adc_data``,
 then, applied within 8 ns after the rising edge of ``clk``. The outputs
 change after that edge and are valid 8 ns before the next one.
 
+In release 1.1 every SRAM enable is held low while ``scan_en`` is 1, so
+shift neither reads nor writes a macro, and the line buffers, bias maps
+and event FIFO keep their contents through it. Capture can still change
+them. With ``scan_en`` at 0 the macros are driven from the captured state
+as in use, so each capture cycle may read or write any of them. A test after which
+the chip must keep its bias maps asserts ``rst_n`` before ``scan_en``
+falls, so that no capture cycle starts from a shifted state. Release 1.0
+has no such gates. Its shift reads and writes the macros at random, so
+after scan test of a 1.0 chip the host reloads the bias maps, as after
+BIST (Neva-FEP interface, section Test mode).
+
 A full load or unload of the longest chain takes 898 shift clocks, 35.9 us
 at 25 MHz. The scan description view lists each chain's flops in shift
 order.
@@ -339,10 +358,15 @@ order.
 Hand-off views
 --------------
 
-``make views`` builds every view from the signed-off layout into
-``build/views/``. Each file is also a make target of its own, for example
-``make build/views/neva_fep_pads.csv``. A view that fails its check is not
-written, and make stops there.
+``make`` builds the views of both releases, each from its own signed-off
+layout. Those of release 1.1 come from the ECO layout and go to
+``build/eco/views/``. Those of release 1.0 remain in ``build/views/``,
+built from the 1.0 layout as before. ``make views`` builds only the 1.0 set
+and ``make RELEASE=1.1 views`` only the 1.1 set. Each file is also a make
+target of its own, for example ``make build/views/neva_fep_pads.csv`` or
+``make RELEASE=1.1 build/eco/views/neva_fep_pads.csv``. Both sets hold the
+files below. A view that fails its check is not written, and make stops
+there.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +485,12 @@ Known limits
 - Every netlist simulation (memory BIST, scan shift and capture, reset,
   and the activity runs of the power-grid check) is zero-delay, with the
   kit's cell models and the project's own SRAM models, which read and
-  write as the kit's and can plant a stuck bit. Timing rests on static
-  analysis alone, and no simulation with back-annotated delays was run.
-  BIST timing at 115 MHz rests on the ``bist`` mode's static timing.
+  write as the kit's and can plant a stuck bit. The testbench's own
+  ``test_mode`` run on a netlist builds its cells from the kit's Liberty
+  instead, with the kit's model of the clock gate. Timing rests
+  on static analysis alone, and no simulation with back-annotated delays
+  was run. BIST timing at 115 MHz rests on the ``bist`` mode's static
+  timing.
 - The IR drop and current density figures rest on zero-delay activity, so
   glitch power is left out. The clock network's pins take the clock
   definitions' activity, so gated branches count as running.
@@ -475,7 +502,18 @@ Known limits
   simulated. The only requirement is ``rst_n`` low during the ramp.
 - The hand-off has no scan test patterns. The chains are checked by a
   flush and capture simulation of the final netlist, and no fault coverage
-  has been computed.
+  has been computed. In 1.1 the testbench's ``test_mode`` run also shifts
+  the chains of the final netlist for 400 cycles and reads the bias maps
+  back. It passes on both 1.1 netlists in sign-off's gate simulation and
+  fails on the 1.0 final netlist.
+- SRAM contents are kept through shift only. A capture cycle can read or
+  write any macro, and no capture from a shifted state has been simulated
+  with the macros' contents checked. A 1.0 chip loses them in shift as
+  well.
+- In shift the macros' write and read enables, addresses and data still
+  follow the scan data. The macros ignore them while their enables are
+  low, but a clock edge with a write or read enable high still costs some
+  energy, 0.26 mW for all 13 macros in shift.
 - The kit's extra DRC rules were not run to the end, as a release run
   leaves them out above 10,000 cells.
 - The event port carries fewer events than a flood image produces. A dense

@@ -269,24 +269,39 @@ Modes
      - Use
      - Case values
      - Clocks
+     - SRAM enables
    * - ``func``
      - normal operation
      - ``test_mode`` = 0, ``scan_en`` = 0, SRAM ``BIST_EN`` pins 0
      - as in the table above
+     - as the logic drives them
    * - ``shift``
      - scan shift and capture
      - ``test_mode`` = 1, ``scan_en`` free
      - every clock is clk at 40 ns
+     - low while ``scan_en`` is 1, as the captured state drives them while
+       it is 0
    * - ``bist``
      - memory BIST
      - ``test_mode`` = 0, ``scan_en`` = 0, none on ``BIST_EN``
      - as in ``func``
+     - as the logic and ``mbist`` drive them
 
 The ``bist`` mode sets no value on the ``BIST_EN`` pins. The macros'
 timing views give ``BIST_EN`` no arc and no condition, so the functional
 and the BIST pins are timed alike whatever it holds, and with it free the
 path from ``mbist`` to ``BIST_EN`` itself is timed at 115 MHz too, at both
 corners.
+
+Every SRAM enable passes through a gate that holds it low while
+``scan_en`` is 1 (section Memories). In ``func`` and ``bist`` ``scan_en``
+is 0, so the gates are transparent and every functional and BIST path is
+the path of release 1.0 with one more cell on it. ``shift`` leaves
+``scan_en`` free, so it also times the paths from the ``scan_en`` pad
+through the gates to the enable pins, for setup against the 40 ns tester
+clock at the slow corner and for hold at the fast corner. Release 1.0 had
+no such gates, and in shift its enables followed the scan data in the
+enable registers.
 
 Clock-domain crossings
 ----------------------
@@ -608,6 +623,33 @@ lanes priority (Neva-FEP units and internal interfaces, section Bias map).
 At the flood each map sees two lane reads per pixel (four at
 LANES = 8), so the SPI waits at most a few cycles.
 
+In scan shift the memory enables are driven from scan flops, so without a
+gate the chain data would reach every ``MEN`` and ``BIST_MEN`` pin. Each
+enable is therefore gated with ``scan_en`` at the last point before the
+macros:
+
+- ``sram_1p`` drives ``A_MEN`` with ``men & ~scan_en``, in the 8 line
+  buffers and the 4 bias maps.
+- ``sram_2p`` drives ``A_MEN`` with ``wen_a & ~scan_en`` and ``B_MEN`` with
+  ``ren_b & ~scan_en``. ``A_WEN`` and ``B_REN`` share those nets and stay
+  ungated.
+- ``mbist`` gates its ``bist_men`` register once, at its output port
+  ``bist_men_out``, which feeds the 12 ``A_BIST_MEN`` pins and the two AND
+  gates of the FIFO's BIST enables. Inside ``mbist`` the register is used
+  as before.
+
+These 15 gates cover all 28 enable pins. ``scan_en`` reaches the wrappers
+as a port, from ``fep_core`` through ``lane`` and ``bias_map``. Write and
+read enables, addresses and data are not gated, because a macro ignores
+them while its enable is low.
+
+In shift, with ``scan_en`` at 1, every macro therefore sees its enables
+low and neither reads nor writes, while its other inputs still move with
+the scan data. In capture (``scan_en`` 0, ``test_mode`` 1) the gates pass
+the enables as the captured state drives them, as in release 1.0, so a
+capture cycle can read or write any macro. Release 1.0 gated no enable
+(section Release 1.1).
+
 Floorplan
 ---------
 
@@ -708,6 +750,15 @@ of the stitched netlist. ``mbist`` runs the March C- test on all 13 SRAMs
 at once and reports done and a fail bit for each. BIST must pass in
 simulation on the final netlist.
 
+Shift keeps the contents of every SRAM in release 1.1, since all enables
+are low while ``scan_en`` is 1 (section Memories). The line buffers, bias
+maps and event FIFO hold through shift what they held before it, and only
+a capture cycle can change them. In release 1.0 shift overwrote them. For
+1.1 the scan shift simulation also counts the edges on all 28 enable pins
+while ``scan_en`` is 1 and fails on any edge or unknown value. It leaves
+out the simulation step in which ``scan_en`` rises, because at zero delay
+a gated enable falls in that same step.
+
 Host procedures
 ---------------
 
@@ -771,3 +822,51 @@ To restart processing without losing the configuration, the host sets
 throughout, because the sequencer runs on and the released pipeline waits
 for the next frame mark. What the reset clears, and how the packet in
 flight ends, is given in the Neva-FEP interface, section Resets.
+
+Release 1.1
+-----------
+
+Release 1.0 drove the SRAM enables with chain data during scan shift. The
+macros were read and written at random, which made shift the chip's power
+peak outside memory BIST (38.34 mW at the fast corner, 7.78 mW of it SRAM
+accesses) and overwrote the line buffers, bias maps and event FIFO.
+Release 1.1 holds every enable low while ``scan_en`` is 1 (section
+Memories) and changes nothing else in the design. Shift now draws
+30.88 mW, and the flood is the peak at 37.88 mW (run record Power grid on
+the 1.1 layout).
+
+The change was made as a metal-only ECO on the 1.0 layout. Each of the 15
+gates is made of spare cells (Neva-FEP floorplan, section Spare cells):
+the cluster's mux2, with the enable on one data input, the low tie on the
+other and a nearby ``scan_en`` net on the select, or its inverter and NOR2
+where the mux2 is taken or its pins are covered by wiring. No cell is
+added, removed or moved, and only Metal2 to Metal4 with their fill and
+Via1 to Via3 change. The RTL change is a patch in ``eco/``, which the build
+applies to a copy of the RTL, bench and constraints. The copy is
+synthesized as the reference for the equivalence check, and a script in
+``eco/`` adds the gates to the 1.0 database and routes them. The RTL,
+bench, constraints and flow of 1.0 stay as they are, so ``make`` still
+builds the 1.0 layout, which is the base of the ECO, and then the 1.1
+layout from it. Release 1.1 is signed off with its own configuration,
+which keeps the limits of 1.0 and compares the layout with the 1.0 one.
+The run record Release 1.1 ECO gives the steps and the results.
+
+Each gated path gains one gate and up to about 400 um of wire. We take the
+1.0 setup slack as the budget for them. The chip met 115 MHz with
++1.082 ns on its worst path, so a gate and 400 um of wire that cost less
+than that leave even an enable path at the worst slack passing. The enable
+paths had more in the flow's timing at the slow corner, at least 4.607 ns
+to ``MEN`` and 2.841 ns to ``BIST_MEN``. They lost at most 0.561 and
+0.366 ns, and sign-off's worst setup slack moved from +1.0818 to
++1.0817 ns. Hold at the enable pins gains from the added delay in every
+mode.
+
+In ``shift`` the paths from the ``scan_en`` pad through the gates to the
+enable pins are new. The tester applies ``scan_en`` at most 8 ns after the
+clock edge, and the paths are timed against the 40 ns clock, where the
+enable pins keep at least 20.9 ns of setup slack. For hold at the fast
+corner a change of ``scan_en`` must not reach an enable pin within the
+pin's hold time after the same edge. Each gate therefore takes
+``scan_en`` from a point of its buffer tree that the signal reaches at
+least 1.7 ns after the edge, against about 1.0 ns that the pins need, so
+no delay cells were added.

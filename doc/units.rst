@@ -109,6 +109,15 @@ Every wrapper register, the fail flag included, is cleared by the clk
 domain reset and never by the pipeline reset, because BIST runs while the
 pipeline is held in reset.
 
+In release 1.1 both wrappers also take ``input scan_en``. It holds the
+macro's ``A_MEN`` (and the FIFO's ``B_MEN``) low while it is 1, so that
+scan shift neither reads nor writes a macro. ``lane`` and ``bias_map``
+pass it on from their own ``scan_en`` port. ``mbist`` gates its
+``bist_men`` register once for every wrapper: its output port is
+``bist_men_out``, which is ``bist_men`` while ``scan_en`` is 0 and 0 while
+it is 1, and ``fep_core`` connects it to the wrappers' ``bist_men``. In
+release 1.0 the enables took no part in scan.
+
 ``clock_gate``: ``input clk, enable, test_enable; output gated_clk``; one
 ``sg13g2_slgcp_1`` (``test_enable`` is ``scan_en``).
 

@@ -7,7 +7,9 @@ front-end board, the SPI host and the event receiver, and compares every
 packet with a reference model, ``fep_model``. Nothing in the bench looks
 inside the chip, so the same bench runs on the RTL and on every netlist.
 A second, smaller bench checks the lane's arithmetic on its own (see Lane
-bench below).
+bench below). The bench of release 1.1 differs from that of 1.0 in three
+runs, ``test_mode``, ``resets`` and ``marks``, as their rows under Runs
+give.
 
 Testbench
 ---------
@@ -115,7 +117,9 @@ The marks run sets ``TAG_DELAY`` to other values, up to the largest (63
 cycles, 548 ns). The board then delays its view of the phases by the
 difference, 7 cycles (61 ns) for a tag delay of 21 for example, so the
 margins above stay the same. Tags and marks then also pass the taps and
-stages of the delay line that 14 cycles never use.
+stages of the delay line that 14 cycles never use. In 1.1 the marks runs
+narrow the guards to one period and add 39 ns to the board's latency, for
+the reason given in their row under Runs.
 
 Sequencer tables
 ----------------
@@ -149,7 +153,9 @@ that ends the frame last one period each. With ``CTRL.wait_sync`` at 0 the
 next frame mark then comes three periods (12 clk cycles) after the last
 pixel mark of a frame, while the lanes are still finishing that pixel. The
 gap from the last pixel mark of a row to the first of the next row stays at
-36 periods.
+36 periods. In 1.1 the marks run's pixels also have guards of one period
+instead of two on each side of a window, and the transfer step takes the
+four periods so freed, so a pixel still lasts 36 periods.
 
 Runs
 ----
@@ -249,7 +255,12 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        ones. After each, ``CTRL``, ``STATUS``, ``EVENT_THRESHOLD``,
        ``EVENT_COUNT`` and a sequencer step read their reset values. Soft
        reset, an SPI frame and ``rst_n`` together, and full recovery after
-       each group.
+       each group. In 1.1 the run ends with a ``test_mode`` pulse of 40 clk
+       cycles while ``rst_n`` is high and the pipeline idle. ``STATUS`` and
+       ``EVENT_COUNT`` must read as before, and the next frame must come out
+       as the model gives (Neva-FEP interface, section Test mode). The pulse
+       lasts less than 56 clk cycles, so the SPI frame logic, which takes
+       ``spi_mosi`` on every ``clk`` edge in test mode, completes no word.
      - R5, R1
    * - ``+test=test_mode +seed=1``
      - ``test_mode`` raised in traffic at most 20 ns before ``rst_n`` falls
@@ -261,7 +272,15 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        and from then on ``ccd_clk`` and ``evt_clk`` must be stopped low as
        well. After release every register reads its reset
        value, the bias maps are kept, and a frame is compared with the
-       model.
+       model. In 1.1 a scan shift follows. The sequencer is stopped, a known
+       pattern is written over SPI into columns 0 to 31 of all four bias
+       maps, and ``test_mode`` and ``scan_en`` are held high for 400 clk
+       cycles with random data on ``adc_data`` and ``adc_sync``, the scan
+       inputs. ``rst_n`` falls while ``scan_en`` is still high, and
+       ``scan_en`` and ``test_mode`` fall during the reset, because a
+       capture cycle from the shifted state could write a map through its
+       functional port. The maps are then read back over SPI, and every map
+       with a changed word is one failure.
      - R2
    * - ``+test=flood36``
      - The flood at 36-period pixels without stretch, where no pixel may be
@@ -279,6 +298,14 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        row 1, whose north neighbours show the first row. Between frame
        marks the host reads bias words in bursts of four and compares them
        with what it loaded, so that its accesses meet the lanes' bias reads.
+       In 1.1 the windows have guards of one period (about 35 ns) on each
+       side, and the board's latency is 39 ns longer. With ``TAG_DELAY`` at
+       14 cycles each sample set takes the tag of the phases about 39 ns
+       before the board sampled it. The two-period guards hid that offset,
+       but with one-period guards it made the correct RTL fail, so the
+       board now follows the phases that much later. The correct RTL then
+       passes with the tag moment moved by about -30 to +30 ns, and a move
+       of 60 ns either way fails both runs.
      - none
 
 The remaining findings are covered elsewhere: R2 also by the scan shift
@@ -320,38 +347,81 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
-and the runs must catch 26 and 14 of them. They catch 29 and 19. Three
-mutants that once survived are now caught: ``bist_wen`` stuck at 1 at the
-line buffer of channel 4, where every March read also writes and returns
-the written word, and a March that only writes, both by ``bist_faults``,
-and a row counter that wraps instead of saturating at 1023, by the last
-frame of the processing runs. Two survive:
+and the runs must catch 26 and 14 of them. On the 1.1 RTL and bench they
+catch all 30 and all 20, and one more mutant in each set is proved
+equivalent. No mutant of the draw lies on the new ``scan_en`` gates. The
+1.0 bench caught 29 and 19. Three mutants that once survived are caught by
+both: ``bist_wen`` stuck at 1 at the line buffer of channel 4, where every
+March read also writes and returns the written word, and a March that only
+writes, both by ``bist_faults``, and a row counter that wraps instead of
+saturating at 1023, by the last frame of the processing runs. The two that
+survived 1.0 are caught by the runs that 1.1 extends:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run sees it
-   * - ``u_adc_reset_bypass`` input A1 stuck at 0, so that the ADC domain
-       is held in reset whenever ``test_mode`` is 1
-     - The bench raises ``test_mode`` only around a chip reset. While
+     - Why the 1.0 bench missed it
+     - Caught in 1.1
+   * - 14: ``u_adc_reset_bypass`` input A1 stuck at 0, so that the ADC
+       domain is held in reset whenever ``test_mode`` is 1
+     - The bench raised ``test_mode`` only around a chip reset. While
        ``rst_n`` is low both versions clear the domain, and once
        ``test_mode`` is 0 the functional path decides. The two differ only
-       while ``test_mode`` and ``rst_n`` are both high, and the interface
-       gives no behaviour there that the pads could show (in the RTL the
-       scan chains are a wire from ``adc_data`` to ``evt_data``). That mode
-       belongs to the scan shift simulation.
-   * - ``set_tag`` loaded on the reads of channels 1 to 7 instead of on
+       while ``test_mode`` and ``rst_n`` are both high, which the interface
+       did not define then (in the RTL the scan chains are a wire from
+       ``adc_data`` to ``evt_data``).
+     - The interface now gives what the chip does with ``test_mode`` and
+       ``rst_n`` both high, and the ``resets`` runs end with a
+       ``test_mode`` pulse in that state. The mutant fails both, for
+       example ``EVENT_COUNT after a test_mode pulse reads 00000000,
+       expected 00000022``. In sign-off's draw ``resets +seed=2`` catches
+       it.
+   * - 97: ``set_tag`` loaded on the reads of channels 1 to 7 instead of on
        channel 0
      - Channel k then takes the tag that was current when channel k-1 was
        read, at most 60 ns after channel 0, so near a tag change its window
-       moves by up to one sample set. The tables hold the board's level for
-       two periods (70 ns) on each side of every window, since the phase
-       between a sample set and the delayed tag is not fixed at the pads.
-       Every set that moves in or out therefore carries the window's level,
-       no window loses its only set, and the means stay exact. A level that
-       changed inside the guard would show the mutant, but would also make
-       the results of a correct chip depend on the ADC phase.
+       moves by up to one sample set. The tables held the board's level for
+       two periods (70 ns) on each side of every window, so every set that
+       moved in or out carried the window's level, no window lost its only
+       set, and the means stayed exact.
+     - The ``marks`` runs use one-period guards with the board's latency
+       centered (Runs above), so a set sampled at another level enters a
+       window. The mutant fails both, with 22 and 20 errors. In sign-off's
+       draw ``marks +seed=1`` catches it.
+
+A second draw with ``--seed 2``, which sign-off does not make, shows a
+weakness. The runs catch only 23 of its 30 (77%, below the 85% that
+sign-off asks), with two more proved equivalent and one set aside, and
+the control logic passes with one survivor. None of the survivors touches
+the ``scan_en`` gates. Four lie in the hot-pixel and overscan logic, which
+suggests that those checks reach few channels. No runs have been written
+for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Survivor
+   * - all
+     - test enable ``SCE`` of a register file clock gate
+       (``u_regs.g_step[19]``) stuck at 0
+   * - all
+     - bit 3 of the first stage of the ingress write-pointer synchronizer
+       stuck at 1
+   * - all
+     - ``u_evt_reset.stage1_reg`` never reset
+   * - all
+     - ``overscan[24]`` stuck at 1 in the overscan condition of lane 0,
+       channel 0
+   * - all
+     - ``done_hot`` of lane 1, channel 1 stuck at 0
+   * - all
+     - a ``hot_table`` bit stuck at 0 in the hot-pixel match
+   * - all
+     - a ``hot_next`` bit stuck at 0
+   * - control
+     - ``empty`` of ``ingress`` stuck at 0 in ``set_boundary``
 
 Figures
 -------
@@ -382,6 +452,21 @@ logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
 bench, with its log in ``build/lane_bench/``, and CI runs it after the
 sign-off command's function checks. The commands are in ``tools/``.
 
+The bench of release 1.1 is the 1.0 bench with
+``eco/02-bench-test-mode-maps.patch`` and ``eco/03-bench-survivors.patch``
+applied, and it runs on the RTL with ``eco/01-sram-enables-in-shift.patch``.
+The build applies the patches to a copy in ``build/eco/src``, so ``tb/``
+stays the 1.0 bench. ``make bench-eco`` runs the 1.1 bench in Verilator,
+as sign-off of 1.1 does, and ``make bench-eco-poppy`` in the four-state
+simulator, with the logs in ``build/eco/bench/`` and
+``build/eco/bench_poppy/``. ``make eco-test-mode-netlist NETLIST=...``
+runs the ``test_mode`` run on a gate netlist in Verilator, from three
+random starts and from all ones. Its cells are built from the kit's
+Liberty, with the kit's model of the clock gate, because Verilator never
+resets the netlist with the kit's Verilog cell models. It is a check of
+our own beside sign-off's gate simulation, which runs every run on the
+synthesized and the final netlist.
+
 All twelve runs together take about 16 ms of simulated time and must stay
 under 40 s of wall time in Verilator, because the gate simulations and the
 mutants repeat them many times.
@@ -395,11 +480,19 @@ Not covered
 - The exact instant at which a read samples its register (bit 15).
 - ``clear_status`` and a drop in the same cycle, which the pads cannot
   time; the run checks only that drops set ``overflow`` again.
-- Scan shift and capture: ``scan_en`` stays 0. Test mode is entered only
-  around a chip reset. The Neva-FEP interface gives which pads carry the
-  scan chains and the reset values, but no behaviour of the chip while
-  ``test_mode`` is high and ``rst_n`` is high, so the bench does not run
-  the chip in test mode. That is left to the scan shift simulation.
+- Capture from a shifted state. Since 1.1 the ``test_mode`` run shifts
+  for 400 cycles, which on a netlist moves every chain, but it asserts
+  ``rst_n`` before ``scan_en`` falls, so no capture cycle starts from the
+  shifted state. Capture is left to the scan shift simulation, whose SRAMs
+  are stand-ins. In 1.0 the bench never raised ``scan_en``.
+- The ``scan_en`` gates in the RTL. There the scan chains are a wire from
+  ``adc_data`` to ``evt_data``, and with the sequencer stopped no SRAM is
+  accessed during the shift, so the ``test_mode`` run passes on the RTL
+  with or without the gates. Only the netlist runs show them. A mutant of
+  a gate would survive, since mutants run on the RTL, although none of
+  the sign-off draw lies on one.
+- Test mode with ``rst_n`` high beyond the idle pulse of the ``resets``
+  runs, for example with the pipeline running.
 - Faults other than one stuck bit, and faults outside BIST. The stuck bits
   are planted in three of the 13 macros.
 - An SPI bias access in the same cycle as a lane's bias read. The marks run
