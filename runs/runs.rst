@@ -149,3 +149,24 @@ macros; utilization is over the core.
      - 0
      - 1,894,136 (51.8%)
      - Sign-off runs, section Release 1.0
+   * - Release 1.1 ECO: 15 spare-cell gates, 74 nets routed on Metal2 to
+       Metal4
+     - 6227c9a
+     - routed, GDS, partial sign-off
+     - +1.083 (sign-off +1.082)
+     - 0
+     - +0.142 (sign-off +0.121)
+     - 
+     - 0
+     - 1,894,136 (51.8%)
+     - Release 1.1 ECO
+   * - sign-off of ``neva_fep-eco`` (recorded)
+     - 6227c9a
+     - SIGNOFF PASS
+     - +1.082
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 1,894,136 (51.8%)
+     - Sign-off runs, section Release 1.1, recorded run

@@ -262,3 +262,56 @@ The own checks after it all passed:
      - pass
    * - scan shift of the final netlist
      - pass, 8 chains of 897 to 898 flops
+
+Release 1.1, recorded run
+-------------------------
+
+The 1.1 configuration ``neva_fep-eco`` (``signoff/neva_fep_eco.toml``) had
+no rows in ``runs/signoff.csv``, and ``--record`` cannot be combined with
+``--release``, so it was first run once with ``--record`` on the ECO layout
+of commit 6227c9a (``final.def`` sha256 a92d3db4…), from 01:48 to 02:18
+UTC, 8 cores, while the kit's extra DRC rules ran beside it::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  placement    3 of 3 items passed, 50 s
+    PASS  bench        17 of 17 items passed, 55 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  antenna      1 of 1 items passed, 79 s
+    PASS  grid         11 of 11 items passed, 140 s
+    PASS  parasitics   3 of 3 items passed, 165 s
+    PASS  electrical   28 of 28 items passed, 169 s
+    PASS  corners      15 of 15 items passed, 184 s
+    PASS  slack        63 of 63 items passed, 186 s
+    PASS  crossings    13 of 13 items passed, 217 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  macros       11 of 11 items passed, 267 s
+    PASS  clocks       33 of 33 items passed, 290 s
+    PASS  constrained  26 of 26 items passed, 290 s
+    PASS  sdc          34 of 34 items passed, 291 s
+    PASS  exceptions   3 of 3 items passed, 294 s
+    PASS  frozen       13 of 13 items passed, 328 s
+    PASS  coverage     3 of 3 items passed, 330 s
+    PASS  routing      6 of 6 items passed, 498 s
+    PASS  power        5 of 5 items passed, 772 s
+    PASS  mutants      2 of 2 items passed, 846 s
+    PASS  gatesim      24 of 24 items passed, 877 s
+    PASS  ir           2 of 2 items passed, 877 s
+    PASS  rtl          7 of 7 items passed, 918 s
+    PASS  lvs          25 of 25 items passed, 1397 s
+    PASS  drc          3 of 3 items passed, 1802 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS neva_fep-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures went into ``runs/signoff.csv`` (commit 24d7fb9). Against the
+1.0 record: setup +1.0817 ns (+1.0818), hold +0.1211 ns (+0.1182, same
+endpoint), power 63.85 mW (63.85), wire length 3,062,000 um (3,058,600),
+synthesized cells 31,452 (31,364). ``frozen`` found no cell added,
+removed, resized or moved and 74 nets rerouted. The own checks of the 1.1
+layout ran in the release run below.
+
