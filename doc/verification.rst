@@ -467,9 +467,14 @@ resets the netlist with the kit's Verilog cell models. It is a check of
 our own beside sign-off's gate simulation, which runs every run on the
 synthesized and the final netlist.
 
-All twelve runs together take about 16 ms of simulated time and must stay
-under 40 s of wall time in Verilator, because the gate simulations and the
-mutants repeat them many times.
+All twelve runs of the 1.0 bench together take about 16 ms of simulated
+time and must stay under 40 s of wall time in Verilator, because the gate
+simulations and the mutants repeat them many times. The 1.1 bench is
+longer (the extended ``test_mode`` run and the check at the end of the
+``resets`` runs). Its runs stayed under 40 s in the recorded sign-off run,
+but took 40 s in an earlier partial run and 41 s in a CI run on a loaded
+machine, where sign-off notes that gate simulation and mutants get slow.
+The bound has no margin left.
 
 Not covered
 -----------

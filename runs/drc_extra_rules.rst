@@ -42,8 +42,15 @@ Runs to the end
      - 863 and density
      - 0
      - 852 Pad.fR markers where a bond pad meets its I/O cell
+   * - release 1.1 layout (commit 6227c9a and later, ``final.def`` sha256
+       a92d3db4…)
+     - 4
+     - 4,252 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
 
-Both runs read the GDS against the database first (0 shapes missing, 0
+All three runs read the GDS against the database first (0 shapes missing, 0
 cells differ). The Pad.fR markers lie inside the kit's pad and bond pad
 cells, which sign-off notes and does not count. The front-end part of the
 extra rules (wells, active, poly, implants and their fill) ran for 53
@@ -57,3 +64,16 @@ same ``final.def`` byte for byte, and their GDS files equal the checked one
 record by record once the time stamps of the library and cell headers are
 left out (``scripts/gds_compare.py``, which reports DIFFERENT for the
 layouts before and after the extraction change).
+
+The 1.1 run used the 1.1 configuration with the full rule set::
+
+    signoff run signoff/neva_fep_eco.toml -D decks=full --only drc \
+        --out build/signoff/drc_full_eco
+
+It ran from 01:22 to 02:33 UTC while the recorded 1.1 sign-off and a clean
+build ran beside it, which explains the longer time. Its GDS was built in
+the development folder from the ECO scripts as committed in 163e56b. The
+clean build of commit 6227c9a gave the same ``final.def`` and a GDS equal to
+the checked one record by record, time stamps aside
+(``scripts/gds_compare.py``).
+
