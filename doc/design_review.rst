@@ -298,8 +298,9 @@ recorded in the runs folder.
      - The patch inserts no diode. An antenna is fixed by a layer change
        or a nearer spare.
      - Sign-off ``antenna`` and ``frozen`` (no cell added) pass, the
-       router's antenna check finds 0, and the mask comparison holds every
-       front-end layer equal.
+       router's antenna check finds 0, the kit's antenna deck with diodes
+       excusing no net finds 0 on the 1.1 GDS, and the mask comparison
+       holds every front-end layer equal.
    * - E5
      - medium
      - Sign-off's record check fails for a new configuration name, and

@@ -87,14 +87,17 @@ every mode.
 For each net the script takes the free spare cluster that costs the least
 wire, cheapest first. A gate is the cluster's mux2 (enable on ``A0``, low
 tie on ``A1``, ``scan_en`` on ``S``), or its inverter and NOR2 when the
-mux2 is taken or a pin cannot be reached. Held Metal2 covers the output
-pin of the mux2 in ``control_3``, ``control_12``, ``lane0_5`` and
-``lane1_5``, and the mux2 of ``lane1_9`` gates the FIFO's ``A_MEN``, so
-these five gates are inverter and NOR2 pairs. The select comes from the nearest of the 1,420
+mux2 is taken or a pin cannot be reached. Held Metal2 covers the output pin
+of the mux2 in ``control_3``, ``control_12``, ``lane0_5`` and ``lane1_5``,
+and the mux2 of ``lane1_9`` gates the FIFO's ``A_MEN``, so these five gates
+are inverter and NOR2 pairs. The select comes from the nearest of the 1,420
 ``scan_en`` nets of true polarity that has fewer than 8 loads and that
 ``scan_en`` reaches late enough for the moved pins' shift hold at the fast
 corner. Every tap arrives at least 1.7 ns after the clock edge, against
-about 1.0 ns that the pins need, so no delay pair was needed.
+about 1.0 ns that the pins need, so no delay pair was needed. The script
+has no code to insert spare inverter pairs as delay: where no tap met hold
+it would stop with an error, and a later change that needs delay must add
+that step.
 
 A net that lost pins is cut back to the pins that stay, and a net that only
 gained one keeps its wiring. The patch leaves 74 nets to route, 54 of them
@@ -496,6 +499,17 @@ levels, faults, record``. Its figures against the 1.0 record:
    * - frozen: cells added, removed, moved
      - 
      - 0, 0, 0 (74 nets rerouted)
+
+Stricter antenna rules
+----------------------
+
+Sign-off's antenna check reads the router's view, and the kit's own antenna
+deck passes a net that any diode area touches. We also ran a copy of the
+kit's antenna deck, changed at run time so that a diode excuses no net, on
+the 1.0 and the 1.1 GDS (KLayout, 15 threads, about 38 minutes each, both
+at once). Both reports hold 0 markers in all 31 rule categories, so the
+rerouted enable nets, which carry no diode, meet the ratios on their own
+metal.
 
 Not run or weak
 ---------------
