@@ -45,6 +45,12 @@ Both runs ended with ``run: commit d51ae4f with changes``:
 
 The 1.0 figures equal those of the 1.0 record to 0.01 mW.
 
+The release run of 1.1 (commit 172f076, ``make signoff`` in a fresh clone,
+which runs the check on ``build/eco/layout`` with the chain list that the
+ECO stage copies from 1.0) gave the same 1.1 figures: flood 37.88 mW,
+shift 30.88 mW, BIST 110.21 mW, drops 0.30%, 0.19% and 0.68%, densities
+24.3%, 9.8% and 29.1% (run record Sign-off runs, section Release 1.1).
+
 Results
 -------
 

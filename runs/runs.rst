@@ -170,3 +170,13 @@ macros; utilization is over the core.
      - 0
      - 1,894,136 (51.8%)
      - Sign-off runs, section Release 1.1, recorded run
+   * - Release 1.1, fresh clone
+     - 172f076
+     - SIGNOFF PASS (release)
+     - +1.082
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 1,894,136 (51.8%)
+     - Sign-off runs, section Release 1.1

@@ -315,3 +315,90 @@ synthesized cells 31,452 (31,364). ``frozen`` found no cell added,
 removed, resized or moved and 74 nets rerouted. The own checks of the 1.1
 layout ran in the release run below.
 
+Release 1.1
+-----------
+
+Commit 172f076, in a fresh clone beside the locked limits, with an empty
+build folder and 8 threads. ``make`` ran from 02:22:59 to 02:55:12 UTC
+(32 minutes): it rebuilt the 1.0 layout with the same ``final.def``
+(6aaf545d…) and ``final.v`` (e118b274…) as release 1.0, then the patched
+copy and its synthesis, the ECO, its GDS and both sets of hand-off views.
+The 1.1 ``final.def`` (a92d3db4…) and ``final.v`` (79c5f9fd…) equal those
+of the recorded run, and its GDS equals the one on which the extra DRC
+rules ran, time stamps aside. ``make signoff SIGNOFF_FLAGS=--release``
+then ran from 03:02:00 to 03:41:00 (39 minutes, the sign-off command on
+``neva_fep-eco`` and every own check on the 1.1 layout) and exited 0::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  placement    3 of 3 items passed, 53 s
+    PASS  antenna      1 of 1 items passed, 82 s
+    PASS  bench        17 of 17 items passed, 97 s
+    PASS  grid         11 of 11 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 128 s
+    PASS  electrical   28 of 28 items passed, 134 s
+    PASS  corners      15 of 15 items passed, 143 s
+    PASS  slack        63 of 63 items passed, 146 s
+    PASS  crossings    13 of 13 items passed, 163 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  macros       11 of 11 items passed, 219 s
+    PASS  clocks       33 of 33 items passed, 235 s
+    PASS  constrained  26 of 26 items passed, 236 s
+    PASS  exceptions   3 of 3 items passed, 238 s
+    PASS  sdc          34 of 34 items passed, 238 s
+    PASS  frozen       13 of 13 items passed, 273 s
+    PASS  coverage     3 of 3 items passed, 278 s
+    PASS  routing      6 of 6 items passed, 436 s
+    PASS  power        5 of 5 items passed, 726 s
+    PASS  mutants      2 of 2 items passed, 818 s
+    PASS  gatesim      24 of 24 items passed, 836 s
+    PASS  ir           2 of 2 items passed, 839 s
+    PASS  rtl          7 of 7 items passed, 848 s
+    PASS  lvs          25 of 25 items passed, 1369 s
+    PASS  drc          3 of 3 items passed, 1761 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS neva_fep-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The drc check noted ``the kit's extra rules were not run: this is a release
+of over 10,000 cells``; they ran to the end on their own on this layout
+(run record The kit's extra DRC rules). ``record`` passed, so every figure
+is within 2% of the recorded run: setup +1.082 ns, hold +0.121 ns, power
+63.85 mW, static drop 0.25%.
+
+The own checks after it all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - TopMetal2 spacing TM2.bR
+     - 0 violations
+   * - IR drop at 1.25 x, fast corner, simulated activity of the 1.1 final
+       netlist
+     - flood 3.93 / 3.92 mV (0.30%), shift 2.51 / 2.15 mV (0.19%), BIST
+       8.92 / 7.53 mV (0.68%), VDD / VSS, limit 2%
+   * - power behind those drops
+     - flood 37.88 mW (the peak), shift 30.88 mW (SRAMs 0.26 mW), BIST
+       110.21 mW
+   * - current density at 1.25 x
+     - worst 24.3% flood, 9.8% shift, 29.1% BIST (Metal1), limit 70%
+   * - clock report
+     - pass
+   * - utilization
+     - 51.8% (50% to 54%)
+   * - four-state reset of the final netlist
+     - pass
+   * - scan shift of the final netlist, SRAM enables held
+     - pass, 8 chains of 897 to 898 flops, 0 edges on all 28 enable pins
+       while ``scan_en`` is high
+   * - masks against 1.0
+     - pass, 9 layers differ (Metal2 to Metal4, Via1 to Via3 and the fill
+       of Metal2 to Metal4); the 26 layers held equal are equal
+
