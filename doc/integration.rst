@@ -344,8 +344,8 @@ In release 1.1 every SRAM enable is held low while ``scan_en`` is 1, so
 shift neither reads nor writes a macro, and the line buffers, bias maps
 and event FIFO keep their contents through it. Capture can still change
 them. With ``scan_en`` at 0 the macros are driven from the captured state
-as in use, so each capture cycle may read or write any of them. A test after which
-the chip must keep its bias maps asserts ``rst_n`` before ``scan_en``
+as in use, so each capture cycle may read or write any of them. A test
+after which the chip must keep its bias maps asserts ``rst_n`` before ``scan_en``
 falls, so that no capture cycle starts from a shifted state. Release 1.0
 has no such gates. Its shift reads and writes the macros at random, so
 after scan test of a 1.0 chip the host reloads the bias maps, as after
@@ -504,8 +504,8 @@ Known limits
   flush and capture simulation of the final netlist, and no fault coverage
   has been computed. In 1.1 the testbench's ``test_mode`` run also shifts
   the chains of the final netlist for 400 cycles and reads the bias maps
-  back. It passes on both 1.1 netlists in sign-off's gate simulation and
-  fails on the 1.0 final netlist.
+  back. It passes on both 1.1 netlists in sign-off's gate simulation, and
+  the project's own netlist run of it fails on the 1.0 final netlist.
 - SRAM contents are kept through shift only. A capture cycle can read or
   write any macro, and no capture from a shifted state has been simulated
   with the macros' contents checked. A 1.0 chip loses them in shift as
