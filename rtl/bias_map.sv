@@ -7,6 +7,7 @@ module bias_map #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [PORTS-1:0] lane_req,
     input  logic [8:0]       lane_column [PORTS],
@@ -93,6 +94,7 @@ module bias_map #(
     sram_1p u_ram (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .men         (lane_read | spi_grant),
         .wen         (spi_grant & spi_pending_write),
         .ren         (lane_read | (spi_grant & !spi_pending_write)),

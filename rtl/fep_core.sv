@@ -238,7 +238,7 @@ module fep_core #(
         .bist_busy   (bist_busy),
         .bist_done   (bist_done),
         .bist_en     (bist_en),
-        .bist_men    (bist_men),
+        .bist_men_out(bist_men),
         .bist_wen    (bist_wen),
         .bist_ren    (bist_ren),
         .bist_addr   (bist_addr),
@@ -340,6 +340,7 @@ module fep_core #(
         ) u_bias (
             .clk         (clk),
             .rst_n       (clk_rst_n),
+            .scan_en     (scan_en),
             .lane_req    (map_lane_req[b]),
             .lane_column (map_lane_column[b]),
             .lane_word   (map_lane_word[b]),
@@ -398,6 +399,7 @@ module fep_core #(
     sram_2p u_fifo (
         .clk         (clk),
         .rst_n       (clk_rst_n),
+        .scan_en     (scan_en),
         .wen_a       (fifo_wen_a),
         .addr_a      (fifo_addr_a),
         .din_a       (fifo_din_a),

@@ -433,6 +433,7 @@ module lane #(
         sram_1p u_lb (
             .clk         (clk),
             .rst_n       (rst_n),
+            .scan_en     (scan_en),
             .men         (line_men[j]),
             .wen         (line_wen[j]),
             .ren         (line_ren[j]),

@@ -13,7 +13,7 @@ module mbist (
     output logic       bist_done,
 
     output logic       bist_en,
-    output logic       bist_men,
+    output logic       bist_men_out,
     output logic       bist_wen,
     output logic       bist_ren,
     output logic [8:0] bist_addr,
@@ -76,6 +76,10 @@ module mbist (
     logic [1:0] drain_count;
     logic       check_delay;
     logic       expect_delay;
+    logic       bist_men;
+
+    // Memory enable to the wrappers, low in scan shift
+    assign bist_men_out = bist_men & ~scan_en;
 
     always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -2,6 +2,7 @@
 module sram_1p (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        men,
     input  logic        wen,
@@ -24,9 +25,12 @@ module sram_1p (
 
     logic [31:0] ram_dout;
 
+    // Shift fills the enable registers with chain data, so A_MEN is held low
+    // while scan_en is high and the array keeps its words. mbist gates
+    // bist_men the same way.
     RM_IHPSG13_1P_512x32_c2_bm_bist u_ram (
         .A_CLK       (clk),
-        .A_MEN       (men),
+        .A_MEN       (men & ~scan_en),
         .A_WEN       (wen),
         .A_REN       (ren),
         .A_ADDR      (addr),

@@ -2,6 +2,7 @@
 module sram_2p (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        wen_a,
     input  logic [8:0]  addr_a,
@@ -26,9 +27,11 @@ module sram_2p (
     logic [31:0] ram_dout_a;
     logic [31:0] ram_dout_b;
 
+    // Both memory enables are held low in scan shift, as in sram_1p. The
+    // write and read enables that share their nets stay as they are.
     RM_IHPSG13_2P_512x32_c2_bm_bist u_ram (
         .A_CLK       (clk),
-        .A_MEN       (wen_a),
+        .A_MEN       (wen_a & ~scan_en),
         .A_WEN       (wen_a),
         .A_REN       (1'b0),
         .A_ADDR      (addr_a),
@@ -45,7 +48,7 @@ module sram_2p (
         .A_BIST_DIN  ({32{bist_data}}),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
-        .B_MEN       (ren_b),
+        .B_MEN       (ren_b & ~scan_en),
         .B_WEN       (1'b0),
         .B_REN       (ren_b),
         .B_ADDR      (addr_b),

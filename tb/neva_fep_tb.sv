@@ -53,6 +53,9 @@ module neva_fep_tb;
   // later), so the tags are delayed by 14 clk cycles, about 122 ns.
   localparam int TAG_DELAY_CYCLES = 14;
 
+  // Scan shift of the test_mode run: its clk cycles and the words of each map
+  localparam int SHIFT_CYCLES = 400, SHIFT_COLUMNS = 32;
+
   localparam real SPI_HALF = 50.0;
   localparam int TAG_DISCARD = 0;
   localparam int TAG_BASELINE = 1;
@@ -248,6 +251,7 @@ module neva_fep_tb;
   int adc_slot;
   bit adc_skip_syncs;
   bit board_quiet;
+  bit board_off;
   bit set_parity;
 
   // Each window level alternates by this much above and below it from one
@@ -262,6 +266,7 @@ module neva_fep_tb;
     adc_slot = 0;
     adc_skip_syncs = 0;
     board_quiet = 0;
+    board_off = 0;
     set_parity = 0;
     foreach (baseline_swing[channel, row, column]) begin
       baseline_swing[channel][row][column] = 0;
@@ -344,8 +349,10 @@ module neva_fep_tb;
     sync = adc_slot == 0 && !(adc_skip_syncs && board_random() % 16 == 0);
     delay = 1.0 + 0.1 * (board_random() % 36);
     #(delay);
-    adc_data = board_quiet ? 16'd0 : set_sent[adc_slot];
-    adc_sync = sync && !board_quiet;
+    if (!board_off) begin
+      adc_data = board_quiet ? 16'd0 : set_sent[adc_slot];
+      adc_sync = sync && !board_quiet;
+    end
     adc_slot = (adc_slot + 1) % 8;
   end
 
@@ -370,23 +377,27 @@ module neva_fep_tb;
   endfunction
 
   // Pixel body of eight steps. The board shows a level for two periods
-  // before and after each tagged window, so that no tagged sample catches a
-  // level change whatever the ADC phase. Short windows are padded to the
-  // shortest pixel, 36 periods, which the lanes are budgeted for.
-  function automatic void pixel_body(int first, int baseline_periods, int signal_periods);
+  // before and after each tagged window unless told otherwise, so that no
+  // tagged sample catches a level change whatever the ADC phase. Short
+  // windows are padded to the shortest pixel, 36 periods, which the lanes are
+  // budgeted for.
+  function automatic void pixel_body(int first, int baseline_periods, int signal_periods,
+                                     int guard_periods = 2);
     int transfer_periods;
-    transfer_periods = 26 - baseline_periods - signal_periods;
+    transfer_periods = 34 - 4 * guard_periods - baseline_periods - signal_periods;
     if (transfer_periods < 2)
       transfer_periods = 2;
-    fep_model::seq_table[first] = step_entry(first, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 0);
+    fep_model::seq_table[first] = step_entry(first, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guard_periods, 0, 0);
     fep_model::seq_table[first + 1] = step_entry(first + 1, 1 << P_BASE, TAG_BASELINE, 0, 0, 0, 0,
                                                  baseline_periods, 0, 0);
-    fep_model::seq_table[first + 2] = step_entry(first + 2, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 0);
+    fep_model::seq_table[first + 2] = step_entry(first + 2, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guard_periods,
+                                                 0, 0);
     fep_model::seq_table[first + 3] = step_entry(first + 3, 0, TAG_DISCARD, 0, 0, 0, 1, transfer_periods, 0, 0);
-    fep_model::seq_table[first + 4] = step_entry(first + 4, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 0);
+    fep_model::seq_table[first + 4] = step_entry(first + 4, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guard_periods, 0, 0);
     fep_model::seq_table[first + 5] = step_entry(first + 5, 1 << P_SIG, TAG_SIGNAL, 0, 0, 0, 0,
                                                  signal_periods, 0, 0);
-    fep_model::seq_table[first + 6] = step_entry(first + 6, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 0);
+    fep_model::seq_table[first + 6] = step_entry(first + 6, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guard_periods,
+                                                 0, 0);
     fep_model::seq_table[first + 7] = step_entry(first + 7, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 2,
                                                  first, 1);
   endfunction
@@ -2067,6 +2078,31 @@ module neva_fep_tb;
     wait_holding();
     drain(2000.0);
     check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after recovery");
+
+    // A test_mode pulse with rst_n high and the pipeline idle clears nothing.
+    // It stays under 56 clk cycles with spi_mosi low, so that the SPI frame
+    // logic, which runs on clk in test mode, completes no word.
+    read_register(A_STATUS, value);
+    @(negedge clk);
+    test_mode = 1;
+    repeat (40)
+      @(negedge clk);
+    test_mode = 0;
+
+    // Hold spi_cs_n high for a while after test_mode falls, because only
+    // then does the frame logic clear. A frame started in the same instant
+    // would go on from the bits taken in test mode in one simulator and
+    // start clean in another.
+    spi_idle_from = $realtime;
+    check_status(value[5:0], 6'b111111, "after a test_mode pulse");
+    check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after a test_mode pulse");
+
+    // and the next frame is processed as before
+    work(DO_TRAFFIC);
+    start_frame(0);
+    wait_holding();
+    drain(2000.0);
+    check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after test mode");
   endtask
 
   // ------------------------------------------------------------- marks run
@@ -2113,6 +2149,12 @@ module neva_fep_tb;
     fep_model::stretch_add = 4;
     fep_model::stretch_modulus = 5;
     directed_frame(4, 5, 12, 12, 12, 12, 4);
+
+    // Guards of one period, about 35 ns on each side of a window. With the
+    // board's latency centered below, a tag moment 60 ns off lets a set
+    // sampled at another level into the window.
+    pixel_body(1, 12, 12, 1);
+    pixel_body(13, 12, 12, 1);
     fep_model::seq_table[24] = step_entry(24, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 1, 0, 0);
     fep_model::seq_table[25] = step_entry(25, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 1, 1, 2);
     fep_model::seq_table[26] = step_entry(26, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 1, 0, 3);
@@ -2137,7 +2179,9 @@ module neva_fep_tb;
       work(DO_IMAGE, offset, 20000, 40000);
       load_settings();
       load_bias(frame_columns);
-      board_delay = (tag_delay - TAG_DELAY_CYCLES) * clk_period;
+      // TAG_DELAY_CYCLES gives each set the tag of the phases 39 ns before
+      // the board sampled it, so here the board follows them that much later.
+      board_delay = (tag_delay - TAG_DELAY_CYCLES) * clk_period + 39.0;
       for (int frame = 0; frame < frames; frame++) begin
         work(DO_FRAME, model_frame);
         model_frame = (model_frame + 1) % 4;
@@ -2173,6 +2217,13 @@ module neva_fep_tb;
   endtask
 
   // ------------------------------------------------------------ test mode
+
+  // Bias map word written before the scan shift of the test_mode run
+  function automatic logic [31:0] shift_pattern(int map, int column);
+    logic [15:0] half;
+    half = {3'b101, 2'(map), 2'b01, 9'(column)};
+    return {half, ~half};
+  endfunction
 
   // The interface gives the reset values of the ports and registers, and in
   // test mode the scan outputs on evt_data. The bench enters test mode in
@@ -2259,6 +2310,59 @@ module neva_fep_tb;
     if (value !== packets_received - packets_mark || value == 0)
       fail($sformatf("EVENT_COUNT %0d after test mode, %0d packets received", value,
                      packets_received - packets_mark));
+
+    // Scan shift must leave the bias maps as written. The shift ends with
+    // rst_n asserted while scan_en is still high, because a capture cycle
+    // from the shifted state could write a map through the functional port.
+    seq_check_on = 0;
+    set_control(0, 0, 0);
+    for (int map = 0; map < fep_model::map_count; map++) begin
+      for (int column = 0; column < SHIFT_COLUMNS; column++)
+        spi_words[column] = shift_pattern(map, column);
+      spi_transfer(0, A_BIAS + 512 * map, SHIFT_COLUMNS, -1);
+    end
+
+    receiver_on = 0;
+    board_off = 1;
+    @(negedge clk);
+    test_mode = 1;
+    @(negedge clk);
+    scan_en = 1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      {adc_sync, adc_data} = 17'(random_word());
+    end
+    rst_n = 0;
+    rx_index = 0;
+    #(40.0);
+    scan_en = 0;
+    adc_sync = 0;
+    adc_data = 0;
+    #(20.0);
+    test_mode = 0;
+    #(40.0);
+    rst_n = 1;
+    board_off = 0;
+    receiver_on = 1;
+    #100.0;
+    spi_idle_from = 0;
+
+    for (int map = 0; map < fep_model::map_count; map++) begin
+      int changed;
+      int first;
+      changed = 0;
+      first = -1;
+      spi_transfer(1, A_BIAS + 512 * map, SHIFT_COLUMNS, -1);
+      for (int column = 0; column < SHIFT_COLUMNS; column++)
+        if (spi_read_words[column] !== shift_pattern(map, column)) begin
+          changed++;
+          if (first < 0)
+            first = column;
+        end
+      if (changed != 0)
+        fail($sformatf("bias map %0d: %0d of %0d words changed in scan shift, column %0d reads %h, written %h",
+                       map, changed, SHIFT_COLUMNS, first, spi_read_words[first], shift_pattern(map, first)));
+    end
   endtask
 
   initial begin
