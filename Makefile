@@ -12,33 +12,15 @@ SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
 .PHONY: all rtl bench synth floorplan place cts route eco finish gds views signoff ci clean scan-sim-final
 
-# Release 1.1 is the 1.0 layout with every SRAM enable held low in scan
-# shift, made in metal only (eco/). The 1.0 database is built as before and
-# is the base of the ECO. A make run with RELEASE=1.1 builds the 1.1 layout,
-# views and checks in $(BUILD)/eco by the same rules, with the ECO stages in
-# place of the flow's stages.
-RELEASE ?= 1.0
-ifeq ($(RELEASE),1.1)
-LAYOUT_DIR     := $(BUILD)/eco/layout
-VIEWS_DIR      := $(BUILD)/eco/views
-POWER_DIR      := $(BUILD)/eco/power
-RESET_DIR      := $(BUILD)/eco/reset_sim
-SCAN_FINAL_DIR := $(BUILD)/eco/scan_sim_final
+# Release 2.0 holds every SRAM enable low in scan shift in its RTL, as 1.1
+# did by a metal-only change, and the scan flush checks that.
 SCAN_FLAGS     := --sram-enables-held
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-OWN_EXTRA      := check-masks
-else ifneq ($(RELEASE),1.0)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
-ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1
+SIGNOFF_CONFIG := signoff/$(TOP)2.toml
 
-# The 1.0 layout first, since it is the ECO's base
-all: gds views eco-synth
-	$(ECO_MAKE) gds views
+all: gds views
 
 include tools/tools.mk
-include make/power.mk make/views.mk
-include tools/eco_bench.mk
+include make/power.mk make/views.mk make/release.mk
 
 # ---- GDS ----
 BONDPAD_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -80,18 +62,12 @@ check-utilization:
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(core|cells|macros|left out|utilization)' $(LAYOUT_DIR)/utilization.log; exit $$status
 
-# The 1.1 masks against 1.0: only Metal1 to Metal4 and their vias may differ,
-# and every front-end layer, Via4 and the metals above must be equal.
-.PHONY: check-masks
-check-masks: $(LAYOUT_DIR)/final.gds
-	python3 scripts/gds_layer_compare.py $(BUILD)/layout/final.gds $< --upper-metals --equal Via4
-
 # ---- sign-off ----
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
 # failed. `signoff` signs off release 1.1; `signoff-1.0` runs the 1.0
 # configuration on its own layout.
-OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final $(OWN_EXTRA)
+OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final
 
 SCAN_FINAL_DIR ?= $(BUILD)/scan_sim_final
 scan-sim-final:
@@ -100,13 +76,9 @@ scan-sim-final:
 # SIGNOFF_FLAGS takes --record or --release for a run of record, one at a
 # time: a release run compares its figures with the recorded ones.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-.PHONY: signoff-1.0 signoff-run
-signoff: all
-	$(ECO_MAKE) signoff-run
-
-signoff-1.0: gds
+.PHONY: signoff-run
+signoff: gds views
 	$(MAKE) signoff-run
 
 signoff-run:
@@ -116,19 +88,17 @@ signoff-run:
 	exit $$status
 
 # ---- continuous integration ----
-# Function checks of both releases (the 1.1 ones on the patched copy), lane
-# bench on the RTL, the flow through placement, equivalence of the placed
-# netlist, the early sign-off of its constraints and the floorplan targets.
+# Function checks, the lane bench on the RTL, the flow through placement,
+# equivalence of the placed netlist, the early sign-off of its constraints
+# and the floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
-	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS)
-	$(MAKE) eco-src
-	signoff run signoff/$(TOP)_eco.toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 	$(MAKE) lane-bench
 	$(MAKE) place check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_place.v
-	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
 
 clean:
 	rm -rf $(BUILD)/*
