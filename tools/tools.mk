@@ -118,18 +118,12 @@ $(LAYOUT_DIR)/$(1).odb: flow/$(2).tcl flow/settings.tcl $(3)
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).odb ;
 endef
 
-# Release 1.1 takes the 1.0 final database through the ECO stages of
-# eco_layout.mk instead of the flow's stages.
-ifeq ($(RELEASE),1.1)
-include tools/eco_layout.mk
-else
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) flow/scan_swap.tcl flow/pads.tcl flow/macros.tcl))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_place,place,$(LAYOUT_DIR)/2_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl $(LAYOUT_SDC)))
 $(eval $(call layout_stage,4_cts,cts,$(LAYOUT_DIR)/3_place.odb $(wildcard constraints/*.sdc)))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_cts.odb))
 $(eval $(call layout_stage,6_eco,eco,$(LAYOUT_DIR)/5_route.odb))
-endif
 $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/6_eco.odb flow/picture.tcl))
 
 .PHONY: pdn check-floorplan
