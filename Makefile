@@ -62,6 +62,20 @@ check-utilization:
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(core|cells|macros|left out|utilization)' $(LAYOUT_DIR)/utilization.log; exit $$status
 
+# The kit's antenna deck made stricter at run time, on the final GDS. It
+# takes over half an hour, so it runs once a release, outside sign-off.
+ANTENNA_THREADS ?= 8
+.PHONY: check-antenna-strict
+check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
+	@mkdir -p $(LAYOUT_DIR)/antenna
+	python3 scripts/antenna_strict.py --out $(LAYOUT_DIR)/antenna/strict.drc
+	klayout -b -r $(LAYOUT_DIR)/antenna/strict.drc -rd input=$(abspath $<) -rd topcell=$(TOP) \
+	  -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(LAYOUT_DIR))/antenna/strict.lyrdb \
+	  > $(LAYOUT_DIR)/antenna/strict.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/antenna/strict.log; exit 1; }
+	@python3 -c "import sys,xml.etree.ElementTree as t; r=t.parse(sys.argv[1]).getroot(); \
+	  n=len(r.findall('./items/item')); print('antenna (strict deck):', n, 'markers'); sys.exit(n > 0)" \
+	  $(LAYOUT_DIR)/antenna/strict.lyrdb
+
 # ---- sign-off ----
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
