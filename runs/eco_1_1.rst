@@ -504,12 +504,20 @@ Stricter antenna rules
 ----------------------
 
 Sign-off's antenna check reads the router's view, and the kit's own antenna
-deck passes a net that any diode area touches. We also ran a copy of the
-kit's antenna deck, changed at run time so that a diode excuses no net, on
-the 1.0 and the 1.1 GDS (KLayout, 15 threads, about 38 minutes each, both
-at once). Both reports hold 0 markers in all 31 rule categories, so the
-rerouted enable nets, which carry no diode, meet the ratios on their own
-metal.
+deck excuses every layer of a net that a diode touches anywhere. We also
+ran a stricter copy of the kit's antenna deck on the 1.0 and the 1.1 GDS
+(KLayout, 15 threads, about 38 minutes each, both at once). The copy was
+made at run time from the installed deck with four edits: the deck's own
+folder named in full, the diode flag cleared, and each layer's ratio
+excused by a diode only when the metal up to that layer already joins it.
+Both reports hold 0 markers in all 31 rule categories, so the rerouted
+enable nets, which carry no diode, meet the ratios on their own metal.
+
+The edit step was not in the checkout when these runs were made. It is now
+``scripts/antenna_strict.py``, run by ``make check-antenna-strict``; the
+deck it writes differs from the one these runs used only in the
+indentation of one line. The 1.0 and 1.1 runs themselves were not repeated
+with it.
 
 Not run or weak
 ---------------
