@@ -170,5 +170,84 @@ equivalence: $(EQ_NETLIST)
 	  $(EQ_DIR)/in/stages/*.v
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 
+# ---- equivalence with release 1.1 ----
+# The RTL against the folded 1.1 RTL of reference/1.1, registers paired by
+# name, scan_en and test_mode held at 0, and each clock gate read as the
+# enable of its bank. The checker takes no word-level candidate, so each
+# release also goes in as flat generic gates from the first bit-level stage
+# of synthesis, and three jobs make the chain:
+#   release_1_1  1.1 reference against 1.1 gates
+#   release_2_0  reference of the RTL against its gates
+#   releases     1.1 gates against the gates of the RTL
+# The releases are compared gate against gate because the reference still
+# reads the low product bits of the lane multiplier in its word-level sum,
+# where the gates have dropped the read. Against a reference, a real
+# difference then ends without an answer (exit 2) instead of exit 1.
+# Every job must exit 0, and no answer fails like a difference.
+EQ_1_1_DIR    ?= $(BUILD)/eqcheck_1_1
+EQ_1_1_RTL    ?= $(RTL)
+EQ_1_1_WALL   ?= 120
+EQ_1_1_GOLDEN := $(sort $(wildcard reference/1.1/rtl/*.sv))
+EQ_1_1_JOBS   := release_1_1 release_2_0 releases
+
+# Reference and gates of the sources $(2) in folder $(1), with the input pads
+# that job file $(3) holds made wires
+define equivalence_1_1_side
+	mkdir -p $(1)
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
+	  --findings $(1)/findings.txt -o $(1)/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+	gatesyn tools/eqcheck/flat_gates.tcl $(TOP) $(LANES) $(1)/flat.gates.v $(EQ_THREADS) '$(EQ_LIBS)' $(2) \
+	  > $(1)/flat.log 2>&1 || { tail -n 20 $(1)/flat.log; exit 1; }
+	python3 tools/eqcheck/hold_pads.py $(3) $(1)/ref.v $(1)/flat.gates.v
+endef
+
+# Job $(2) in folder $(1) with golden $(3), candidate $(4) and boxes $(5). The
+# checker's exit code is left in $(1)/$(2)/exit.
+define equivalence_1_1_job
+	mkdir -p $(1)/$(2)/in
+	cp $(1)/job.yaml $(1)/$(2)/job.yaml
+	cp $(3) $(1)/$(2)/in/golden.v
+	cp $(4) $(1)/$(2)/in/candidate.v
+	cp $(5) $(1)/$(2)/in/boxes
+	cd $$(realpath $(1)/$(2)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > exit; }
+	@printf '%-12s ' $(2); grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $(1)/$(2)/eqcheck.out \
+	  || { echo "no verdict"; tail -n 20 $(1)/$(2)/eqcheck.out; }
+endef
+
+# All three jobs in folder $(1), with the sources $(2) as the candidate
+define equivalence_1_1
+	rm -rf $(1)
+	mkdir -p $(1)
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_1_1_WALL)|' \
+	  -e 's|@LIBS@|$(shell echo $(EQ_LIBS) | sed 's/ /, /g')|' tools/eqcheck/release_1_1.yaml > $(1)/job.yaml
+	$(call equivalence_1_1_side,$(1)/1.1,$(EQ_1_1_GOLDEN),$(1)/job.yaml)
+	$(call equivalence_1_1_side,$(1)/2.0,$(2),$(1)/job.yaml)
+	$(call equivalence_1_1_job,$(1),release_1_1,$(1)/1.1/ref.v,$(1)/1.1/flat.gates.v,$(1)/1.1/ref.v.boxes)
+	$(call equivalence_1_1_job,$(1),release_2_0,$(1)/2.0/ref.v,$(1)/2.0/flat.gates.v,$(1)/2.0/ref.v.boxes)
+	$(call equivalence_1_1_job,$(1),releases,$(1)/1.1/flat.gates.v,$(1)/2.0/flat.gates.v,$(1)/1.1/ref.v.boxes)
+endef
+
+.PHONY: equivalence-1.1 equivalence-1.1-fault
+equivalence-1.1:
+	$(call equivalence_1_1,$(EQ_1_1_DIR),$(EQ_1_1_RTL))
+	@for job in $(EQ_1_1_JOBS); do test "$$(cat $(EQ_1_1_DIR)/$$job/exit)" = 0 || exit 1; done
+
+# The same jobs on a copy of the RTL with the deliberate bug of
+# tests/equivalence. Each copy must still equal its own reference, and the
+# releases must differ (exit 1).
+EQ_1_1_FAULT_DIR ?= $(BUILD)/eqcheck_1_1_fault
+
+equivalence-1.1-fault:
+	rm -rf $(EQ_1_1_FAULT_DIR)
+	mkdir -p $(EQ_1_1_FAULT_DIR)
+	cp -r rtl $(EQ_1_1_FAULT_DIR)/rtl
+	patch -d $(EQ_1_1_FAULT_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/equivalence/accumulate_gate_any_mark.patch
+	$(call equivalence_1_1,$(EQ_1_1_FAULT_DIR)/jobs,$(patsubst rtl/%,$(EQ_1_1_FAULT_DIR)/rtl/%,$(RTL)))
+	@test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/release_1_1/exit)" = 0 \
+	  && test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/release_2_0/exit)" = 0 \
+	  && test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/releases/exit)" = 1 \
+	  || { echo "the deliberate bug was not seen as a difference between the releases"; exit 1; }
+
 # Netlist simulations for activity and the lane bench
 include tools/activity.mk tools/lane_bench.mk
