@@ -102,14 +102,16 @@ signoff-run:
 	exit $$status
 
 # ---- continuous integration ----
-# Function checks, the lane bench on the RTL, the flow through placement,
-# equivalence of the placed netlist, the early sign-off of its constraints
-# and the floorplan targets.
+# Function checks, the lane bench on the RTL, equivalence of the RTL with
+# release 1.1 and its fault run, the flow through placement, equivalence of
+# the placed netlist, the early sign-off of its constraints and the
+# floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 	$(MAKE) lane-bench
+	$(MAKE) equivalence-1.1 equivalence-1.1-fault
 	$(MAKE) place check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
