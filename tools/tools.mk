@@ -65,13 +65,16 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_DIR     ?= $(BUILD)/scan_sim
 SCAN_FLAGS   ?=
+# SCAN_FAULT=SCE (or GATE) also runs a copy with that pin of one closed clock
+# gate tied high, and passes only when that copy fails.
+SCAN_FAULT   ?=
 SCAN_MODELS  := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: scan-sim
 scan-sim:
-	scripts/scan_shift_sim $(SCAN_FLAGS) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) -- \
+	scripts/scan_shift_sim $(SCAN_FLAGS) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT)) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) -- \
 	  poppy sim -nospecify --timescale 1ns/10fs --top scan_shift_tb --seed 1 --threads 2 $(SCAN_MODELS)
 
 # Reset of the final netlist from an all-X start. The kit's memory models are
