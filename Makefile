@@ -62,6 +62,14 @@ check-utilization:
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(core|cells|macros|left out|utilization)' $(LAYOUT_DIR)/utilization.log; exit $$status
 
+# Pad ring and ports against release 1.1, which a drop-in 2.0 must match. The
+# list was written from the 1.1 final.def by the command on its first line.
+PINS_REFERENCE ?= doc/pads_1_1.csv
+
+.PHONY: check-pins
+check-pins:
+	python3 scripts/pad_compare.py $(LAYOUT_DIR)/final.def --reference $(PINS_REFERENCE)
+
 # The kit's antenna deck made stricter at run time, on the final GDS. It
 # takes over half an hour, so it runs once a release, outside sign-off.
 ANTENNA_THREADS ?= 8
@@ -81,11 +89,13 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # measure, each on the routed chip. Every one runs; the target fails if any
 # failed. `signoff` signs off release 1.1; `signoff-1.0` runs the 1.0
 # configuration on its own layout.
-OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final
+OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final check-pins
 
+# The final netlist's flush, with one capture through the clock gates, and a
+# copy with one closed gate's test enable tied high, which must fail.
 SCAN_FINAL_DIR ?= $(BUILD)/scan_sim_final
 scan-sim-final:
-	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(SCAN_FINAL_DIR) SCAN_FLAGS=$(SCAN_FLAGS)
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(SCAN_FINAL_DIR) SCAN_FLAGS=$(SCAN_FLAGS) SCAN_FAULT=SCE
 
 # SIGNOFF_FLAGS takes --record or --release for a run of record, one at a
 # time: a release run compares its figures with the recorded ones.
@@ -103,9 +113,9 @@ signoff-run:
 
 # ---- continuous integration ----
 # Function checks, the lane bench on the RTL, equivalence of the RTL with
-# release 1.1 and its fault run, the flow through placement, equivalence of
-# the placed netlist, the early sign-off of its constraints and the
-# floorplan targets.
+# release 1.1 and its fault run, the flow through placement with the scan
+# flush and gated capture of its netlist, equivalence of the placed netlist,
+# the early sign-off of its constraints and the floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
@@ -113,6 +123,7 @@ ci:
 	$(MAKE) lane-bench
 	$(MAKE) equivalence-1.1 equivalence-1.1-fault
 	$(MAKE) place check-floorplan
+	$(MAKE) scan-sim SCAN_FLAGS=$(SCAN_FLAGS) SCAN_FAULT=SCE
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
 

@@ -5,6 +5,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_REPORTS = 4;
+  localparam int MAX_STEPS = 4096;
 
   logic clk = 1'b0;
   logic adc_clk = 1'b0;
@@ -31,6 +32,14 @@ module scan_shift_tb;
   int errors = 0;
   int chain_errors[CHAINS];
   int ones[CHAINS];
+  string unload[CHAINS];
+
+  // Capture pattern from the script, one word a shift, bit n for chain n
+  logic [CHAINS-1:0] load_words[MAX_STEPS];
+  string load_file;
+
+  // Clock gate pins and bank flops at the capture edge, generated per netlist
+  scan_capture_probes probes ();
 
   // 0011 repeated, each chain a quarter period later than the one before,
   // so that two chain ends swapped at the test muxes do not look alike
@@ -59,6 +68,10 @@ module scan_shift_tb;
       chain_errors[chain] = 0;
     end
     $display("chain lengths %s", list(length));
+    if (longest > MAX_STEPS) $fatal(1, "chains of %0d flops, at most %0d", longest, MAX_STEPS);
+    if (!$value$plusargs("load=%s", load_file)) $fatal(1, "no capture pattern (+load=FILE)");
+    $readmemb(load_file, load_words);
+    if ($isunknown(load_words[longest-1])) $fatal(1, "%s holds fewer than %0d words", load_file, longest);
 
     // Fill every chain with zeros. Inputs change on the falling edge and
     // outputs are read there too, half a period after the shift.
@@ -80,13 +93,23 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) adc_data[chain] = flush_bit(chain, step);
     end
 
-    // One capture with the functional inputs at known values
+    // Load the capture pattern
+    for (int step = 0; step < longest; step++) begin
+      @(negedge clk);
+      adc_data[CHAINS-1:0] = load_words[step];
+    end
+
+    // One capture with the functional inputs at known values. The gate pins
+    // and bank flops are read 1 ns before the edge and the latches 1 ns after.
     @(negedge clk);
     scan_en = 1'b0;
     adc_data = 16'h5a3c;
     adc_sync = 1'b1;
     frame_sync = 1'b1;
     spi_mosi = 1'b1;
+    #4 probes.before_edge();
+    @(posedge clk);
+    #1 probes.after_edge();
     @(negedge clk);
     scan_en = 1'b1;
     adc_data = '0;
@@ -97,12 +120,15 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if ($isunknown(evt_data[chain]))
           fail(chain, $sformatf("unload shift %0d: evt_data is %b", step, evt_data[chain]));
-        else if (step < length[chain])
-          ones[chain] += evt_data[chain];
+        if (step < length[chain]) begin
+          ones[chain] += evt_data[chain] === 1'b1;
+          unload[chain] = {unload[chain], $sformatf("%b", evt_data[chain])};
+        end
       end
       @(negedge clk);
     end
     $display("captured ones by chain %s", list(ones));
+    for (int chain = 0; chain < CHAINS; chain++) $display("unload %0d %s", chain, unload[chain]);
 
     $display("errors by chain %s", list(chain_errors));
     if (errors == 0) begin
