@@ -14,6 +14,10 @@ TECH_LEF        := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg
 SRAM_MACROS     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['macros']))")
 SRAM_LIBS       := $(foreach macro,$(SRAM_MACROS),$(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
+# Sign-off's power of the same layout, once a sign-off run has made it. The
+# check compares its clock network with it and names the peak only then.
+SIGNOFF_POWER_DIR ?= $(wildcard $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/power)
+
 # The layout's files are never prerequisites, since make would then rebuild the
 # layout from them. A stamp with their checksums stands in and changes only when
 # they do.
@@ -34,7 +38,7 @@ $(ACTIVITY_DIR)/%/sram_power.tsv: $(ACTIVITY_DIR)/%/activity.saif scripts/activi
 	  --scope $$(python3 -c "import json;print(json.load(open('$(@D)/activity.json'))['scope'])") \
 	  --netlist $(POWER_NETLIST) $(addprefix --lib ,$(SRAM_LIBS)) --out $@
 
-.PHONY: activity check-power-grid FORCE
+.PHONY: activity check-power-grid power-record FORCE
 .SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(ACTIVITY_DIR)/$(workload)/activity.saif)
 activity: $(foreach workload,$(POWER_WORKLOADS),$(ACTIVITY_DIR)/$(workload)/sram_power.tsv)
 FORCE:
@@ -48,6 +52,8 @@ check-power-grid:
 	@status=0; jobs=""; for workload in $(POWER_WORKLOADS); do \
 	  mkdir -p $(POWER_DIR)/$$workload; \
 	  scope=$$(python3 -c "import json;print(json.load(open('$(ACTIVITY_DIR)/'+'$$workload'+'/activity.json'))['scope'])") || exit 1; \
+	  signoff=; test $$workload = flood && signoff=$(SIGNOFF_POWER_DIR); \
+	  SIGNOFF_POWER_DIR=$$signoff \
 	  WORKLOAD=$$workload DEF_FILE=$(POWER_DEF) SPEF_FILE=$(POWER_SPEF) OUT_DIR=$(POWER_DIR)/$$workload \
 	    POWER_SCALE=$(POWER_SCALE) THREADS=1 ACTIVITY_FILE=$(ACTIVITY_DIR)/$$workload/activity.saif \
 	    ACTIVITY_SCOPE=$$scope SRAM_POWER=$(ACTIVITY_DIR)/$$workload/sram_power.tsv \
@@ -56,12 +62,41 @@ check-power-grid:
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for workload in $(POWER_WORKLOADS); do \
-	  grep -E '^(power|annotated|sources|ir|timing view) |^power_grid_check' $(POWER_DIR)/$$workload/check.log; \
+	  grep -E '^(power|annotated|sources|ir|timing view|clock pins|clock network) |^power_grid_check' $(POWER_DIR)/$$workload/check.log; \
 	done; \
 	python3 scripts/power_grid_density.py --lef $(TECH_LEF) --report $(POWER_DIR)/density.txt \
 	  $(addprefix $(POWER_DIR)/,$(POWER_WORKLOADS)) > $(POWER_DIR)/density.log 2>&1 || status=1; \
 	grep -v ' sram ' $(POWER_DIR)/density.log; \
+	if [ $$status = 0 ] && grep -q "^clock network flood: .*sign-off's" $(POWER_DIR)/flood/check.log; then \
+	  for workload in $(POWER_WORKLOADS); do eval $$workload=$$(awk -F'\t' 'NR == 2 {print $$5}' $(POWER_DIR)/$$workload/power.tsv); done; \
+	  peak=flood; awk "BEGIN {exit !($$shift > $$flood)}" && peak=shift; \
+	  echo "peak: $$peak (flood $$flood mW, scan shift $$shift mW, BIST $$bist mW beside them)"; \
+	else \
+	  echo "peak: not named, the clock network was not compared with sign-off's or a check failed"; status=1; \
+	fi; \
 	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes'); \
 	echo "run: commit $$commit, layout $(POWER_DEF) sha256 $$(sha256sum $(POWER_DEF) | cut -c1-16)" \
 	  | tee $(POWER_DIR)/run.txt; \
 	exit $$status
+
+# Flood power by group and unit, and the enable banks of the netlist, from a
+# sign-off run of the layout in LAYOUT_DIR and the check's flood activity.
+POWER_RECORD_DIR ?= $(BUILD)/power_record
+ENABLE_BANKS_CSV ?= $(POWER_RECORD_DIR)/enable_banks.csv
+CELL_LIBS        := $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib/, \
+                      sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_io_fast_1p32V_3p6V_m40C.lib)
+CLOCK_PERIOD     := $(shell python3 -c "import json;print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+power-record:
+	@test -n "$(SIGNOFF_POWER_DIR)" || { echo "power-record: no sign-off power folder, give SIGNOFF_POWER_DIR"; exit 1; }
+	@test -f $(POWER_NETLIST) || { echo "power-record: no layout netlist $(POWER_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory $(ACTIVITY_DIR)/flood/activity.saif
+	@mkdir -p $(POWER_RECORD_DIR)
+	python3 scripts/power_groups.py --power $(SIGNOFF_POWER_DIR) --activity $(SIGNOFF_POWER_DIR)/../activity/activity.tcl \
+	  --netlist $(POWER_NETLIST) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) --out $(POWER_RECORD_DIR) \
+	  > $(POWER_RECORD_DIR)/groups.txt; status=$$?; cat $(POWER_RECORD_DIR)/groups.txt; exit $$status
+	python3 scripts/enable_banks.py --netlist $(POWER_NETLIST) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) \
+	  --saif $(ACTIVITY_DIR)/flood/nets.saif \
+	  --scope $$(python3 -c "import json;print(json.load(open('$(ACTIVITY_DIR)/flood/activity.json'))['scope'])") \
+	  --power $(SIGNOFF_POWER_DIR) --period-ns $(CLOCK_PERIOD) --csv $(ENABLE_BANKS_CSV) \
+	  --summary $(POWER_RECORD_DIR)/enable_banks.txt

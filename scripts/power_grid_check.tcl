@@ -13,6 +13,7 @@ set activity_scope [setting ACTIVITY_SCOPE ""]
 set sram_file [setting SRAM_POWER ""]
 set spef_file [setting SPEF_FILE $layout_dir/final_fast.spef]
 set annotated_min_pct [setting ANNOTATED_MIN_PCT 95]
+set signoff_dir [setting SIGNOFF_POWER_DIR ""]
 
 # Every figure comes from a netlist simulation of the workload, so a missing
 # activity or SRAM table stops the check rather than falling back to a guess.
@@ -65,7 +66,7 @@ if {[catch {read_saif -scope $activity_scope $activity_file} message]} {
 }
 
 # Share of the cell pins whose activity came from the file, as sign-off counts its own.
-# Pins of the clock network take the clock's own activity whatever the file says.
+# Pins of the free-running clock trees take the clock's own activity, see below.
 set pins 0
 set left_out {}
 array set origins {}
@@ -86,6 +87,57 @@ puts "annotated $workload by origin: [lmap origin [lsort [array names origins]] 
 if {$left_out ne ""} { puts "not from the simulation, first: [join $left_out {, }]" }
 if {$annotated_pct < $annotated_min_pct} {
     puts [format "power_grid_check: %.2f%% of the cell pins annotated, under %.0f%%" $annotated_pct $annotated_min_pct]
+    exit 1
+}
+
+# Clock pins below the clock gates
+# A gated branch runs only on the cycles its bank loads, so every pin below a
+# gate must carry the simulated activity. The clock definitions' activity is
+# left to the trees above the gates, where the simulation shows the same rate.
+# The timing view keeps a file's activity on gated branches and muxed clocks,
+# which is checked here so that a change of tool cannot count them as running.
+set gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
+set tree_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+proc master_matches {inst patterns} {
+    set master [get_property $inst ref_name]
+    foreach pattern $patterns {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    return 0
+}
+set gates {}
+set front {}
+foreach inst [get_cells *] {
+    if {[master_matches $inst $gate_masters]} {
+        lappend gates $inst
+        lappend front {*}[get_pins -of_objects $inst -filter "direction == output"]
+    }
+}
+array set below {}
+while {[llength $front]} {
+    set driver [lindex $front end]
+    set front [lreplace $front end end]
+    set below([get_full_name $driver]) $driver
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set below([get_full_name $load]) $load
+        set inst [$load instance]
+        if {[master_matches $inst $tree_masters]} {
+            lappend front {*}[get_pins -of_objects $inst -filter "direction == output"]
+        }
+    }
+}
+array set below_origins {}
+set wrong {}
+foreach {name pin} [array get below] {
+    set origin [lindex [get_property $pin activity] 2]
+    incr below_origins($origin)
+    if {$origin ni {saif constant} && [llength $wrong] < 5} { lappend wrong $name }
+}
+puts [format "clock pins %s: %d below %d gates, by origin %s; %d above them from the clock definitions" $workload \
+    [array size below] [llength $gates] [lmap origin [lsort [array names below_origins]] {format {%s %d} $origin $below_origins($origin)}] \
+    [expr {[info exists origins(clock)] ? $origins(clock) : 0}]]
+if {$wrong ne ""} {
+    puts "power_grid_check: pins below a clock gate without the simulated activity, first: [join $wrong {, }]"
     exit 1
 }
 
@@ -130,6 +182,91 @@ foreach inst [get_cells *] {
 }
 set total_power [expr {$cell_power + $sram_power}]
 report_power > $out_dir/power.rpt
+
+# Clock network as sign-off groups it: every core cell with a clock on an output,
+# the pads left out. Each cell's power holds the switching of the net it drives.
+array set clock_part {above 0.0 gates 0.0 below 0.0}
+array set clock_cells {above 0 gates 0 below 0}
+foreach inst [get_cells *] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![string match CORE* [[$db_inst getMaster] getType]]} continue
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    set clocked 0
+    foreach pin $outputs {
+        if {[llength [get_property $pin clocks]]} { set clocked 1 }
+    }
+    if {!$clocked} continue
+    if {[master_matches $inst $gate_masters]} {
+        set part gates
+    } elseif {[info exists below([get_full_name [lindex $outputs 0]])]} {
+        set part below
+    } else {
+        set part above
+    }
+    set clock_part($part) [expr {$clock_part($part) + $instance_power([$db_inst getName])}]
+    incr clock_cells($part)
+}
+set clock_network [expr {$clock_part(above) + $clock_part(gates) + $clock_part(below)}]
+puts [format "clock network %s: %.3f mW in %d cells, above the gates %.3f mW (%d), gates %.3f mW (%d), below them %.3f mW (%d)" \
+    $workload [expr {1e3 * $clock_network}] [expr {$clock_cells(above) + $clock_cells(gates) + $clock_cells(below)}] \
+    [expr {1e3 * $clock_part(above)}] $clock_cells(above) [expr {1e3 * $clock_part(gates)}] $clock_cells(gates) \
+    [expr {1e3 * $clock_part(below)}] $clock_cells(below)]
+
+# Sign-off's clock network for the same layout, from its instance powers and its
+# own cell groups. It measures the flood only.
+# Margin 8%: our parasitics are the nominal extraction, sign-off's fast corner takes 0.88 of the wire capacitance, and half the clock power is switching.
+set clock_margin_pct 8.0
+set signoff_clock ""
+if {$workload ne "flood"} {
+    puts "clock network $workload: not compared, sign-off measures the flood only"
+} elseif {$signoff_dir eq ""} {
+    puts "clock network $workload: not compared, SIGNOFF_POWER_DIR is not set"
+} else {
+    set report [file join [file dirname $signoff_dir] report.json]
+    foreach file [list $signoff_dir/instances.tsv $signoff_dir/clocks.log $report] {
+        if {![file isfile $file]} {
+            puts "power_grid_check: no sign-off file $file"
+            exit 1
+        }
+    }
+    package require json
+    set channel [open $report]
+    set inputs [dict get [json::json2dict [read $channel]] inputs]
+    close $channel
+    set def_sha [lindex [exec sha256sum $def_file] 0]
+    if {$def_sha ni [dict values $inputs]} {
+        puts "power_grid_check: sign-off's run in [file dirname $signoff_dir] was not of $def_file"
+        exit 1
+    }
+    set channel [open $signoff_dir/clocks.log]
+    array set signoff_clocked {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^GROUP clock (\S+)$} $line -> name]} { set signoff_clocked($name) 1 }
+    }
+    close $channel
+    set channel [open $signoff_dir/instances.tsv]
+    gets $channel
+    set signoff_clock 0.0
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] name master - - - power
+        if {![info exists signoff_clocked($name)]} continue
+        set db_master [[ord::get_db] findMaster $master]
+        if {$db_master eq "NULL" || ![string match CORE* [$db_master getType]]} continue
+        set signoff_clock [expr {$signoff_clock + $power}]
+    }
+    close $channel
+    if {$signoff_clock <= 0.0} {
+        puts "power_grid_check: no clock network in $signoff_dir"
+        exit 1
+    }
+    set difference [expr {100.0 * ($clock_network - $signoff_clock) / $signoff_clock}]
+    puts [format "clock network %s: %.3f mW, sign-off's %.3f mW, %+.1f%% (margin %.0f%%)" $workload \
+        [expr {1e3 * $clock_network}] [expr {1e3 * $signoff_clock}] $difference $clock_margin_pct]
+    if {abs($difference) > $clock_margin_pct} {
+        puts [format "power_grid_check: clock network %.1f%% off sign-off's, beyond %.0f%%" $difference $clock_margin_pct]
+        exit 1
+    }
+}
 puts [format "power %s: cells %.2f mW (clock network %.2f mW), SRAMs %.2f mW (%d), total %.2f mW, at %.2f x %.2f mW (clk %.1f MHz)" \
     $workload [expr {1e3 * $cell_power}] [expr {1e3 * $clock_power}] [expr {1e3 * $sram_power}] $sram_count \
     [expr {1e3 * $total_power}] $scale [expr {1e3 * $scale * $total_power}] $clock_mhz]
@@ -138,6 +275,8 @@ puts $channel "workload\tcells_mw\tclock_mw\tsram_mw\ttotal_mw\tscale\tannotated
 puts $channel [join [list $workload [format %.3f [expr {1e3 * $cell_power}]] [format %.3f [expr {1e3 * $clock_power}]] \
     [format %.3f [expr {1e3 * $sram_power}]] [format %.3f [expr {1e3 * $total_power}]] $scale $annotated $pins \
     [format %.2f $annotated_pct]] \t]
+puts $channel "clock_network_mw\t[format %.3f [expr {1e3 * $clock_network}]]"
+if {$signoff_clock ne ""} { puts $channel "signoff_clock_mw\t[format %.3f [expr {1e3 * $signoff_clock}]]" }
 close $channel
 
 # The grid solver adds the timing view's own power to the power it is given,
