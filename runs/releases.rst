@@ -1,0 +1,35 @@
+Earlier releases rebuilt
+========================
+
+Releases 1.0 and 1.1 stay buildable from their release commits. ``make
+release-build VERSION=1.1`` exports commit 172f076 with ``git archive`` into
+``build/release-1.1/src``, runs ``make`` there with a build folder of its
+own, and compares every ``final.def`` that ``make/releases.txt`` lists for
+the release with its recorded sha256. Release 1.1 builds the 1.0 layout
+first as the base of its ECO, so one run checks both. ``RELEASE_SIGNOFF=1``
+also runs the release's own ``make signoff`` there. The target is not part
+of CI, since it takes about 40 minutes.
+
+Release 1.1, commit 172f076
+---------------------------
+
+Run with the target of commit ef8be13 (``make release-build
+VERSION=1.1 RELEASE_THREADS=8``, the thread count of the release build),
+from 05:11 to 05:52 UTC, while other runs shared the machine:
+
+.. code-block:: text
+
+   make start 2026-12-26 05:11:21
+   make end 2026-12-26 05:52:00
+   release 1.1 commit 172f076: layout/final.def 6aaf545d7bc1ff8e4cd64ffd4a366342d9a3b1592b9fae39b3f2fdc309ea4339 equal
+   release 1.1 commit 172f076: eco/layout/final.def a92d3db471441006075c2709d7f7c5dbc7214c7238856681dafceb40fafd18f0 equal
+
+Both layouts equal the released ones byte for byte. The release's sign-off
+was not run again here (``RELEASE_SIGNOFF`` was 0); its release run is in
+the run record Sign-off runs, section Release 1.1.
+
+Release 1.0, commit c2471d0
+---------------------------
+
+Not run on its own commit. Its layout is the base that the 1.1 run above
+rebuilt and checked.
