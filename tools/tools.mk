@@ -245,7 +245,7 @@ equivalence-1.1-fault:
 	mkdir -p $(EQ_1_1_FAULT_DIR)
 	cp -r rtl $(EQ_1_1_FAULT_DIR)/rtl
 	patch -d $(EQ_1_1_FAULT_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < tests/equivalence/accumulate_gate_any_mark.patch
+	  < tests/equivalence/overscan_gate_frame_update.patch
 	$(call equivalence_1_1,$(EQ_1_1_FAULT_DIR)/jobs,$(patsubst rtl/%,$(EQ_1_1_FAULT_DIR)/rtl/%,$(RTL)))
 	@test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/release_1_1/exit)" = 0 \
 	  && test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/release_2_0/exit)" = 0 \
