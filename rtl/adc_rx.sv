@@ -6,6 +6,7 @@
 module adc_rx (
     input  logic            adc_clk,
     input  logic            rst_n,
+    input  logic            scan_en,
     input  logic            adc_sync,
     input  logic [15:0]     adc_data,
     input  logic [3:0]      read_gray,
@@ -66,21 +67,45 @@ module adc_rx (
     assign write_enable = running & ~full;
     assign write_binary_next = write_binary + 4'd1;
 
-    always_ff @(posedge adc_clk or negedge rst_n) begin
+    logic pointer_clk;
+
+    clock_gate u_gate_pointer (
+        .clk         (adc_clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_binary <= 4'd0;
             write_gray <= 4'd0;
-        end else if (write_enable) begin
+        end else begin
             write_binary <= write_binary_next;
             write_gray <= write_binary_next ^ (write_binary_next >> 1);
         end
     end
 
-    always_ff @(posedge adc_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fifo_entries <= '0;
-        end else if (write_enable) begin
-            fifo_entries[write_binary[2:0]] <= {channel_next, capture_data};
+    // FIFO entries, one clock gate each
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+        logic entry_write;
+        logic entry_clk;
+
+        assign entry_write = write_enable & write_binary[2:0] == 3'(i);
+
+        clock_gate u_gate (
+            .clk         (adc_clk),
+            .enable      (entry_write),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fifo_entries[i] <= '0;
+            end else begin
+                fifo_entries[i] <= {channel_next, capture_data};
+            end
         end
     end
 

@@ -57,17 +57,32 @@ module bias_map #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            spi_pending        <= 1'b0;
+            spi_pending <= 1'b0;
+        end else if (spi_req) begin
+            spi_pending <= 1'b1;
+        end else if (spi_grant) begin
+            spi_pending <= 1'b0;
+        end
+    end
+
+    logic request_clk;
+
+    clock_gate u_gate_request (
+        .clk         (clk),
+        .enable      (spi_req),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
             spi_pending_write  <= 1'b0;
             spi_pending_column <= '0;
             spi_pending_data   <= '0;
-        end else if (spi_req) begin
-            spi_pending        <= 1'b1;
+        end else begin
             spi_pending_write  <= spi_write;
             spi_pending_column <= spi_column;
             spi_pending_data   <= spi_wdata;
-        end else if (spi_grant) begin
-            spi_pending        <= 1'b0;
         end
     end
 
@@ -80,14 +95,27 @@ module bias_map #(
             ack_wait_1 <= 1'b0;
             ack_wait_2 <= 1'b0;
             spi_ack    <= 1'b0;
-            spi_rdata  <= '0;
         end else begin
             ack_wait_1 <= spi_grant;
             ack_wait_2 <= ack_wait_1;
             spi_ack    <= ack_wait_2;
-            if (ack_wait_2) begin
-                spi_rdata <= lane_word;
-            end
+        end
+    end
+
+    logic read_clk;
+
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (ack_wait_2),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spi_rdata <= '0;
+        end else begin
+            spi_rdata <= lane_word;
         end
     end
 

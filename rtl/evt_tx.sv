@@ -106,17 +106,11 @@ module evt_tx (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_ren     <= 1'b0;
-            fifo_raddr   <= '0;
-            fifo_rptr    <= '0;
-            fetch_index  <= '0;
             fetch_wait_1 <= 1'b0;
             fetch_wait_2 <= 1'b0;
             next_valid   <= 1'b0;
-            next_word    <= '0;
         end else if (flush) begin
             fifo_ren     <= 1'b0;
-            fifo_rptr    <= '0;
-            fetch_index  <= '0;
             fetch_wait_1 <= 1'b0;
             fetch_wait_2 <= 1'b0;
             next_valid   <= 1'b0;
@@ -124,22 +118,86 @@ module evt_tx (
             fifo_ren     <= fetch;
             fetch_wait_1 <= fifo_ren;
             fetch_wait_2 <= fetch_wait_1;
-            if (fetch) begin
-                fifo_raddr  <= fifo_rptr[8:0];
-                fifo_rptr   <= fifo_rptr + 10'd1;
-                fetch_index <= (fetch_index == 3'd5) ? 3'd0 : fetch_index + 3'd1;
-            end
             if (fetch_wait_2) begin
                 next_valid <= 1'b1;
-                next_word  <= fifo_rdata;
             end else if (take_word) begin
                 next_valid <= 1'b0;
             end
         end
     end
 
-    // Byte logic
+    // Read address, read pointer and fetched word
+    logic pointer_update;
+    logic word_load;
+    logic address_clk;
+    logic pointer_clk;
+    logic word_clk;
+
+    assign pointer_update = flush | fetch;
+    assign word_load      = ~flush & fetch_wait_2;
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (fetch),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_raddr <= '0;
+        end else begin
+            fifo_raddr <= fifo_rptr[8:0];
+        end
+    end
+
+    clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (pointer_update),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_rptr   <= '0;
+            fetch_index <= '0;
+        end else if (flush) begin
+            fifo_rptr   <= '0;
+            fetch_index <= '0;
+        end else begin
+            fifo_rptr   <= fifo_rptr + 10'd1;
+            fetch_index <= (fetch_index == 3'd5) ? 3'd0 : fetch_index + 3'd1;
+        end
+    end
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_word <= '0;
+        end else begin
+            next_word <= fifo_rdata;
+        end
+    end
+
+    // Byte logic. The byte register and the shift word with its CRC have
+    // gates of their own apart from the byte count: both hold at a boundary
+    // without a start, and the shift word and CRC also hold while the two
+    // CRC bytes go out.
     logic byte_clock;
+    logic byte_load;
+    logic shift_load;
+    logic data_clock;
+    logic shift_clock;
+
+    assign byte_load  = start | (tick & !at_boundary);
+    assign shift_load = start | (tick & !at_boundary & byte_index != 5'd21 & byte_index != 5'd22);
 
     clock_gate u_byte_gate (
         .clk         (clk),
@@ -151,33 +209,58 @@ module evt_tx (
     always_ff @(posedge byte_clock or negedge rst_n) begin
         if (!rst_n) begin
             tx_valid   <= 1'b0;
-            tx_byte    <= '0;
             byte_index <= '0;
-            shift_word <= '0;
-            crc        <= '0;
         end else if (at_boundary) begin
             tx_valid   <= start;
             byte_index <= '0;
-            if (start) begin
-                tx_byte    <= next_word[31:24];
-                shift_word <= next_word[23:0];
-                crc        <= crc_step(16'hffff, next_word[31:24]);
-            end
         end else begin
             byte_index <= byte_index + 5'd1;
-            if (byte_index == 5'd21) begin
-                tx_byte <= crc[15:8];
-            end else if (byte_index == 5'd22) begin
-                tx_byte <= crc[7:0];
-            end else if (word_boundary) begin
-                tx_byte    <= next_word[31:24];
-                shift_word <= next_word[23:0];
-                crc        <= crc_step(crc, next_word[31:24]);
-            end else begin
-                tx_byte    <= shift_word[23:16];
-                shift_word <= {shift_word[15:0], 8'h00};
-                crc        <= crc_step(crc, shift_word[23:16]);
-            end
+        end
+    end
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (byte_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_byte <= '0;
+        end else if (at_boundary) begin
+            tx_byte <= next_word[31:24];
+        end else if (byte_index == 5'd21) begin
+            tx_byte <= crc[15:8];
+        end else if (byte_index == 5'd22) begin
+            tx_byte <= crc[7:0];
+        end else if (word_boundary) begin
+            tx_byte <= next_word[31:24];
+        end else begin
+            tx_byte <= shift_word[23:16];
+        end
+    end
+
+    clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (shift_load),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clock)
+    );
+
+    always_ff @(posedge shift_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_word <= '0;
+            crc        <= '0;
+        end else if (at_boundary) begin
+            shift_word <= next_word[23:0];
+            crc        <= crc_step(16'hffff, next_word[31:24]);
+        end else if (word_boundary) begin
+            shift_word <= next_word[23:0];
+            crc        <= crc_step(crc, next_word[31:24]);
+        end else begin
+            shift_word <= {shift_word[15:0], 8'h00};
+            crc        <= crc_step(crc, shift_word[23:16]);
         end
     end
 
@@ -200,9 +283,10 @@ module evt_tx (
         end
     end
 
-    // Words must be fetched before the byte that needs them
+    // Words must be fetched before the byte that needs them. Scan shift opens
+    // every clock gate, so the state there follows no packet and is not checked.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !scan_en) begin
             assert (!(take_word === 1'b1 && next_valid === 1'b0))
                 else $error("evt_tx: packet word not fetched in time");
         end

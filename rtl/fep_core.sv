@@ -126,6 +126,7 @@ module fep_core #(
     adc_rx u_adc (
         .adc_clk      (adc_clk_core),
         .rst_n        (adc_rst_n),
+        .scan_en      (scan_en),
         .adc_sync     (adc_sync),
         .adc_data     (adc_data),
         .read_gray    (fifo_read_gray),
@@ -157,6 +158,7 @@ module fep_core #(
     ingress u_ingress (
         .clk              (clk),
         .rst_n            (pipe_rst_n),
+        .scan_en          (scan_en),
         .write_gray       (fifo_write_gray),
         .fifo_entries     (fifo_entries),
         .read_gray        (fifo_read_gray),
@@ -385,6 +387,7 @@ module fep_core #(
         .rst_n         (clk_rst_n),
         .pipe_rst_n    (pipe_rst_n),
         .fifo_rst_n    (fifo_rst_n),
+        .scan_en       (scan_en),
         .event_pending (event_pending),
         .event_word    (event_word),
         .event_pop     (event_pop),
@@ -452,6 +455,7 @@ module fep_core #(
         .spi_miso        (spi_miso),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .request_toggle  (spi_request_toggle),
         .request_write   (spi_request_write),
         .request_address (spi_request_address),

@@ -7,6 +7,7 @@
 module ingress (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic [3:0]       write_gray,
     input  logic [7:0][18:0] fifo_entries,
@@ -88,12 +89,21 @@ module ingress (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_sample),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_binary <= 4'd0;
             read_gray <= 4'd0;
             in_set <= 1'b0;
-        end else if (read_sample) begin
+        end else begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
             in_set <= head_channel != 3'd7;
@@ -137,22 +147,51 @@ module ingress (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            column <= 9'd0;
-            row <= 10'd0;
             frame_count <= 2'd0;
-        end else if (pass_mark) begin
-            if (pending_frame) begin
-                column <= 9'd0;
-                row <= 10'd0;
-                frame_count <= frame_count + 2'd1;
-            end else if (pending_row) begin
-                column <= 9'd0;
-                if (row != 10'd1023) begin
-                    row <= row + 10'd1;
-                end
-            end else if (column != 9'd511) begin
-                column <= column + 9'd1;
-            end
+        end else if (pass_mark && pending_frame) begin
+            frame_count <= frame_count + 2'd1;
+        end
+    end
+
+    logic column_update;
+    logic row_update;
+    logic column_clk;
+    logic row_clk;
+
+    assign column_update = pass_mark & (pending_frame | pending_row | column != 9'd511);
+    assign row_update = pass_mark & (pending_frame | (pending_row & row != 10'd1023));
+
+    clock_gate u_gate_column (
+        .clk         (clk),
+        .enable      (column_update),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column <= 9'd0;
+        end else if (pending_frame || pending_row) begin
+            column <= 9'd0;
+        end else begin
+            column <= column + 9'd1;
+        end
+    end
+
+    clock_gate u_gate_row (
+        .clk         (clk),
+        .enable      (row_update),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row <= 10'd0;
+        end else if (pending_frame) begin
+            row <= 10'd0;
+        end else begin
+            row <= row + 10'd1;
         end
     end
 

@@ -143,7 +143,17 @@ module lane #(
 
     assign overscan_end = {1'b0, overscan_start} + (10'd1 << overscan_log2);
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    // Pixel mark clock, also for the bias columns and the finished banks
+    logic pixel_clock;
+
+    clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (pixel_mark),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clock)
+    );
+
+    always_ff @(posedge pixel_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             pixel_column    <= '0;
             center_column   <= '0;
@@ -151,7 +161,7 @@ module lane #(
             pixel_frame     <= '0;
             center_allowed  <= 1'b0;
             overscan_column <= 1'b0;
-        end else if (pixel_mark) begin
+        end else begin
             pixel_column    <= mark_column;
             center_column   <= mark_column - 9'd1;
             center_row      <= mark_row - 10'd1;
@@ -170,29 +180,46 @@ module lane #(
     logic [LAST:1] stage_valid;
     channel_t stage_channel [1:LAST];
     logic     pipeline_active;
+    logic     launch_due;
+    logic     schedule_load;
+    logic     schedule_clock;
+
+    assign launch_due    = launching && spacing_count == 8'd0;
+    assign schedule_load = pixel_mark | launch_due;
 
     always_ff @(posedge clk or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
+            spacing_count <= '0;
+            launch_valid  <= 1'b0;
+        end else if (pixel_mark || launch_due) begin
+            spacing_count <= 8'(SPACING - 1);
+            launch_valid  <= 1'b1;
+        end else begin
+            spacing_count <= spacing_count - {7'd0, launching};
+            launch_valid  <= 1'b0;
+        end
+    end
+
+    clock_gate u_schedule_gate (
+        .clk         (clk),
+        .enable      (schedule_load),
+        .test_enable (scan_en),
+        .gated_clk   (schedule_clock)
+    );
+
+    always_ff @(posedge schedule_clock or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
             launching      <= 1'b0;
             next_channel   <= '0;
-            spacing_count  <= '0;
-            launch_valid   <= 1'b0;
             launch_channel <= '0;
         end else if (pixel_mark) begin
             launching      <= CHANNELS > 1;
             next_channel   <= channel_t'(1);
-            spacing_count  <= 8'(SPACING - 1);
-            launch_valid   <= 1'b1;
             launch_channel <= '0;
-        end else if (launching && spacing_count == 8'd0) begin
+        end else begin
             launching      <= next_channel != channel_t'(CHANNELS - 1);
             next_channel   <= next_channel + channel_t'(1);
-            spacing_count  <= 8'(SPACING - 1);
-            launch_valid   <= 1'b1;
             launch_channel <= next_channel;
-        end else begin
-            spacing_count  <= spacing_count - {7'd0, launching};
-            launch_valid   <= 1'b0;
         end
     end
 
@@ -237,6 +264,7 @@ module lane #(
     logic bias_wait_2;
     logic bias_capture;
     logic [31:0] bias_hold [BIAS_PORTS];
+    logic        bias_clock;
 
     always_ff @(posedge clk or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
@@ -244,22 +272,41 @@ module lane #(
             bias_wait_1  <= 1'b0;
             bias_wait_2  <= 1'b0;
             bias_capture <= 1'b0;
-            for (int p = 0; p < BIAS_PORTS; p++) begin
-                bias_column[p] <= '0;
-                bias_hold[p]   <= '0;
-            end
         end else begin
             bias_req     <= {BIAS_PORTS{pixel_mark}};
             bias_wait_1  <= bias_req[0];
             bias_wait_2  <= bias_wait_1;
             bias_capture <= bias_wait_2;
+        end
+    end
+
+    always_ff @(posedge pixel_clock or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
             for (int p = 0; p < BIAS_PORTS; p++) begin
-                if (pixel_mark) begin
-                    bias_column[p] <= mark_column;
-                end
-                if (bias_capture) begin
-                    bias_hold[p] <= bias_word[p];
-                end
+                bias_column[p] <= '0;
+            end
+        end else begin
+            for (int p = 0; p < BIAS_PORTS; p++) begin
+                bias_column[p] <= mark_column;
+            end
+        end
+    end
+
+    clock_gate u_bias_gate (
+        .clk         (clk),
+        .enable      (bias_capture),
+        .test_enable (scan_en),
+        .gated_clk   (bias_clock)
+    );
+
+    always_ff @(posedge bias_clock or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            for (int p = 0; p < BIAS_PORTS; p++) begin
+                bias_hold[p] <= '0;
+            end
+        end else begin
+            for (int p = 0; p < BIAS_PORTS; p++) begin
+                bias_hold[p] <= bias_word[p];
             end
         end
     end
@@ -287,11 +334,29 @@ module lane #(
     logic [8:0]  line_addr;
     logic [31:0] line_din;
 
+    // Overscan level clock, shared by the channels
+    logic level_load;
+    logic level_clock;
+
+    assign level_load = frame_update | row_update;
+
+    clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      (level_load),
+        .test_enable (scan_en),
+        .gated_clk   (level_clock)
+    );
+
     for (genvar j = 0; j < CHANNELS; j++) begin : g_channel
         logic        hit;
         logic        add_baseline;
         logic        add_signal;
-        logic        accumulate_clock;
+        logic        baseline_load;
+        logic        signal_load;
+        logic        overscan_load;
+        logic        baseline_clock;
+        logic        signal_clock;
+        logic        overscan_clock;
         logic        window_clock;
         logic [19:0] baseline_sum;
         logic [4:0]  baseline_count;
@@ -319,45 +384,58 @@ module lane #(
         assign add_baseline = hit && sample_tag == 2'd1 && !baseline_count[4];
         assign add_signal   = hit && sample_tag == 2'd2 && !signal_count[4];
 
-        clock_gate u_accumulate_gate (
+        assign baseline_load = add_baseline | any_mark;
+        assign signal_load   = add_signal | any_mark;
+
+        clock_gate u_baseline_gate (
             .clk         (clk),
-            .enable      (add_baseline | add_signal | any_mark),
+            .enable      (baseline_load),
             .test_enable (scan_en),
-            .gated_clk   (accumulate_clock)
+            .gated_clk   (baseline_clock)
         );
 
-        always_ff @(posedge accumulate_clock or negedge pipe_rst_n) begin
+        always_ff @(posedge baseline_clock or negedge pipe_rst_n) begin
             if (!pipe_rst_n) begin
                 baseline_sum   <= '0;
                 baseline_count <= '0;
-                signal_sum     <= '0;
-                signal_count   <= '0;
             end else if (any_mark) begin
                 baseline_sum   <= '0;
                 baseline_count <= '0;
-                signal_sum     <= '0;
-                signal_count   <= '0;
             end else begin
-                if (add_baseline) begin
-                    baseline_sum   <= baseline_sum + {4'd0, sample};
-                    baseline_count <= baseline_count + 5'd1;
-                end
-                if (add_signal) begin
-                    signal_sum   <= signal_sum + {4'd0, sample};
-                    signal_count <= signal_count + 5'd1;
-                end
+                baseline_sum   <= baseline_sum + {4'd0, sample};
+                baseline_count <= baseline_count + 5'd1;
+            end
+        end
+
+        clock_gate u_signal_gate (
+            .clk         (clk),
+            .enable      (signal_load),
+            .test_enable (scan_en),
+            .gated_clk   (signal_clock)
+        );
+
+        always_ff @(posedge signal_clock or negedge pipe_rst_n) begin
+            if (!pipe_rst_n) begin
+                signal_sum   <= '0;
+                signal_count <= '0;
+            end else if (any_mark) begin
+                signal_sum   <= '0;
+                signal_count <= '0;
+            end else begin
+                signal_sum   <= signal_sum + {4'd0, sample};
+                signal_count <= signal_count + 5'd1;
             end
         end
 
         // Finished bank
-        always_ff @(posedge accumulate_clock or negedge pipe_rst_n) begin
+        always_ff @(posedge pixel_clock or negedge pipe_rst_n) begin
             if (!pipe_rst_n) begin
                 done_baseline_sum   <= '0;
                 done_baseline_count <= '0;
                 done_signal_sum     <= '0;
                 done_signal_count   <= '0;
                 done_hot            <= 1'b0;
-            end else if (pixel_mark) begin
+            end else begin
                 done_baseline_sum   <= baseline_sum;
                 done_baseline_count <= baseline_count;
                 done_signal_sum     <= signal_sum;
@@ -383,26 +461,37 @@ module lane #(
         assign overscan_half    = (24'd1 << overscan_log2) >> 1;
         assign overscan_rounded = 17'($signed(overscan_sum + overscan_half) >>> overscan_log2);
 
-        always_ff @(posedge clk or negedge pipe_rst_n) begin
+        assign overscan_load = frame_update | row_update | (stage_channel_hit[j][5] & overscan_column);
+
+        clock_gate u_overscan_gate (
+            .clk         (clk),
+            .enable      (overscan_load),
+            .test_enable (scan_en),
+            .gated_clk   (overscan_clock)
+        );
+
+        always_ff @(posedge overscan_clock or negedge pipe_rst_n) begin
             if (!pipe_rst_n) begin
-                overscan_sum   <= '0;
-                overscan_seen  <= '0;
-                overscan_level <= '0;
-            end else if (frame_update) begin
-                overscan_sum   <= '0;
-                overscan_seen  <= '0;
-                overscan_level <= '0;
-            end else if (row_update) begin
-                overscan_sum   <= '0;
-                overscan_seen  <= '0;
-                if (overscan_enable && overscan_seen == (9'd1 << overscan_log2)) begin
-                    overscan_level <= overscan_rounded;
-                end else begin
-                    overscan_level <= '0;
-                end
-            end else if (stage_channel_hit[j][5] && overscan_column) begin
+                overscan_sum  <= '0;
+                overscan_seen <= '0;
+            end else if (frame_update || row_update) begin
+                overscan_sum  <= '0;
+                overscan_seen <= '0;
+            end else begin
                 overscan_sum  <= overscan_sum + (correct_counts_valid ? {{7{difference[16]}}, difference} : 24'd0);
                 overscan_seen <= overscan_seen + 9'd1;
+            end
+        end
+
+        always_ff @(posedge level_clock or negedge pipe_rst_n) begin
+            if (!pipe_rst_n) begin
+                overscan_level <= '0;
+            end else if (frame_update) begin
+                overscan_level <= '0;
+            end else if (overscan_enable && overscan_seen == (9'd1 << overscan_log2)) begin
+                overscan_level <= overscan_rounded;
+            end else begin
+                overscan_level <= '0;
             end
         end
 
@@ -511,15 +600,26 @@ module lane #(
     logic [36:0] product;
     logic [15:0] mean;
     logic [15:0] baseline_mean;
+    logic        operand_load;
+    logic        operand_clock;
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    assign operand_load = launch_valid | stage_valid[1];
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             multiplicand <= '0;
             multiplier   <= '0;
         end else if (launch_valid) begin
             multiplicand <= launch_baseline_sum;
             multiplier   <= reciprocal(launch_baseline_count);
-        end else if (stage_valid[1]) begin
+        end else begin
             multiplicand <= second_signal_sum;
             multiplier   <= reciprocal(second_signal_count);
         end
@@ -543,19 +643,38 @@ module lane #(
     assign product = {product_high[20:0], 16'd0} + {1'b0, product_middle, 8'd0} + {9'd0, product_low} + 37'h0000100000;
 
     // Difference
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    logic stage3_clock;
+    logic stage4_clock;
+
+    clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (stage_valid[3]),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clock)
+    );
+
+    always_ff @(posedge stage3_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             baseline_mean <= '0;
-            difference    <= '0;
             line_word     <= '0;
         end else begin
-            if (stage_valid[3]) begin
-                baseline_mean <= mean;
-                line_word     <= selected_line_dout;
-            end
-            if (stage_valid[4]) begin
-                difference <= {1'b0, baseline_mean} - {1'b0, mean};
-            end
+            baseline_mean <= mean;
+            line_word     <= selected_line_dout;
+        end
+    end
+
+    clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (stage_valid[4]),
+        .test_enable (scan_en),
+        .gated_clk   (stage4_clock)
+    );
+
+    always_ff @(posedge stage4_clock or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            difference <= '0;
+        end else begin
+            difference <= {1'b0, baseline_mean} - {1'b0, mean};
         end
     end
 
@@ -563,12 +682,21 @@ module lane #(
     logic [18:0] corrected;
     logic        zero_pixel;
     logic [15:0] saturated;
+    logic        stage5_clock;
+    logic        stage6_clock;
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    clock_gate u_stage5_gate (
+        .clk         (clk),
+        .enable      (stage_valid[5]),
+        .test_enable (scan_en),
+        .gated_clk   (stage5_clock)
+    );
+
+    always_ff @(posedge stage5_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             corrected  <= '0;
             zero_pixel <= 1'b0;
-        end else if (stage_valid[5]) begin
+        end else begin
             corrected  <= {{2{difference[16]}}, difference} - {{4{correct_bias[14]}}, correct_bias[14:0]} - {{2{correct_overscan[16]}}, correct_overscan};
             zero_pixel <= !correct_counts_valid || correct_bias[15] || correct_hot;
         end
@@ -584,22 +712,37 @@ module lane #(
         end
     end
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    clock_gate u_stage6_gate (
+        .clk         (clk),
+        .enable      (stage_valid[6]),
+        .test_enable (scan_en),
+        .gated_clk   (stage6_clock)
+    );
+
+    always_ff @(posedge stage6_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             pixel <= '0;
-        end else if (stage_valid[6]) begin
+        end else begin
             pixel <= zero_pixel ? 16'd0 : saturated;
         end
     end
 
     // Line buffer access
+    logic stage7_clock;
+
+    clock_gate u_stage7_gate (
+        .clk         (clk),
+        .enable      (stage_valid[7]),
+        .test_enable (scan_en),
+        .gated_clk   (stage7_clock)
+    );
+
     always_ff @(posedge clk or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             line_men  <= '0;
             line_wen  <= '0;
             line_ren  <= '0;
             line_addr <= '0;
-            line_din  <= '0;
         end else begin
             for (int k = 0; k < CHANNELS; k++) begin
                 line_ren[k] <= launch_valid && launch_channel == channel_t'(k);
@@ -607,9 +750,14 @@ module lane #(
                 line_men[k] <= (launch_valid && launch_channel == channel_t'(k)) || stage_channel_hit[k][7];
             end
             line_addr <= pixel_column;
-            if (stage_valid[7]) begin
-                line_din <= {line_word[15:0], pixel};
-            end
+        end
+    end
+
+    always_ff @(posedge stage7_clock or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            line_din <= '0;
+        end else begin
+            line_din <= {line_word[15:0], pixel};
         end
     end
 
@@ -630,12 +778,12 @@ module lane #(
     assign neighbor[7]  = pixel;
     assign center_pixel = selected_center[31:16];
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    always_ff @(posedge stage7_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             not_smaller     <= '0;
             split           <= '0;
             above_threshold <= 1'b0;
-        end else if (stage_valid[7]) begin
+        end else begin
             for (int n = 0; n < 8; n++) begin
                 not_smaller[7-n] <= center_pixel >= neighbor[n];
                 split[7-n]       <= neighbor[n] > $signed(split_threshold);
@@ -650,12 +798,25 @@ module lane #(
     logic        buffer_free;
     logic [31:0] event_buffer [1:5];
     channel_t    detected_channel;
+    logic        buffer_load;
+    logic        word_load;
+    logic        buffer_clock;
+    logic        word_clock;
 
     assign detected_channel = stage_channel[8];
     assign event_detected   = stage_valid[8] && (&not_smaller) && above_threshold && center_allowed;
     assign buffer_free      = !event_pending || (event_pop && pop_count == 3'd5);
+    assign buffer_load      = (stage_valid[7] && buffer_free) || (event_pending && event_pop);
+    assign word_load        = (event_pending && event_pop) || (event_detected && !event_pending);
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (buffer_load),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             for (int w = 1; w <= 5; w++) begin
                 event_buffer[w] <= '0;
@@ -666,7 +827,7 @@ module lane #(
             event_buffer[3] <= {center_pixel, neighbor[4]};
             event_buffer[4] <= {neighbor[5], neighbor[6]};
             event_buffer[5] <= {neighbor[7], 16'h0000};
-        end else if (event_pending && event_pop) begin
+        end else begin
             for (int w = 1; w <= 4; w++) begin
                 event_buffer[w] <= event_buffer[w+1];
             end
@@ -674,18 +835,35 @@ module lane #(
         end
     end
 
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            event_word <= '0;
+            pop_count  <= '0;
+        end else if (event_pending && event_pop) begin
+            event_word <= event_buffer[1];
+            pop_count  <= pop_count + 3'd1;
+        end else begin
+            event_word <= {pixel_frame, 3'(FIRST_CHANNEL + int'(detected_channel)), center_row, center_column, split};
+            pop_count  <= '0;
+        end
+    end
+
+    // The pending flag keeps its mux on clk. On the gated clock it would set
+    // itself in every cycle of scan shift, and the simulated packetizer would
+    // then hand the serializer packets faster than it can take them.
     always_ff @(posedge clk or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             event_pending <= 1'b0;
-            event_word    <= '0;
-            pop_count     <= '0;
         end else if (event_pending && event_pop) begin
-            event_word    <= event_buffer[1];
-            pop_count     <= pop_count + 3'd1;
             event_pending <= pop_count != 3'd5;
         end else if (event_detected && !event_pending) begin
-            event_word    <= {pixel_frame, 3'(FIRST_CHANNEL + int'(detected_channel)), center_row, center_column, split};
-            pop_count     <= '0;
             event_pending <= 1'b1;
         end
     end

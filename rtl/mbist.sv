@@ -85,7 +85,6 @@ module mbist (
         if (!rst_n) begin
             state <= STATE_IDLE;
             element <= 3'd0;
-            address <= 9'd0;
             second <= 1'b0;
             drain_count <= 2'd0;
             bist_done <= 1'b0;
@@ -93,8 +92,6 @@ module mbist (
             bist_men <= 1'b0;
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
-            bist_addr <= 9'd0;
-            bist_data <= 1'b0;
             bist_clear <= 1'b0;
         end else begin
             bist_done <= 1'b0;
@@ -113,7 +110,6 @@ module mbist (
                     bist_clear <= 1'b0;
                     bist_en <= 1'b1;
                     element <= 3'd0;
-                    address <= 9'd0;
                     second <= 1'b0;
                 end
 
@@ -121,8 +117,6 @@ module mbist (
                     bist_men <= 1'b1;
                     bist_wen <= operation_write;
                     bist_ren <= ~operation_write;
-                    bist_addr <= address;
-                    bist_data <= operation_data;
 
                     if (two_operations && !second) begin
                         second <= 1'b1;
@@ -130,11 +124,6 @@ module mbist (
                         second <= 1'b0;
                         if (element_end) begin
                             element <= element + 3'd1;
-                            address <= element == 3'd2 || element == 3'd3 ? 9'd511 : 9'd0;
-                        end else if (down) begin
-                            address <= address - 9'd1;
-                        end else begin
-                            address <= address + 9'd1;
                         end
                     end
 
@@ -165,6 +154,56 @@ module mbist (
                     state <= STATE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // March address
+    logic address_update;
+    logic address_clk;
+
+    assign address_update = state == STATE_CLEAR || (state == STATE_MARCH && !(two_operations && !second));
+
+    clock_gate u_gate_address (
+        .clk         (clk),
+        .enable      (address_update),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address <= 9'd0;
+        end else if (state == STATE_CLEAR) begin
+            address <= 9'd0;
+        end else if (element_end) begin
+            address <= element == 3'd2 || element == 3'd3 ? 9'd511 : 9'd0;
+        end else if (down) begin
+            address <= address - 9'd1;
+        end else begin
+            address <= address + 9'd1;
+        end
+    end
+
+    // Operation address and data to the wrappers
+    logic operation_issue;
+    logic operation_clk;
+
+    assign operation_issue = state == STATE_MARCH;
+
+    clock_gate u_gate_operation (
+        .clk         (clk),
+        .enable      (operation_issue),
+        .test_enable (scan_en),
+        .gated_clk   (operation_clk)
+    );
+
+    always_ff @(posedge operation_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_addr <= 9'd0;
+            bist_data <= 1'b0;
+        end else begin
+            bist_addr <= address;
+            bist_data <= operation_data;
         end
     end
 

@@ -9,6 +9,7 @@ module packetizer #(
     input  logic             rst_n,
     input  logic             pipe_rst_n,
     input  logic             fifo_rst_n,
+    input  logic             scan_en,
 
     input  logic [LANES-1:0] event_pending,
     input  logic [31:0]      event_word [LANES],
@@ -68,7 +69,6 @@ module packetizer #(
 
     always_ff @(posedge clk or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
-            busy_count <= '0;
             keep       <= 1'b0;
             grant      <= '0;
             last_grant <= lane_t'(LANES - 1);
@@ -77,14 +77,12 @@ module packetizer #(
         end else if (busy_count == 4'd0) begin
             drop_pulse <= 1'b0;
             if (any_pending) begin
-                busy_count <= 4'd8;
                 keep       <= used_words <= 10'd506;
                 grant      <= next_grant;
                 last_grant <= next_grant;
                 event_pop  <= LANES'(1) << next_grant;
             end
         end else begin
-            busy_count <= busy_count - 4'd1;
             drop_pulse <= busy_count == 4'd8 && !keep;
             if (busy_count == 4'd3) begin
                 event_pop <= '0;
@@ -92,23 +90,62 @@ module packetizer #(
         end
     end
 
+    // Busy count
+    logic busy_update;
+    logic busy_clk;
+
+    assign busy_update = busy_count != 4'd0 || any_pending;
+
+    clock_gate u_gate_busy (
+        .clk         (clk),
+        .enable      (busy_update),
+        .test_enable (scan_en),
+        .gated_clk   (busy_clk)
+    );
+
+    always_ff @(posedge busy_clk or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            busy_count <= '0;
+        end else if (busy_count == 4'd0) begin
+            busy_count <= 4'd8;
+        end else begin
+            busy_count <= busy_count - 4'd1;
+        end
+    end
+
     // FIFO write, one cycle behind each pop
     logic [8:0] next_address;
     logic [2:0] word_count;
 
-    always_ff @(posedge clk or negedge pipe_rst_n) begin
+    logic address_update;
+    logic address_clk;
+
+    assign address_update = busy_count == 4'd0 || |event_pop;
+
+    clock_gate u_gate_address (
+        .clk         (clk),
+        .enable      (address_update),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             next_address <= '0;
+        end else if (busy_count == 4'd0) begin
+            next_address <= fifo_wptr[8:0];
+        end else begin
+            next_address <= next_address + 9'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
             fifo_wen     <= 1'b0;
             fifo_waddr   <= '0;
             fifo_wdata   <= '0;
             word_count   <= '0;
         end else begin
-            if (busy_count == 4'd0) begin
-                next_address <= fifo_wptr[8:0];
-            end else if (|event_pop) begin
-                next_address <= next_address + 9'd1;
-            end
             fifo_wen   <= (|event_pop) && keep;
             fifo_waddr <= next_address;
             fifo_wdata <= event_word[grant];
@@ -119,12 +156,24 @@ module packetizer #(
     end
 
     // Committed write pointer, cleared only with the FIFO
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pointer_update;
+    logic pointer_clk;
+
+    assign pointer_update = !fifo_rst_n || (fifo_wen && word_count == 3'd5);
+
+    clock_gate u_gate_pointer (
+        .clk         (clk),
+        .enable      (pointer_update),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_wptr <= '0;
         end else if (!fifo_rst_n) begin
             fifo_wptr <= '0;
-        end else if (fifo_wen && word_count == 3'd5) begin
+        end else begin
             fifo_wptr <= fifo_wptr + 10'd6;
         end
     end

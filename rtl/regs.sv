@@ -100,17 +100,31 @@ module regs (
         if (!rst_n) begin
             request_seen <= 1'b0;
             access_valid <= 1'b0;
+        end else begin
+            request_seen <= request_sync;
+            access_valid <= request_pulse;
+        end
+    end
+
+    // Request capture
+    logic access_clk;
+
+    clock_gate u_gate_access (
+        .clk         (clk),
+        .enable      (request_pulse),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write <= 1'b0;
             access_address <= '0;
             access_wdata <= '0;
         end else begin
-            request_seen <= request_sync;
-            access_valid <= request_pulse;
-            if (request_pulse) begin
-                access_write <= spi_request_write;
-                access_address <= spi_request_address;
-                access_wdata <= spi_request_wdata;
-            end
+            access_write <= spi_request_write;
+            access_address <= spi_request_address;
+            access_wdata <= spi_request_wdata;
         end
     end
 
@@ -126,7 +140,6 @@ module regs (
     logic select_row_loop;
     logic select_stretch;
     logic select_tag_delay;
-    logic select_config;
     logic select_hot;
     logic select_step;
     logic select_bias;
@@ -145,66 +158,167 @@ module regs (
     assign select_hot = access_address[14:4] == 11'h001;
     assign select_step = access_address[14:5] == 10'h001;
     assign select_bias = access_address[14:11] == 4'h2;
-    assign select_config = select_ctrl
-                         | select_event_threshold
-                         | select_split_threshold
-                         | select_overscan
-                         | select_pixel_loop
-                         | select_row_loop
-                         | select_stretch
-                         | select_tag_delay;
 
-    // Configuration registers
-    logic config_clk;
-
-    clock_gate u_gate_config (
-        .clk         (clk),
-        .enable      (write_access & select_config),
-        .test_enable (scan_en),
-        .gated_clk   (config_clk)
-    );
-
+    // Configuration registers, one clock gate per word. The control word is
+    // three bits and keeps its load mux.
     logic [2:0]  ctrl_stored;
     logic [14:0] event_threshold_stored;
     logic [15:0] split_threshold_stored;
     logic [24:0] overscan;
     logic [15:0] stretch;
 
-    always_ff @(posedge config_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ctrl_stored <= '0;
+        end else if (write_access && select_ctrl) begin
+            ctrl_stored <= access_wdata[2:0] ^ CTRL_RESET;
+        end
+    end
+
+    // Event threshold
+    logic event_threshold_load;
+    logic event_threshold_clk;
+
+    assign event_threshold_load = write_access & select_event_threshold;
+
+    clock_gate u_gate_event_threshold (
+        .clk         (clk),
+        .enable      (event_threshold_load),
+        .test_enable (scan_en),
+        .gated_clk   (event_threshold_clk)
+    );
+
+    always_ff @(posedge event_threshold_clk or negedge rst_n) begin
+        if (!rst_n) begin
             event_threshold_stored <= '0;
+        end else begin
+            event_threshold_stored <= access_wdata[14:0] ^ EVENT_THRESHOLD_RESET;
+        end
+    end
+
+    // Split threshold
+    logic split_threshold_load;
+    logic split_threshold_clk;
+
+    assign split_threshold_load = write_access & select_split_threshold;
+
+    clock_gate u_gate_split_threshold (
+        .clk         (clk),
+        .enable      (split_threshold_load),
+        .test_enable (scan_en),
+        .gated_clk   (split_threshold_clk)
+    );
+
+    always_ff @(posedge split_threshold_clk or negedge rst_n) begin
+        if (!rst_n) begin
             split_threshold_stored <= '0;
+        end else begin
+            split_threshold_stored <= access_wdata[15:0] ^ SPLIT_THRESHOLD_RESET;
+        end
+    end
+
+    // Overscan
+    logic overscan_load;
+    logic overscan_clk;
+
+    assign overscan_load = write_access & select_overscan;
+
+    clock_gate u_gate_overscan (
+        .clk         (clk),
+        .enable      (overscan_load),
+        .test_enable (scan_en),
+        .gated_clk   (overscan_clk)
+    );
+
+    always_ff @(posedge overscan_clk or negedge rst_n) begin
+        if (!rst_n) begin
             overscan <= '0;
+        end else begin
+            overscan <= access_wdata[24:0] & 25'h10701FF;
+        end
+    end
+
+    // Pixel loop
+    logic pixel_loop_load;
+    logic pixel_loop_clk;
+
+    assign pixel_loop_load = write_access & select_pixel_loop;
+
+    clock_gate u_gate_pixel_loop (
+        .clk         (clk),
+        .enable      (pixel_loop_load),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_loop_clk)
+    );
+
+    always_ff @(posedge pixel_loop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             pixel_loop <= '0;
+        end else begin
+            pixel_loop <= access_wdata[8:0];
+        end
+    end
+
+    // Row loop
+    logic row_loop_load;
+    logic row_loop_clk;
+
+    assign row_loop_load = write_access & select_row_loop;
+
+    clock_gate u_gate_row_loop (
+        .clk         (clk),
+        .enable      (row_loop_load),
+        .test_enable (scan_en),
+        .gated_clk   (row_loop_clk)
+    );
+
+    always_ff @(posedge row_loop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             row_loop <= '0;
+        end else begin
+            row_loop <= access_wdata[9:0];
+        end
+    end
+
+    // Stretch
+    logic stretch_load;
+    logic stretch_clk;
+
+    assign stretch_load = write_access & select_stretch;
+
+    clock_gate u_gate_stretch (
+        .clk         (clk),
+        .enable      (stretch_load),
+        .test_enable (scan_en),
+        .gated_clk   (stretch_clk)
+    );
+
+    always_ff @(posedge stretch_clk or negedge rst_n) begin
+        if (!rst_n) begin
             stretch <= '0;
+        end else begin
+            stretch <= access_wdata[15:0];
+        end
+    end
+
+    // Tag delay
+    logic tag_delay_load;
+    logic tag_delay_clk;
+
+    assign tag_delay_load = write_access & select_tag_delay;
+
+    clock_gate u_gate_tag_delay (
+        .clk         (clk),
+        .enable      (tag_delay_load),
+        .test_enable (scan_en),
+        .gated_clk   (tag_delay_clk)
+    );
+
+    always_ff @(posedge tag_delay_clk or negedge rst_n) begin
+        if (!rst_n) begin
             tag_delay <= '0;
         end else begin
-            if (select_ctrl) begin
-                ctrl_stored <= access_wdata[2:0] ^ CTRL_RESET;
-            end
-            if (select_event_threshold) begin
-                event_threshold_stored <= access_wdata[14:0] ^ EVENT_THRESHOLD_RESET;
-            end
-            if (select_split_threshold) begin
-                split_threshold_stored <= access_wdata[15:0] ^ SPLIT_THRESHOLD_RESET;
-            end
-            if (select_overscan) begin
-                overscan <= access_wdata[24:0] & 25'h10701FF;
-            end
-            if (select_pixel_loop) begin
-                pixel_loop <= access_wdata[8:0];
-            end
-            if (select_row_loop) begin
-                row_loop <= access_wdata[9:0];
-            end
-            if (select_stretch) begin
-                stretch <= access_wdata[15:0];
-            end
-            if (select_tag_delay) begin
-                tag_delay <= access_wdata[5:0];
-            end
+            tag_delay <= access_wdata[5:0];
         end
     end
 
@@ -367,10 +481,7 @@ module regs (
             bist_start <= 1'b0;
             refused <= 1'b0;
             status_bist_done <= 1'b0;
-            bist_result <= '0;
             overflow <= 1'b0;
-            drop_count <= '0;
-            event_count <= '0;
         end else begin
             bist_start <= start_accepted;
 
@@ -382,26 +493,83 @@ module regs (
 
             if (bist_done) begin
                 status_bist_done <= 1'b1;
-                bist_result <= bist_fail;
             end else if (clear_status || start_accepted) begin
                 status_bist_done <= 1'b0;
             end
 
             if (!pipe_rst_n) begin
                 overflow <= 1'b0;
-                drop_count <= '0;
-                event_count <= '0;
             end else begin
                 if (drop_pulse) begin
                     overflow <= 1'b1;
-                    drop_count <= drop_count + 32'd1;
                 end else if (clear_status) begin
                     overflow <= 1'b0;
                 end
-                if (packet_start) begin
-                    event_count <= event_count + 32'd1;
-                end
             end
+        end
+    end
+
+    // BIST result
+    logic result_clk;
+
+    clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (bist_done),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_result <= '0;
+        end else begin
+            bist_result <= bist_fail;
+        end
+    end
+
+    // Drop counter
+    logic drop_count_load;
+    logic drop_count_clk;
+
+    assign drop_count_load = ~pipe_rst_n | drop_pulse;
+
+    clock_gate u_gate_drop_count (
+        .clk         (clk),
+        .enable      (drop_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (drop_count_clk)
+    );
+
+    always_ff @(posedge drop_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= '0;
+        end else if (!pipe_rst_n) begin
+            drop_count <= '0;
+        end else begin
+            drop_count <= drop_count + 32'd1;
+        end
+    end
+
+    // Event counter
+    logic event_count_load;
+    logic event_count_clk;
+
+    assign event_count_load = ~pipe_rst_n | packet_start;
+
+    clock_gate u_gate_event_count (
+        .clk         (clk),
+        .enable      (event_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (event_count_clk)
+    );
+
+    always_ff @(posedge event_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_count <= '0;
+        end else if (!pipe_rst_n) begin
+            event_count <= '0;
+        end else begin
+            event_count <= event_count + 32'd1;
         end
     end
 
@@ -412,26 +580,44 @@ module regs (
 
     assign bias_done = bias_active & |(bias_spi_ack & bias_select);
 
+    logic bias_start;
+    logic bias_clk;
+
+    assign bias_start = access_valid & select_bias & ~bist_busy;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bias_active <= 1'b0;
-            bias_select <= '0;
             bias_spi_req <= '0;
-            bias_spi_write <= 1'b0;
-            bias_spi_column <= '0;
-            bias_spi_wdata <= '0;
-        end else if (access_valid && select_bias && !bist_busy) begin
+        end else if (bias_start) begin
             bias_active <= 1'b1;
-            bias_select <= 4'b0001 << access_address[10:9];
             bias_spi_req <= 4'b0001 << access_address[10:9];
-            bias_spi_write <= access_write;
-            bias_spi_column <= access_address[8:0];
-            bias_spi_wdata <= access_wdata;
         end else begin
             bias_spi_req <= '0;
             if (bias_done) begin
                 bias_active <= 1'b0;
             end
+        end
+    end
+
+    clock_gate u_gate_bias (
+        .clk         (clk),
+        .enable      (bias_start),
+        .test_enable (scan_en),
+        .gated_clk   (bias_clk)
+    );
+
+    always_ff @(posedge bias_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bias_select <= '0;
+            bias_spi_write <= 1'b0;
+            bias_spi_column <= '0;
+            bias_spi_wdata <= '0;
+        end else begin
+            bias_select <= 4'b0001 << access_address[10:9];
+            bias_spi_write <= access_write;
+            bias_spi_column <= access_address[8:0];
+            bias_spi_wdata <= access_wdata;
         end
     end
 
@@ -481,25 +667,52 @@ module regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_stage <= 1'b0;
+        end else begin
+            read_stage <= read_access & ~select_bias;
+        end
+    end
+
+    logic read_clk;
+
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_access),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_from_step <= 1'b0;
             read_from_hot <= 1'b0;
             read_step_word <= '0;
             read_hot_word <= '0;
             read_misc_word <= '0;
         end else begin
-            read_stage <= read_access & ~select_bias;
-            if (read_access) begin
-                read_from_step <= select_step;
-                read_from_hot <= select_hot;
-                read_step_word <= step_table[access_address[4:0]];
-                read_hot_word <= {hot_entry[22], 9'd0, hot_entry[21:0]};
-                read_misc_word <= misc_word;
-            end
+            read_from_step <= select_step;
+            read_from_hot <= select_hot;
+            read_step_word <= step_table[access_address[4:0]];
+            read_hot_word <= {hot_entry[22], 9'd0, hot_entry[21:0]};
+            read_misc_word <= misc_word;
         end
     end
 
     // Read, second stage into the word that spi_if samples
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_refused;
+    logic read_data_load;
+    logic read_data_clk;
+
+    assign read_refused = read_access & select_bias & bist_busy;
+    assign read_data_load = read_stage | read_refused | (bias_done & ~bias_spi_write);
+
+    clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (read_data_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             spi_read_data <= '0;
         end else if (read_stage) begin
@@ -510,9 +723,9 @@ module regs (
             end else begin
                 spi_read_data <= read_misc_word;
             end
-        end else if (read_access && select_bias && bist_busy) begin
+        end else if (read_refused) begin
             spi_read_data <= '0;
-        end else if (bias_done && !bias_spi_write) begin
+        end else begin
             spi_read_data <= bias_read_word;
         end
     end

@@ -94,67 +94,177 @@ module sequencer (
     logic       sync_seen;
 
     logic load_step;
+    logic stopping;
     logic step_ends;
 
     assign step_ends = running & ~waiting & remaining == 8'd0;
     assign load_step = (~running & entry_run)
                      | (waiting & entry_run & sync_seen)
                      | (step_ends & entry_run & ~(step_loop == 2'd3 & wait_sync));
+    assign stopping = ~running | ((waiting | step_ends) & ~entry_run);
 
     always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
-            running <= 1'b0;
             waiting <= 1'b0;
-            step <= 5'd0;
-            remaining <= 8'd0;
-            step_loop <= 2'd0;
-            step_target <= 5'd0;
-            pixel_count <= 9'd0;
-            row_count <= 10'd0;
-            stretch_acc <= 8'd0;
-            next_phases <= 12'd0;
-            next_tag <= 2'd0;
             next_marks <= 3'd0;
         end else if (load_step) begin
-            running <= 1'b1;
             waiting <= 1'b0;
-            step <= seq_index;
-            remaining <= {1'b0, entry_duration} + {7'd0, entry_stretch & stretch_hit};
-            step_loop <= entry_loop;
-            step_target <= entry_target;
-            next_phases <= entry_phases;
-            next_tag <= entry_tag;
             next_marks <= entry_marks;
-            if (entry_stretch) begin
-                stretch_acc <= stretch_acc_next;
-            end
-            if (step_ends && step_loop == 2'd1) begin
-                pixel_count <= pixel_jump ? pixel_count + 9'd1 : 9'd0;
-            end
-            if (step_ends && step_loop == 2'd2) begin
-                row_count <= row_jump ? row_count + 10'd1 : 10'd0;
-            end
-        end else if (!running || ((waiting || step_ends) && !entry_run)) begin
+        end else if (stopping) begin
             // Stopped, or stopping: stand at step 0 with its live phases
-            running <= 1'b0;
             waiting <= 1'b0;
-            step <= 5'd0;
-            remaining <= 8'd0;
-            pixel_count <= 9'd0;
-            row_count <= 10'd0;
-            stretch_acc <= 8'd0;
-            next_phases <= entry_phases;
-            next_tag <= 2'd0;
             next_marks <= 3'd0;
         end else if (step_ends) begin
             // End of frame with wait_sync: hold the phases and the tag
             waiting <= 1'b1;
             next_marks <= 3'd0;
-        end else if (!waiting) begin
-            remaining <= remaining - 8'd1;
-            next_marks <= 3'd0;
         end else begin
             next_marks <= 3'd0;
+        end
+    end
+
+    // Step, phases and tag
+    logic step_update;
+    logic step_update_clk;
+
+    assign step_update = step_enable & (load_step | stopping);
+
+    clock_gate u_gate_step_update (
+        .clk         (clk),
+        .enable      (step_update),
+        .test_enable (scan_en),
+        .gated_clk   (step_update_clk)
+    );
+
+    always_ff @(posedge step_update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            step <= 5'd0;
+            next_phases <= 12'd0;
+            next_tag <= 2'd0;
+        end else if (load_step) begin
+            running <= 1'b1;
+            step <= seq_index;
+            next_phases <= entry_phases;
+            next_tag <= entry_tag;
+        end else begin
+            running <= 1'b0;
+            step <= 5'd0;
+            next_phases <= entry_phases;
+            next_tag <= 2'd0;
+        end
+    end
+
+    // Loop kind and target
+    logic target_load;
+    logic target_clk;
+
+    assign target_load = step_enable & load_step;
+
+    clock_gate u_gate_target (
+        .clk         (clk),
+        .enable      (target_load),
+        .test_enable (scan_en),
+        .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge target_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_loop <= 2'd0;
+            step_target <= 5'd0;
+        end else begin
+            step_loop <= entry_loop;
+            step_target <= entry_target;
+        end
+    end
+
+    // Periods left in the step
+    logic remaining_update;
+    logic remaining_clk;
+
+    assign remaining_update = step_enable & (load_step | stopping | (~step_ends & ~waiting));
+
+    clock_gate u_gate_remaining (
+        .clk         (clk),
+        .enable      (remaining_update),
+        .test_enable (scan_en),
+        .gated_clk   (remaining_clk)
+    );
+
+    always_ff @(posedge remaining_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= 8'd0;
+        end else if (load_step) begin
+            remaining <= {1'b0, entry_duration} + {7'd0, entry_stretch & stretch_hit};
+        end else if (stopping) begin
+            remaining <= 8'd0;
+        end else begin
+            remaining <= remaining - 8'd1;
+        end
+    end
+
+    // Loop counters and stretch accumulator. A start from the stopped state
+    // is both a load and a stop and leaves them as they are, so the load
+    // decides first in each enable.
+    logic pixel_update;
+    logic row_update;
+    logic stretch_update;
+    logic pixel_clk;
+    logic row_clk;
+    logic stretch_clk;
+
+    assign pixel_update = step_enable & (load_step ? step_ends & step_loop == 2'd1 : stopping);
+    assign row_update = step_enable & (load_step ? step_ends & step_loop == 2'd2 : stopping);
+    assign stretch_update = step_enable & (load_step ? entry_stretch : stopping);
+
+    clock_gate u_gate_pixel (
+        .clk         (clk),
+        .enable      (pixel_update),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pixel_count <= 9'd0;
+        end else if (load_step) begin
+            pixel_count <= pixel_jump ? pixel_count + 9'd1 : 9'd0;
+        end else begin
+            pixel_count <= 9'd0;
+        end
+    end
+
+    clock_gate u_gate_row (
+        .clk         (clk),
+        .enable      (row_update),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_count <= 10'd0;
+        end else if (load_step) begin
+            row_count <= row_jump ? row_count + 10'd1 : 10'd0;
+        end else begin
+            row_count <= 10'd0;
+        end
+    end
+
+    clock_gate u_gate_stretch (
+        .clk         (clk),
+        .enable      (stretch_update),
+        .test_enable (scan_en),
+        .gated_clk   (stretch_clk)
+    );
+
+    always_ff @(posedge stretch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stretch_acc <= 8'd0;
+        end else if (load_step) begin
+            stretch_acc <= stretch_acc_next;
+        end else begin
+            stretch_acc <= 8'd0;
         end
     end
 

@@ -13,6 +13,7 @@ module spi_if (
     output logic        spi_miso,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
 
     output logic        request_toggle,
     output logic        request_write,
@@ -44,6 +45,8 @@ module spi_if (
     logic header_last;
     logic word_last;
     logic word_start;
+    logic read_word;
+    logic write_word;
 
     assign address_last = ~header_done & header_count == 5'd15;
     assign header_last = ~header_done & header_count == 5'd23;
@@ -52,39 +55,27 @@ module spi_if (
     // Edge at which a word's first bit is launched on spi_miso
     assign word_start = header_last | word_last;
 
+    assign read_word = read_frame & word_start;
+    assign write_word = ~read_frame & word_last;
+
     always_ff @(posedge spi_sck or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
-            header_count <= 5'd0;
             header_done <= 1'b0;
-            word_bit <= 5'd0;
             read_frame <= 1'b0;
             shift_in <= '0;
-            address <= '0;
             shift_out <= '0;
         end else begin
             shift_in <= {shift_in[29:0], spi_mosi};
 
-            if (!header_done) begin
-                header_count <= header_count + 5'd1;
-            end
             if (header_last) begin
                 header_done <= 1'b1;
-            end
-            if (header_done) begin
-                word_bit <= word_bit + 5'd1;
             end
 
             if (!header_done && header_count == 5'd0) begin
                 read_frame <= spi_mosi;
             end
 
-            if (address_last) begin
-                address <= {shift_in[13:0], spi_mosi};
-            end else if ((read_frame && word_start) || (!read_frame && word_last)) begin
-                address <= address + 15'd1;
-            end
-
-            if (read_frame && word_start) begin
+            if (read_word) begin
                 shift_out <= read_data;
             end else begin
                 shift_out <= {shift_out[30:0], 1'b0};
@@ -92,27 +83,110 @@ module spi_if (
         end
     end
 
+    // Header and word bit counters
+    logic header_clk;
+    logic word_clk;
+
+    clock_gate u_gate_header (
+        .clk         (spi_sck),
+        .enable      (~header_done),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
+            header_count <= 5'd0;
+        end else begin
+            header_count <= header_count + 5'd1;
+        end
+    end
+
+    clock_gate u_gate_word (
+        .clk         (spi_sck),
+        .enable      (header_done),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
+            word_bit <= 5'd0;
+        end else begin
+            word_bit <= word_bit + 5'd1;
+        end
+    end
+
+    // Word address
+    logic address_load;
+    logic address_clk;
+
+    assign address_load = address_last | read_word | write_word;
+
+    clock_gate u_gate_address (
+        .clk         (spi_sck),
+        .enable      (address_load),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
+            address <= '0;
+        end else if (address_last) begin
+            address <= {shift_in[13:0], spi_mosi};
+        end else begin
+            address <= address + 15'd1;
+        end
+    end
+
     assign spi_miso = shift_out[31];
 
     // Requests to clk, kept through the end of the frame
-    always_ff @(posedge spi_sck or negedge rst_n) begin
+    logic request_load;
+    logic request_clk;
+    logic wdata_clk;
+
+    assign request_load = (address_last & read_frame) | read_word | write_word;
+
+    clock_gate u_gate_request (
+        .clk         (spi_sck),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             request_toggle <= 1'b0;
             request_write <= 1'b0;
             request_address <= '0;
-            request_wdata <= '0;
         end else if (address_last && read_frame) begin
             request_toggle <= ~request_toggle;
             request_write <= 1'b0;
             request_address <= {shift_in[13:0], spi_mosi};
-        end else if (read_frame && word_start) begin
+        end else if (read_word) begin
             request_toggle <= ~request_toggle;
             request_write <= 1'b0;
             request_address <= address + 15'd1;
-        end else if (!read_frame && word_last) begin
+        end else begin
             request_toggle <= ~request_toggle;
             request_write <= 1'b1;
             request_address <= address;
+        end
+    end
+
+    clock_gate u_gate_wdata (
+        .clk         (spi_sck),
+        .enable      (write_word),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_wdata <= '0;
+        end else begin
             request_wdata <= {shift_in, spi_mosi};
         end
     end
