@@ -123,7 +123,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) flow/scan_swap.tcl flow/pads.tcl flow/macros.tcl))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
-$(eval $(call layout_stage,3_place,place,$(LAYOUT_DIR)/2_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl $(LAYOUT_SDC)))
+$(eval $(call layout_stage,3_place,place,$(LAYOUT_DIR)/2_pdn.odb flow/scan_stitch.tcl flow/reset_tree.tcl flow/spare_cells.tcl $(LAYOUT_SDC)))
 $(eval $(call layout_stage,4_cts,cts,$(LAYOUT_DIR)/3_place.odb $(wildcard constraints/*.sdc)))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_cts.odb))
 $(eval $(call layout_stage,6_eco,eco,$(LAYOUT_DIR)/5_route.odb))
