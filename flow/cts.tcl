@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_start [clock seconds]
 
 # trees
+set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_size $cts_cluster_size \

@@ -17,6 +17,36 @@ if {$timing_driven} {
     global_placement -density $place_density
 }
 
+source [file dirname [info script]]/reset_tree.tcl
+
+# Clock gates to the centres of their registers. Placement left them about
+# 220 um from there (median, 370 um at most), each with a long first wire in
+# the branch of the tree behind it. Legalizing moves most of them a few um.
+set gate_offsets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    lappend gate_offsets [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+}
+if {[llength $gate_offsets]} {
+    set gate_offsets [lsort -real $gate_offsets]
+    puts [format "clock gates: %d moved to the centres of their registers, from %.0f um (median) and %.0f um (most) away" \
+              [llength $gate_offsets] [lindex $gate_offsets [expr {[llength $gate_offsets] / 2}]] [lindex $gate_offsets end]]
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin
@@ -35,5 +65,6 @@ report_tns -max
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
 report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
+report_reset_trees
 
 save_stage 3_place

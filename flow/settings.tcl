@@ -110,12 +110,33 @@ set sram_strap_offset 4
 
 # placement and repair
 set signal_layers Metal2-TopMetal1
-set clock_layers Metal2-TopMetal1
+# Clock nets above the leaves go on the layers of least capacitance per um. On
+# the extraction of the 1.1 layout the clock wires read 0.110 fF/um on Metal5,
+# 0.111 on Metal4, 0.116 on Metal2, 0.127 on Metal3 and 0.158 on TopMetal1.
+# TopMetal1 stays open for the few long runs near the root. Without it the
+# routed tree had two more levels and 0.2 ns more insertion, for no less
+# capacitance.
+set clock_layers Metal4-TopMetal1
+# The platform estimates clock wire at 2.49 ohm and 0.145 fF per um. The
+# clock wires of 1.1 extract at 0.59 ohm (above the leaves) to 0.81 ohm (the
+# leaves) and 0.122 to 0.135 fF per um. The tree and the estimates take the
+# values of Metal4 and Metal5 instead (0.63 and 0.68 ohm, 0.166 and 0.086 fF,
+# 0.126 fF on average), which come closer.
+set clock_wire_layers {Metal4 Metal5}
 set place_density 0.60
 set timing_driven [setting TIMING_DRIVEN 1]
 set setup_slack_margin 0.0
 set scan_chains 8
 set scan_band 120
+
+# reset trees: the outputs of the reset synchronizers and the pipeline reset
+set reset_roots {u_core.u_*_reset.u_bypass.u_mux u_core.u_pipe_reset_bypass.u_mux}
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_fanout 8
+# drive resistance times load of a tree buffer at the slow corner, ns
+set reset_drive_time 0.1
+# signal wire estimate of the platform, pF per um
+set reset_wire_capacitance 1.73e-4
 
 # flop to scan twin
 array set scan_twin {
@@ -136,6 +157,7 @@ proc read_libraries {} {
 proc read_constraints {} {
     foreach sdc $::sdc_files { read_sdc $sdc }
     source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layers $::clock_wire_layers
     set_dont_use $::dont_use_cells
 }
 
@@ -221,11 +243,12 @@ proc drop_pad_pin_capacitance {raw spef nets} {
 set_thread_count $threads
 
 # timing modes
-# Clock tree and later stages time the scan shift mode at the fast corner too,
-# because the chains cross the clock domains and need their own hold repair.
-# Memory BIST adds the paths into the SRAM BIST pins.
+# Clock tree and later stages time the scan shift mode too, at the fast corner
+# because the chains cross the clock domains and need their own hold repair,
+# and at the slow corner for its setup. Memory BIST adds the paths into the
+# SRAM BIST pins.
 set timing_modes {
-    shift constraints/shift.sdc {fast}
+    shift constraints/shift.sdc {slow fast}
     bist constraints/bist.sdc {slow fast}
 }
 
@@ -246,7 +269,7 @@ proc read_timing_modes {} {
 
 proc report_stage {name} {
     puts "stage $name"
-    foreach {scene delay} {slow max slow min fast max fast min shift_fast min bist_slow max bist_fast min} {
+    foreach {scene delay} {slow max slow min fast max fast min shift_slow max shift_fast min bist_slow max bist_fast min} {
         set worst ""
         foreach path [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] {
             set slack [get_property $path slack]
@@ -264,13 +287,77 @@ proc report_stage {name} {
     report_design_area
 }
 
+# Reset trees: sinks, buffers, levels and insertion from the synchronizer's
+# output at the first scene, with the worst recovery and removal slack over
+# all scenes. Returns one row a tree.
+proc reset_tree_rows {} {
+    set rows {}
+    foreach pattern $::reset_roots {
+        foreach inst [get_cells -quiet $pattern] {
+            set driver [get_pins [get_full_name $inst]/X]
+            set frontier [list [get_nets -of_objects $driver]]
+            set buffers 0
+            set levels 0
+            set sinks {}
+            while {[llength $frontier]} {
+                set next {}
+                foreach net $frontier {
+                    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                        set cell [get_cells -of_objects $pin]
+                        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                            incr buffers
+                            lappend next [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+                        } else {
+                            lappend sinks $pin
+                        }
+                    }
+                }
+                if {[llength $next]} { incr levels }
+                set frontier $next
+            }
+            set start [get_property $driver arrival_max_rise]
+            set arrivals [lmap pin $sinks { expr {[get_property $pin arrival_max_rise] - $start} }]
+            set slacks {}
+            foreach delay {max min} {
+                set worst ""
+                foreach path [find_timing_paths -to $sinks -path_delay $delay -sort_by_slack] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+                lappend slacks $worst
+            }
+            lappend rows [list [get_full_name $inst] [llength $sinks] $buffers $levels \
+                              [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] {*}$slacks]
+        }
+    }
+    return $rows
+}
+
+proc report_reset_trees {} {
+    puts [format "%-34s %6s %7s %6s %9s %9s %9s %9s" "reset tree" sinks buffers levels \
+              "first ns" "last ns" recovery removal]
+    foreach row [reset_tree_rows] {
+        lassign $row name sinks buffers levels first last recovery removal
+        puts [format "%-34s %6d %7d %6d %9.3f %9.3f %9.3f %9.3f" $name $sinks $buffers $levels \
+                  $first $last $recovery $removal]
+    }
+}
+
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_4
-# Liberty's fanout limit of 8 binds the clock nets too.
+# Liberty's fanout limit of 8 binds the clock nets too. Within 60 um a leaf
+# found 3.8 registers on average, and 8 in three leaves of 1,900. Within 120
+# um it finds 5.9 and a third of the leaves reach 8, and the tree's estimate
+# had 35% fewer buffers and 6% less capacitance.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 120
+# Slew that the leaves aim at, slow corner. Against the libraries' own aim of
+# 84 ps the tree's estimate had a quarter less skew, 0.1 ns less insertion
+# and 1% less capacitance. Sign-off allows 150 ps at the typical corner,
+# where the routed tree reads 69 ps.
+set cts_max_slew 0.15
 set cts_max_skew 0.15
 set setup_repair_margin 0.05
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, twice the

@@ -1,4 +1,5 @@
-# Clock insertion, skew and slew of the routed chip by mode and corner (openroad -exit)
+# Clock insertion, skew and slew of the routed chip by mode and corner, and
+# the clock networks and reset trees of function mode (openroad -exit)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 set def_file [setting DEF_FILE $layout_dir/final.def]
@@ -15,6 +16,90 @@ set port_floor 0.5
 
 proc sum {values} { tcl::mathop::+ 0.0 {*}$values }
 proc known {object} { expr {$object ne "" && $object ne "NULL"} }
+
+# Cells and nets of a clock's network, from its source to the register and
+# macro clock pins, through every cell whose output carries the clock as the
+# mode's case analysis leaves it. Nets at a port (the pad's own wire) and pad
+# cells are left out. Returns a dict of nets, cells by kind and levels.
+proc clock_network {clock} {
+    set name [get_name $clock]
+    set network [dict create nets {} buffers {} inverters {} gates {} others {} levels 0 sinks 0]
+    set frontier {}
+    foreach source [get_property $clock sources] {
+        if {[llength [get_ports -quiet [get_full_name $source]]]} {
+            lappend frontier [list [get_nets -quiet [get_full_name $source]] 0]
+        } else {
+            lappend frontier [list [get_nets -quiet -of_objects $source] 0]
+        }
+    }
+    set seen {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net level
+            if {$net eq "" || $net eq "NULL"} continue
+            set net_name [get_full_name $net]
+            if {[dict exists $seen $net_name]} continue
+            dict set seen $net_name 1
+            if {![llength [get_ports -quiet -of_objects $net]]} { dict lappend network nets $net_name }
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                set outputs {}
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+                    if {$name in [lmap item [get_property $output clocks] { get_name $item }]} { lappend outputs $output }
+                }
+                if {[dict exists $::clock_pins [get_full_name $pin]]} {
+                    dict incr network sinks
+                    if {$level > [dict get $network levels]} { dict set network levels $level }
+                    continue
+                }
+                if {![llength $outputs]} continue
+                switch -glob $master {
+                    sg13g2_IOPad* { set kind pad }
+                    sg13g2_buf_* { set kind buffers }
+                    sg13g2_inv_* { set kind inverters }
+                    sg13g2_*lgcp_* { set kind gates }
+                    default { set kind others }
+                }
+                set step 1
+                if {$kind eq "pad"} {
+                    set step 0
+                } elseif {[get_full_name $cell] ni [dict get $network $kind]} {
+                    dict lappend network $kind [get_full_name $cell]
+                }
+                foreach output $outputs {
+                    lappend next [list [get_nets -of_objects $output] [expr {$level + $step}]]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $network
+}
+
+# pin, wire and total capacitance of a net at the loaded corner, pF
+proc net_capacitance {net} {
+    with_output_to_variable text "report_net -digits 6 {$net}"
+    set values {}
+    foreach kind {Pin Wire Total} {
+        if {![regexp "$kind capacitance: (\\S+)" $text -> range]} { error "no $kind capacitance for $net" }
+        lappend values [lindex [split $range -] end]
+    }
+    return $values
+}
+
+# routed wire length of each net, um
+proc routed_lengths {nets file} {
+    report_wire_length -net $nets -detailed_route -file $file
+    set lengths {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[llength $line] >= 3 && [lindex $line 0] ne "tool"} { dict set lengths [lindex $line 1] [lindex $line 2] }
+    }
+    close $stream
+    return $lengths
+}
 
 # clock pins of the register that a path starts or ends on, none for a port
 proc register_clock_pins {pin} {
@@ -127,6 +212,44 @@ proc measure {mode corner sdc spef rows_file} {
         }
     }
 
+    # Networks and reset trees of function mode. Switching power counts
+    # C * V^2 * f on every net of the network with the extracted wire and the
+    # pins, at the corner's supply and each clock's own frequency. Branches
+    # behind clock gates are counted as if their gates were always open.
+    if {$mode eq "func"} {
+        if {![regexp {_(\d+)p(\d+)V_} [file tail [lindex $lib_files($corner) 0]] -> volts hundredths]} {
+            error "no supply voltage in the $corner library name"
+        }
+        set supply [expr {$volts + [scan $hundredths %d] / 100.0}]
+        set ::clock_pins {}
+        foreach pin [all_registers -clock_pins] { dict set ::clock_pins [get_full_name $pin] 1 }
+        foreach name $clock_names {
+            set clock [get_clocks -quiet $name]
+            if {$clock eq ""} continue
+            set network [clock_network $clock]
+            set nets [dict get $network nets]
+            set lengths [routed_lengths $nets [file rootname $rows_file]_$name.wires]
+            set wire 0.0
+            set pins 0.0
+            set length 0.0
+            foreach net $nets {
+                lassign [net_capacitance $net] pin_cap wire_cap total
+                set wire [expr {$wire + $wire_cap}]
+                set pins [expr {$pins + $pin_cap}]
+                if {[dict exists $lengths $net]} { set length [expr {$length + [dict get $lengths $net]}] }
+            }
+            set frequency [expr {1000.0 / [get_property $clock period]}]
+            set power [expr {($wire + $pins) * $supply * $supply * $frequency / 1000.0}]
+            lappend rows [list $mode $corner $name network [dict get $network sinks] \
+                              [llength [dict get $network buffers]] [llength [dict get $network inverters]] \
+                              [llength [dict get $network gates]] [llength [dict get $network others]] \
+                              [dict get $network levels] [llength $nets] $length $wire $pins $frequency $supply $power]
+        }
+        foreach row [reset_tree_rows] {
+            lappend rows [list $mode $corner [lindex $row 0] reset {*}[lrange $row 1 end]]
+        }
+    }
+
     set stream [open $rows_file w]
     puts $stream [join $rows \n]
     close $stream
@@ -166,8 +289,14 @@ foreach mode $modes {
 
 # table and verdicts
 set skews {}
+set networks {}
+set resets {}
 foreach row $rows {
-    if {[lindex $row 3] eq "sta_skew"} { dict set skews [join [lrange $row 0 2] /] [lindex $row 4] }
+    switch -- [lindex $row 3] {
+        sta_skew { dict set skews [join [lrange $row 0 2] /] [lindex $row 4] }
+        network { dict set networks [lindex $row 1]/[lindex $row 2] [lrange $row 4 end] }
+        reset { dict set resets [lindex $row 1]/[lindex $row 2] [lrange $row 4 end] }
+    }
 }
 set lines {}
 lappend lines [format "%-6s %-5s %-8s %8s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7s  %s" \
@@ -176,7 +305,7 @@ lappend lines [format "%-6s %-5s %-8s %8s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7
     "" "" "" ns "" "" ns ns ns ns ns ns ns ps]
 foreach row $rows {
     lassign $row mode corner name period propagated count unbuffered ports minimum maximum mean slew deviation limit
-    if {$period eq "sta_skew"} continue
+    if {$period in {sta_skew network reset}} continue
     set key $mode/$corner/$name
     if {$period eq "absent"} {
         lappend lines [format "%-6s %-5s %-8s %8s" $mode $corner $name "not in this mode"]
@@ -207,6 +336,74 @@ lappend lines ""
 lappend lines "min, max, mean: rising arrival at the register and macro clock pins, from the clock's source"
 lappend lines "spread: max minus min; sta: setup skew from report_clock_skew; slew: largest at a clock pin"
 lappend lines "port: largest distance of a port register from the mean; limit: 3% of the period or 0.5 ns, the larger"
+
+# clock networks of function mode
+set arrivals {}
+foreach row $rows {
+    lassign $row mode corner name period propagated count unbuffered ports minimum maximum mean
+    if {$mode eq "func" && $period ni {absent sta_skew network reset} && $count} {
+        dict set arrivals $corner/$name [list $mean $maximum [expr {$maximum - $minimum}]]
+    }
+}
+lappend lines ""
+lappend lines [format "%-8s %6s %6s %5s %5s %5s %5s %6s %9s %7s %7s %7s %7s   %-17s   %-17s" \
+    clock MHz sinks bufs invs gates other levels wire wire pins total power "slow: mean max" "fast: mean max"]
+lappend lines [format "%-8s %6s %6s %5s %5s %5s %5s %6s %9s %7s %7s %7s %7s   %-17s   %-17s" \
+    "" "" "" "" "" "" "" "" um pF pF pF mW "spread, ns" "spread, ns"]
+set total_power 0.0
+set total_cap 0.0
+set supply ""
+foreach name $clock_names {
+    if {![dict exists $networks fast/$name]} {
+        if {[lsearch -exact $modes func] >= 0 && [lsearch -exact $corners fast] >= 0} {
+            lappend failures "func fast $name: no clock network measured"
+        }
+        continue
+    }
+    lassign [dict get $networks fast/$name] sinks buffers inverters gates others levels count length wire pins frequency supply power
+    set total_power [expr {$total_power + $power}]
+    set total_cap [expr {$total_cap + $wire + $pins}]
+    set columns {}
+    foreach corner {slow fast} {
+        if {[dict exists $arrivals $corner/$name]} {
+            lappend columns [format "%5.3f %5.3f %5.3f" {*}[dict get $arrivals $corner/$name]]
+        } else {
+            lappend columns -
+        }
+    }
+    lappend lines [format "%-8s %6.1f %6d %5d %5d %5d %5d %6d %9.0f %7.2f %7.2f %7.2f %7.3f   %-17s   %-17s" \
+        $name $frequency $sinks $buffers $inverters $gates $others $levels $length $wire $pins \
+        [expr {$wire + $pins}] $power {*}$columns]
+}
+if {$supply ne ""} {
+    lappend lines [format "%-8s %6s %6s %5s %5s %5s %5s %6s %9s %7s %7s %7.2f %7.3f" \
+        total "" "" "" "" "" "" "" "" "" "" $total_cap $total_power]
+    lappend lines ""
+    lappend lines "Function mode. Cells, levels and wire from the source to the register and macro clock pins,"
+    lappend lines "the pads and their port wire left out; other: clock muxes. Capacitance extracted at the fast"
+    lappend lines [format "corner; power: switching of that capacitance, C * V^2 * f at %.2f V and each clock's own" $supply]
+    lappend lines "frequency, with every clock gate taken as open. Slow and fast: mean and latest rising arrival"
+    lappend lines "at the clock pins from the clock's source, and their spread."
+}
+
+# reset trees of function mode
+if {[dict size $resets]} {
+    lappend lines ""
+    lappend lines [format "%-34s %6s %7s %6s %11s %11s %9s %9s" "reset tree" sinks buffers levels \
+        "slow first" "slow last" recovery removal]
+    lappend lines [format "%-34s %6s %7s %6s %11s %11s %9s %9s" "" "" "" "" ns ns "slow ns" "fast ns"]
+    foreach key [lsort [dict keys $resets slow/*]] {
+        set name [lindex [split $key /] 1]
+        lassign [dict get $resets $key] sinks buffers levels first last recovery
+        set removal -
+        if {[dict exists $resets fast/$name]} { set removal [format %.3f [lindex [dict get $resets fast/$name] end]] }
+        lappend lines [format "%-34s %6d %7d %6d %11.3f %11.3f %9.3f %9s" $name $sinks $buffers $levels \
+            $first $last $recovery $removal]
+    }
+    lappend lines ""
+    lappend lines "Buffers and levels between the synchronizer's output and the reset pins; first and last: the"
+    lappend lines "rising arrival at the reset pins after that at the synchronizer's output, at the slow corner."
+}
 foreach failure $failures { lappend lines "FAIL $failure" }
 
 set stream [open $report_file w]
