@@ -1,4 +1,4 @@
-# Floorplan with the die width from the south pad row and the height from utilization
+# Floorplan with the die width from the south pad row and the 1.x core height
 source [file dirname [info script]]/settings.tcl
 
 foreach lef $lef_files { read_lef $lef }
@@ -28,12 +28,12 @@ set core_left [expr {ceil(($pad_ring_depth + $core_margin) / $site_width) * $sit
 set core_right [expr {floor(($die_width - $pad_ring_depth - $core_margin) / $site_width) * $site_width}]
 set core_bottom [expr {ceil(($pad_ring_depth + $core_margin) / $row_height) * $row_height}]
 set core_width [expr {$core_right - $core_left}]
-set core_height [expr {($cell_area * (1 + $repair_allowance) + $macro_area) / $core_utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_height [expr {ceil(($core_top + $pad_ring_depth + $core_margin) / 10.0) * 10}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um, %.1f%% before repair" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

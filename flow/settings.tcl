@@ -49,11 +49,10 @@ set die_width 3400
 # seal ring and bond pad (70 + 70), then the 180 um pad cells
 set pad_ring_depth 320
 set core_margin 40
-set core_utilization 0.52
-# Cell area that repair, the clock trees and hold buffers add between synthesis
-# and the routed chip (15% on the first routed run), so that the routed chip
-# reads 52%
-set repair_allowance 0.15
+# Release 2.0 keeps the 1.x outline (core 361 rows, die 3,400 x 2,090 um), so
+# that it drops into the same package and board. Its utilization falls as the
+# feedback muxes go, and is reported, not restored.
+set core_rows 361
 
 # pads, west to east and south to north
 set pad_order(south) {

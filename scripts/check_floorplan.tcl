@@ -40,9 +40,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-check utilization [expr {$utilization >= 0.50 && $utilization <= 0.54}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target 52%%, 50 to 54)" \
+check utilization [expr {$utilization <= 0.54}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; at most 54, reported as it falls)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+
+# outline of release 1.x
+set die_um [list [um [$die dx]] [um [$die dy]]]
+set core_um [format "%.2f x %.2f" [um [$core dx]] [um [$core dy]]]
+check outline [expr {$die_um eq {3400.0 2090.0} && $core_um eq "2679.84 x 1364.58"}] \
+    "die [join $die_um { x }] um, core $core_um um (1.x: 3400 x 2090, 2679.84 x 1364.58)"
 
 # macros: count, inside the core, apart, and no cell inside a halo
 set unplaced [llength [lsearch -all -not [lmap inst $macros { $inst isPlaced }] 1]]
