@@ -7,13 +7,18 @@ through the plan and shown to fail, and the design was changed as stated.
 R1 to R9 come from the first review, S1 to S5 from the second. C1 to C9
 come from a read of the first signed-off layout's documents and records,
 before the release. They changed no RTL. E1 to E5 come from an independent
-review of the plan for release 1.1 (Neva-FEP specification, section
-Release 1.1), made before that change was built.
+review of the plan for release 1.1, made before that change was built, and
+F1 to F5 from an independent review of the plan for release 2.0, made
+before its RTL was changed (Neva-FEP specification, section Releases).
+Each F finding was checked against the project's files and the sign-off
+command's help before the plan was changed.
 
-Bench runs are named by their ``+test`` value. Results are from the commit
-that the README's figures name: every bench run passes in Verilator and in
-the four-state simulator, and the layout results are from the sign-off run
-recorded in the runs folder.
+Bench runs are named by their ``+test`` value. Results of R1 to E5 are
+those of release 1.1: every bench run passes in Verilator and in the
+four-state simulator, and the layout results are from the sign-off runs
+of 1.1 (run record Sign-off runs, section Release 1.1). Results of F1 to
+F5 are from the 2.0 RTL. Where a row rests on the sign-off of the 2.0
+layout, it names the run that shows the result.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +315,88 @@ recorded in the runs folder.
        run. Modes are stated with their own clocks.
      - The recorded and release runs of ``neva_fep-eco`` (run record
        Sign-off runs).
+   * - F1
+     - high
+     - The bench is locked for 2.0 and already has the twelve runs that
+       sign-off allows. A mutant in new enable logic that the bench misses
+       cannot get a bench test, an extra bench does not count at a
+       release, and a pending row blocks ``--release``.
+     - No enable exists for power alone. Each gate's enable is the whole
+       load condition of its bank in 1.1, so a mutant of it changes
+       function that the 1.1 bench checks. A survivor that needs a better
+       test gets that test written out under ``tests/bench_proposals/``,
+       for a later bench to take. 2.0 is released only at SIGNOFF PASS.
+     - Sign-off ``mutants`` on the 2.0 RTL with the locked bench: 30 of 30
+       and 19 of 20. The survivor, number 97 of the control set
+       (``read_binary`` of ``ingress`` never reset), acts only before the
+       first frame mark after a reset, while ``ingress`` discards its
+       input. Its bench change is proposed in ``tests/bench_proposals/``.
+   * - F2
+     - high
+     - Nothing compared 2.0 with 1.1, since ``equiv`` and ``rtl`` compare
+       the 2.0 netlists with the 2.0 RTL. A gate enable that drops one
+       load condition, such as ``frame_update`` in the overscan bank's,
+       where a frame mark comes without a row mark, corrects the next
+       frame's first row with an old mean, and no bench run looks there.
+     - The 2.0 RTL is proved equal to the folded 1.1 RTL, with registers
+       paired by name, ``scan_en`` and ``test_mode`` at 0 and each clock
+       gate read as its bank's enable. No data gating, because holding an
+       operand register changes a paired register. A proof without an
+       answer fails like a difference.
+     - ``make equivalence-1.1`` in CI: three jobs equal, 7,212 registers
+       paired, about 15 s. ``make equivalence-1.1-fault``, which drops
+       ``frame_update`` from the overscan gate's enable in a copy, ends not
+       equivalent, as it must. The comparison rests on synthesis's
+       bit-level translation, which only the two jobs within a release tie
+       back to the references.
+   * - F3
+     - medium
+     - Flood power comes from the ``[power]`` workload and window, which sat
+       in the unlocked configuration. Another window or workload would
+       move the one figure that judges the respin.
+     - The workload ``test=workload`` and the window from
+       ``flood_start_ns`` to ``flood_end_ns`` are in the locked limits of
+       ``neva_fep2`` with the goal ``power_mw`` of at most 57.5, and an
+       included file cannot be overridden. The bench is locked, so the
+       workload run's plusargs stay those of 1.1.
+     - Sign-off ``power`` and ``goals`` of ``neva_fep2`` on the 2.0 layout
+       (run records Sign-off runs, section Release 2.0, and Power of
+       release 2.0).
+   * - F4
+     - medium
+     - The run record Power grid states that the project's power-grid
+       check gives every clock pin the clock definitions' activity. The
+       nets below about 3,000 newly gated flops would then count at full
+       rate, the comparison of 1.1 and 2.0
+       would show no clock saving, and the check could not tell when shift
+       becomes the peak.
+     - The check walks below every clock gate and fails if a pin there
+       lacks simulated activity. It prints its clock network as sign-off
+       groups it and compares it with sign-off's for the flood within 8%
+       (the nominal extraction against sign-off's 0.88 capacitance scale at
+       the fast corner explains up to 6.5%). It names the peak only after
+       that comparison, and fails if it cannot compare.
+     - ``make check-power-grid`` on the 1.1 layout: the activity below the
+       68 gates was already simulated, no figure moved, clock network 4.0%
+       above sign-off's, and seen to fail at 30% with sign-off's clock
+       power scaled by 0.8 (run record Power of release 1.1 by group, unit
+       and enable bank). On the 2.0 layout for all three workloads: run
+       record Power of release 2.0.
+   * - F5
+     - medium
+     - The plan asked every new gate to be open in shift and in capture,
+       with its test enable on ``scan_en``, which is 0 in capture. Tying
+       the test enable to ``test_mode`` instead would load every bank on
+       every capture and leave the new enable logic untested by scan.
+     - All 162 gates have their test enable on ``scan_en``, so each is open
+       in shift and follows its enable in capture. None uses ``test_mode``,
+       so no list of exceptions is needed. ``event_pending`` keeps its mux,
+       and the fetch check of ``evt_tx`` is off while ``scan_en`` is 1,
+       because the open gates change what the RTL does in shift.
+     - ``make scan-sim-final``: one capture through the gates with the
+       enables computed from the loaded chain bits, in which every closed
+       gate's bank must hold, and a copy with one closed gate's test
+       enable tied high, which must fail. On the 1.1 final netlist 61 of
+       68 gates closed and 2,592 flops were checked. On the 2.0 final
+       netlist: the own checks of the sign-off run (run record Sign-off
+       runs, section Release 2.0).

@@ -4,9 +4,15 @@ Neva-FEP floorplan
 Neva-FEP is laid out flat as one die on IHP SG13G2: a ring of 69 pads, a
 core with two rows of six SRAMs, the event FIFO at its center and the
 standard cells around them. This page derives the die, places the pads and
-macros, sizes the power grid and describes how the scan chains are built.
-The flow that implements it is in ``flow/`` (one script per stage), and the
-numbers below are the ones in its settings.
+macros, sizes the power grid and describes how the scan chains, reset
+trees and clock trees are built. The flow that implements it is in
+``flow/`` (one script per stage), and the numbers below are the ones in its
+settings.
+
+Release 2.0 is laid out anew, but the die, pad ring, macro placement,
+power grid, spare-cell clusters and scan architecture are those of 1.x, so
+that a 2.0 chip fits the 1.x package and board. New in 2.0 are the reset
+trees and a clock tree built around the added clock gates.
 
 Die and core
 ------------
@@ -66,7 +72,16 @@ plus 2 x 360 um, rounded up to 10 um. This is the outline at RTL freeze
    * - routed utilization
      - 51.7%
 
-The layout checks accept 50 to 54%.
+These sizes were set for release 1.0, and 2.0 keeps the die and core as
+they are. The 2.0 netlist has fewer cells (26,502 after synthesis against
+31,452 for 1.1), because most feedback muxes gave way to clock gates, so
+the same core holds it at a lower utilization. That is reported and not
+restored by padding. The formula above would give 2.0 a smaller core, so
+the flow fixes the core at the 1.x height of 361 rows instead
+(``core_rows`` in the flow settings), and the floorplan check holds the
+die and core to the 1.x outline and utilization to at most 54%. ``make
+check-pins`` also fails on any change of the die outline or of a pad's
+place (section Pads).
 
 Pads
 ----
@@ -126,6 +141,12 @@ east and west edges:
 
 ``clk`` enters at the middle of the north edge, above the gap in the north
 macro row, so the clock tree root is central.
+
+The pad ring of 2.0 must equal that of 1.1. ``make check-pins`` compares
+the die outline, pads, bond pads, corner cells, I/O fillers and top-level
+pins of the final DEF with ``doc/pads_1_1.csv``, written from the 1.1
+layout by ``scripts/pad_compare.py --write``. It was seen to fail on a
+layout with one pad moved by one I/O site.
 
 Macros
 ------
@@ -272,8 +293,10 @@ placed, and the shift paths at those changes get hold repair with the
 rest. A chain never ends on a synchronizer's first stage
 (``stage1_reg``). Each chain starts on an ADC-domain flop next to its scan
 input pad, so the scan input is timed against ``adc_clk``, the clock of its
-own port. On the current netlist the core clock holds 6,823 of the 7,178
-flops, the ADC clock 191, the SPI clock 139 and the two divided clocks 25.
+own port. The core clock holds 6,823 of the 7,178 flops, the ADC clock
+191, the SPI clock 139 and the two divided clocks 25. Release 2.0 has the
+same registers as 1.x, and a flop below a clock gate counts with the clock
+behind the gate, so these counts hold for both.
 Chains 0 to 6 change domain once, from their ADC head into the core clock,
 and chain 7 takes the SPI and divided-clock flops after its share (five
 domain changes). Every chain has 897 or 898 flops. The chain order is written to
@@ -283,11 +306,108 @@ Placement
 ---------
 
 After the scan stitch the design is placed again, timing driven, at a
-target density of 0.60. Repair then fixes slew, load and fanout (the kit's
-fanout limit of 8 builds the ``scan_en`` and reset trees), and repairs setup
-at the slow corner before detailed placement. Both the slow and fast
-Liberty views of the cells, pads and SRAMs are loaded. The placed design
-is written as ``3_place.odb`` and ``3_place.def``.
+target density of 0.60. The reset trees are then built (section Reset
+trees) and each clock gate is moved to the center of its registers
+(section Clock trees). Repair then fixes slew, load and fanout (the kit's
+fanout limit of 8 builds the ``scan_en`` tree), and repairs setup at the
+slow corner before detailed placement. Both the slow and fast Liberty
+views of the cells, pads and SRAMs are loaded. The placed design is
+written as ``3_place.odb`` and ``3_place.def``.
+
+Reset trees
+-----------
+
+Each synchronized reset reaches a few thousand asynchronous clears. In
+1.x repair buffered these nets for fanout and strung the buffers into long
+chains across the core. On the 1.1 layout the clk reset was a chain 37
+buffers deep with 680 buffers, and its last pin saw the release 5.79 ns
+after the synchronizer at the slow corner, two thirds of a clk period.
+
+From 2.0 ``flow/reset_tree.tcl`` builds a tree for each synchronized reset
+after the timing-driven placement, from the locations of its sinks:
+
+1. The buffers that placement put on the synchronizer's output are taken
+   out.
+2. The sinks are split by location into clusters of at most 8, the kit's
+   fanout limit, by halving across the longer side of their bounding box.
+3. Each cluster gets a buffer at its center, the smallest of
+   ``sg13g2_buf_2`` to ``_16`` whose drive resistance times its load stays
+   within 0.1 ns at the slow corner.
+4. The buffers are clustered the same way, level by level, until one root
+   buffer beside the synchronizer drives the top level. The synchronizer's
+   bypass mux is too weak for the long wires at the top of the tree.
+5. The tree's buffers and nets are marked dont-touch, since repair
+   would otherwise take the tree apart and string its buffers into chains
+   again.
+
+The roots are the outputs of the reset synchronizers' bypass muxes and of
+the pipeline reset's bypass mux. On the 1.1 RTL the trees gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - 1.1 layout
+     - Placed tree
+   * - clk domain
+     - chain 37 deep, 680 buffers, last pin 5.79 ns
+     - 4 levels, 469 buffers, last pin 1.12 ns
+   * - pipeline reset ``pipe_rst_n``
+     - chain 23 deep, last pin 4.77 ns
+     - 4 levels, last pin 1.11 ns
+
+Times are from the synchronizer's output at the slow corner. The placement
+stage reports each tree with its sinks, buffers, levels, first and last
+arrival and worst recovery and removal slack.
+
+Clock trees
+-----------
+
+A gated branch draws power only in the cycles when its gate is open, so
+the tree of 2.0 is built to keep the free-running part above the gates
+small and short, as well as to meet skew:
+
+- After placement each clock gate is moved to the center of the registers
+  it drives. On the 1.1 RTL placement had left the gates a median 218 um
+  from there, each with a long first wire in its branch, and the move
+  brought that to 7 um.
+- A leaf buffer takes up to 8 registers within a cluster diameter of
+  120 um, against 60 um in 1.x. Within 60 um a leaf found 3.8 registers on
+  average, and the tree's estimate with 120 um had 35% fewer buffers and
+  6% less capacitance.
+- The leaves aim at a slew of 0.15 ns at the slow corner instead of the
+  libraries' 84 ps, which gave less skew, insertion and capacitance in the
+  tree's estimate. Sign-off allows 150 ps at the typical corner.
+- Clock nets route on Metal4 to TopMetal1, and the tree and the timing
+  estimates take the resistance and capacitance of Metal4 and Metal5
+  (``set_wire_rc -clock``), which are closer to the extracted clock wires
+  than the platform's default.
+
+The layers follow the extracted capacitance per um of the clock wires of
+the 1.1 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance (fF/um)
+   * - Metal5
+     - 0.110
+   * - Metal4
+     - 0.111
+   * - Metal2
+     - 0.116
+   * - Metal3
+     - 0.127
+   * - TopMetal1
+     - 0.158
+
+TopMetal1 stays open for the few long runs near the root. Without it the
+routed tree had two more levels and 0.2 ns more insertion, for no less
+capacitance. ``make check-clocks`` (``scripts/clock_report.tcl``) reports
+each clock of the routed chip: buffers, gates, levels, wire length,
+capacitance, its C V\ :sup:`2` f power, and insertion and skew at the
+slow and fast corners.
 
 Spare cells
 -----------
@@ -295,7 +415,7 @@ Spare cells
 The layout carries spare cells, so that a late fix can be made in the metal
 layers alone. ``flow/spare_cells.tcl`` places them in the placement stage,
 after setup repair and before detailed placement. There are 45 clusters of
-seven cells, 315 in all (1.0% of the cells):
+seven cells, 315 in all (1.0% of the cells of 1.x):
 
 .. list-table::
    :header-rows: 1
@@ -365,51 +485,20 @@ centers of that region's registers:
      - 2
 
 The placement stage writes each cluster's center after legalization to
-``build/layout/spare_cells.txt``. On the current layout the lane clusters
+``build/layout/spare_cells.txt``. On the 1.0 layout the lane clusters
 spread over the whole central band (x from 475 to 2,824 um), the control
 clusters lie in the eastern third of the core, next to the SPI pads and
 the register file, and the port clusters stand among the ADC capture and
 event transmitter logic. Utilization of the routed chip rose from 51.7% to
 51.8% with them.
 
-Release 1.1 uses 20 of the 315 spare cells, from 14 of the 45 clusters,
-for the 15 gates that hold the SRAM enables low in scan shift (Neva-FEP
-specification, section Release 1.1). A gate is the cluster's mux2, with
-the enable on ``A0``, the low tie left on ``A1`` and a ``scan_en`` net on
-``S``, or, where that cannot be used, the cluster's inverter and NOR2,
-with the inverted enable and ``scan_en`` on the NOR2. Four mux2 cells
-(``control_3``, ``control_12``, ``lane0_5`` and ``lane1_5``) have their
-output pin under routed Metal2 that leaves no room for a via, and in
-``lane1_9`` the mux2 already gates the other FIFO enable. No cell was moved, and the used
-cells stay dont-touch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Clusters used
-     - Gates
-     - Enables gated
-   * - lane 0
-     - 0, 3, 5, 8, 10
-     - 4 mux2, 1 inverter and NOR2
-     - line buffers of lane 0, bias map 0
-   * - lane 1
-     - 0, 1, 5, 7, 9, 10
-     - 5 mux2, 2 inverter and NOR2
-     - line buffers of lane 1, bias map 2, both FIFO enables
-   * - bias maps
-     - 1
-     - 1 mux2
-     - ``bist_men`` at its register
-   * - control
-     - 3, 12
-     - 2 inverter and NOR2
-     - bias maps 1 and 3
-
-The gates added 3,424 um of routed wire on Metal2 to Metal4, at most
-407 um for one gate. The run record Release 1.1 ECO in the runs folder
-lists each gate with its cells, ``scan_en`` tap and wire.
+Release 1.1 used 20 of the 315 spare cells, from 14 clusters, for the 15
+gates that hold the SRAM enables low in scan shift (Neva-FEP
+specification, section Releases), and the run record Release 1.1 ECO
+lists them. In 2.0 those gates are part of the RTL and are placed with the
+other cells, so all spare cells are free again. The spare cells are placed
+by the same script with the same 45 clusters in the same regions, and
+their centers follow the registers of the 2.0 placement.
 
 Checks
 ------

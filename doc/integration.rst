@@ -11,6 +11,13 @@ front-end board, and for the team that tests it. What the chip does at its
 pads and registers is in the Neva-FEP interface, and why it is built that
 way is in the Neva-FEP specification.
 
+The notes describe release 2.0, the low-power respin of release 1.1. It is
+a drop-in replacement for a 1.x chip. The die, pad cells, pad order, bond
+pad positions, registers and board timing are those of 1.x, so the package,
+the board and the host software stay as they are. ``ID`` reads 0x4E460001
+in every release and does not tell them apart. Only the core differs, and
+with it the power and the behaviour of the SRAMs in scan test.
+
 Supplies and pads
 -----------------
 
@@ -88,15 +95,22 @@ the west and east edges). Bond pads are 70 x 70 um, and their centers lie
 The pad list view gives the same for every pad. Every core supply pad must
 be bonded, because the core grid is designed for current entering at all
 five pairs. We sized the grid for a peak of 100 mW at 1.32 V, about 76 mA
-a rail (Neva-FEP specification, section Power grid).
+a rail (Neva-FEP specification, section Power grid). Release 2.0 keeps
+that grid.
 
-The core draws the following at the fast corner (1.32 V, -40 C), from
-zero-delay simulations of the final netlist, with drop and current density
-at 1.25 times each workload's power. The figures come from the project's
-power-grid check of the release 1.1 layout (run record Power grid on the
-1.1 layout), and the last scan shift row from that of the 1.0 layout (run
-records Power grid and Sign-off runs). Each rail may drop 2% (26.4 mV), and
-each supply wire and via may carry 70% of the technology LEF's DC limit.
+Release 2.0 must draw at most 57.5 mW in the flood at the fast corner,
+pads included, against 63.85 mW for 1.1. The 28.3 mW of the pads are set
+by the board's loads and stay, so the core may draw at most 29.2 mW.
+The measured figures of 2.0 are in the README's table of targets against
+results and in the run record Power of release 2.0, which also gives the
+drop and current density of the three workloads.
+
+For reference, the core of release 1.1 draws the following at the fast
+corner (1.32 V, -40 C), from zero-delay simulations of the final netlist,
+with drop and current density at 1.25 times each workload's power (run
+record Power grid on the 1.1 layout). Each rail may drop 2% (26.4 mV), and
+each supply wire and via may carry 70% of the technology LEF's DC
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -117,17 +131,16 @@ each supply wire and via may carry 70% of the technology LEF's DC limit.
      - 110.2 mW (SRAMs 75.0 mW)
      - 8.92 / 7.53 mV (0.68%)
      - 29.1% (Metal1, VDD)
-   * - scan shift, 25 MHz, release 1.0
-     - 38.3 mW (SRAMs 7.8 mW)
-     - 3.01 / 2.52 mV (0.23%)
-     - 10.6% (Metal1, VDD)
 
 BIST draws the most, for the 45 us of a March pass, since every macro is
-accessed every cycle. Of the other two loads the flood draws more. In
-release 1.0 scan shift drew 1.2% more than the flood, because shift read
-and wrote the SRAMs at random (section Scan test). The pads draw from
-their own supplies and are not in these figures (sign-off puts 28.3 mW in
-the pads during the flood).
+accessed in each cycle. Of the other two loads the flood drew more in 1.1.
+In release 1.0 scan shift drew 38.3 mW, 1.2% more than the flood, because
+shift read and wrote the SRAMs at random (section Scan test). In 2.0 the
+clock gates lower the flood, while shift keeps all gates open, so shift
+may again draw more than the flood. The grid is sized for BIST, which drew
+about three times either of them in 1.1. The pads draw from their own
+supplies and are not in these figures (sign-off puts 28.3 mW in the pads
+during the flood).
 
 Power-up and reset
 ------------------
@@ -333,40 +346,47 @@ Every flop is a scan flop on one of eight chains. Chain i enters at
 In test mode every clock inside the chip, ``adc_clk``, ``spi_sck``,
 ``evt_clk`` and ``ccd_clk`` included, is ``clk`` through a clock mux, and
 every asynchronous clear comes straight from ``rst_n``. The clock gates
-take their test enable from ``scan_en``, so every gated flop shifts. The
-tester drives only ``clk`` as a clock, and the forwarded clock pads carry
-it. The other inputs (``adc_clk``, ``adc_sync``, ``adc_data``,
-``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``scan_en``, ``rst_n``) are data
-then, applied within 8 ns after the rising edge of ``clk``. The outputs
-change after that edge and are valid 8 ns before the next one.
+take their test enable from ``scan_en``, so every gated flop shifts. In
+capture each gate follows its functional enable, and a register whose
+enable is 0 keeps its value, as in 1.x. The tester drives only ``clk`` as a
+clock, and the forwarded clock pads carry it. The other inputs
+(``adc_clk``, ``adc_sync``, ``adc_data``, ``spi_sck``, ``spi_cs_n``,
+``spi_mosi``, ``scan_en``, ``rst_n``) are data then, applied within 8 ns
+after the rising edge of ``clk``. The outputs change after that edge and
+are valid 8 ns before the next one.
 
-In release 1.1 every SRAM enable is held low while ``scan_en`` is 1, so
-shift neither reads nor writes a macro, and the line buffers, bias maps
-and event FIFO keep their contents through it. Capture can still change
-them. With ``scan_en`` at 0 the macros are driven from the captured state
-as in use, so each capture cycle may read or write any of them. A test
-after which the chip must keep its bias maps asserts ``rst_n`` before ``scan_en``
+Since release 1.1 every SRAM enable is held low while ``scan_en`` is 1, so
+shift neither reads nor writes a macro, and the line buffers, bias maps and
+event FIFO keep their contents through it. Capture can still change them.
+With ``scan_en`` at 0 the macros are driven from the captured state as in
+use, so each capture cycle may read or write any of them. A test after
+which the chip must keep its bias maps asserts ``rst_n`` before ``scan_en``
 falls, so that no capture cycle starts from a shifted state. Release 1.0
 has no such gates. Its shift reads and writes the macros at random, so
-after scan test of a 1.0 chip the host reloads the bias maps, as after
-BIST (Neva-FEP interface, section Test mode).
+after scan test of a 1.0 chip the host reloads the bias maps, as after BIST
+(Neva-FEP interface, section Test mode).
 
 A full load or unload of the longest chain takes 898 shift clocks, 35.9 us
 at 25 MHz. The scan description view lists each chain's flops in shift
-order.
+order. The chains of 2.0 are stitched by location in its own layout, so
+their order is not that of 1.x, and a scan test of a 2.0 chip must take
+its chains from the 2.0 view.
 
 Hand-off views
 --------------
 
-``make`` builds the views of both releases, each from its own signed-off
-layout. Those of release 1.1 come from the ECO layout and go to
-``build/eco/views/``. Those of release 1.0 remain in ``build/views/``,
-built from the 1.0 layout as before. ``make views`` builds only the 1.0 set
-and ``make RELEASE=1.1 views`` only the 1.1 set. Each file is also a make
-target of its own, for example ``make build/views/neva_fep_pads.csv`` or
-``make RELEASE=1.1 build/eco/views/neva_fep_pads.csv``. Both sets hold the
-files below. A view that fails its check is not written, and make stops
-there.
+``make`` builds the layout of release 2.0 and its views in
+``build/views/``. Each file is also a make target of its own, for example
+``make build/views/neva_fep_pads.csv``. A view that fails its check is not
+written, and make stops there.
+
+The views of releases 1.0 and 1.1 come from their release commit. ``make
+release-build VERSION=1.1`` exports commit 172f076 into
+``build/release-1.1/src`` and runs its ``make`` there, which builds the
+1.0 layout and views in ``build/release-1.1/src/build/views/`` and the 1.1
+ECO layout and views in ``build/release-1.1/src/build/eco/views/``. Both
+``final.def`` files must equal the recorded ones (run record Earlier
+releases rebuilt). All three sets hold the files below.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +469,15 @@ the die edge. Any difference fails the build of the view, and it was seen
 to fail on a floorplan with ``adc_clk`` and ``adc_sync`` swapped and on a
 layout with ``adc_data[0]`` and ``adc_data[1]`` swapped.
 
+For 2.0 the pad ring must also equal that of 1.1. ``make check-pins``
+reads the die outline, pads, bond pads, corner cells, I/O fillers and
+top-level pins from the layout's ``final.def`` and compares each one's
+cell, layer, position, orientation and shape with ``doc/pads_1_1.csv``. That
+list was written from the 1.1 ``final.def`` by ``scripts/pad_compare.py
+--write`` and names its command and the layout's checksum on its first
+line. The check was seen to fail on a layout with one pad moved by one I/O
+site.
+
 The scan description opens with the values that set up the test and then
 gives each chain:
 
@@ -485,15 +514,16 @@ Known limits
 - Every netlist simulation (memory BIST, scan shift and capture, reset,
   and the activity runs of the power-grid check) is zero-delay, with the
   kit's cell models and the project's own SRAM models, which read and
-  write as the kit's and can plant a stuck bit. The testbench's own
-  ``test_mode`` run on a netlist builds its cells from the kit's Liberty
-  instead, with the kit's model of the clock gate. Timing rests
-  on static analysis alone, and no simulation with back-annotated delays
-  was run. BIST timing at 115 MHz rests on the ``bist`` mode's static
-  timing.
+  write as the kit's and can plant a stuck bit. Timing rests on static
+  analysis alone, and no simulation with back-annotated delays was run.
+  BIST timing at 115 MHz rests on the ``bist`` mode's static timing.
 - The IR drop and current density figures rest on zero-delay activity, so
-  glitch power is left out. The clock network's pins take the clock
-  definitions' activity, so gated branches count as running.
+  glitch power is left out. Above the clock gates the clock pins take the
+  clock definitions' activity, and below them the simulated one, which the
+  check requires of every pin there. The check's SRAM power in the flood
+  of 1.1 (2.0 mW) is far above sign-off's macro power (0.24 mW), for a
+  reason not yet examined, and only its clock network is compared with
+  sign-off's.
 - The timing views model function mode only, with the board's driver and
   load from the constraints. The model writer leaves out path exceptions
   given with ``-through`` or ``-to``, so the views can be tighter than the
@@ -502,10 +532,11 @@ Known limits
   simulated. The only requirement is ``rst_n`` low during the ramp.
 - The hand-off has no scan test patterns. The chains are checked by a
   flush and capture simulation of the final netlist, and no fault coverage
-  has been computed. In 1.1 the testbench's ``test_mode`` run also shifts
-  the chains of the final netlist for 400 cycles and reads the bias maps
-  back. It passes on both 1.1 netlists in sign-off's gate simulation, and
-  the project's own netlist run of it fails on the 1.0 final netlist.
+  has been computed. Since 1.1 the testbench's ``test_mode`` run also
+  shifts the chains of the netlist for 400 cycles and reads the bias maps
+  back. It passed on both 1.1 netlists in sign-off's gate simulation and
+  failed on the 1.0 final netlist. On the 2.0 netlists it runs in the same
+  gate simulation (run record Sign-off runs, section Release 2.0).
 - SRAM contents are kept through shift only. A capture cycle can read or
   write any macro, and no capture from a shifted state has been simulated
   with the macros' contents checked. A 1.0 chip loses them in shift as
@@ -514,8 +545,9 @@ Known limits
   follow the scan data. The macros ignore them while their enables are
   low, but a clock edge with a write or read enable high still costs some
   energy, 0.26 mW for all 13 macros in shift.
-- The kit's extra DRC rules were not run to the end, as a release run
-  leaves them out above 10,000 cells.
+- A release run of sign-off leaves the kit's extra DRC rules out above
+  10,000 cells. They are run to the end on each release layout on their
+  own (run record The kit's extra DRC rules).
 - The event port carries fewer events than a flood image produces. A dense
   image fills the event FIFO, and whole events are then dropped and
   counted in ``DROP_COUNT``.

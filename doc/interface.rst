@@ -5,6 +5,10 @@ This page gives what a board, a host and a receiver see of Neva-FEP at its
 pads and registers. It is complete enough to write a testbench from. Sizes
 and rates are derived in the Neva-FEP specification.
 
+Releases 1.0, 1.1 and 2.0 have the same pads, pad positions, registers and
+behaviour, apart from the SRAMs in scan test (section Test mode). ``ID``
+reads the same value in all three.
+
 Pads
 ----
 
@@ -100,6 +104,7 @@ Every signal pad is a kit I/O cell. Inputs are ``sg13g2_IOPadIn``, outputs
      - west
      - none
      - scan shift enable; 0 in use, because it holds every SRAM enable low
+       and opens every clock gate
    * - ``frame_sync``
      - in
      - east
@@ -609,7 +614,11 @@ flip-flop: ``adc_clk`` and ``spi_sck`` are replaced by ``clk`` inside the
 chip, and ``ccd_clk`` and ``evt_clk`` carry ``clk``. The eight scan chains
 enter on ``adc_data[7:0]`` and leave on ``evt_data[7:0]``. With ``scan_en``
 at 1 they shift, and with ``scan_en`` at 0 every flip-flop takes its
-functional input (capture).
+functional input (capture). A register that loads only under a condition
+keeps its value in a capture cycle in which the condition is false. In
+release 2.0 most such registers are clocked through a clock gate, which
+``scan_en`` opens in shift and which follows its enable in capture, so a
+capture cycle leaves each register with the value it would have in 1.1.
 
 Every reset follows ``rst_n`` directly in test mode, without the reset
 synchronizers. ``rst_n`` low clears every flip-flop as in use. While
@@ -636,14 +645,14 @@ taken in test mode.
 SRAMs in scan test
 ~~~~~~~~~~~~~~~~~~
 
-Every SRAM enable, ``A_MEN`` and ``B_MEN`` of the macros and the BIST
-enables, is held low while ``scan_en`` is 1. Shift therefore neither reads
-nor writes a macro, and the line buffers, bias maps and event FIFO keep
-their contents through it. Capture is not covered: with ``scan_en`` at 0
-the enable logic drives the macros from the captured flip-flops as in use,
-so a capture cycle can read or write any macro. A test that must keep the
-bias maps asserts ``rst_n`` before ``scan_en`` falls, so that no capture
-cycle starts from a shifted state.
+Since release 1.1 every SRAM enable, ``A_MEN`` and ``B_MEN`` of the macros
+and the BIST enables, is held low while ``scan_en`` is 1. Shift therefore
+neither reads nor writes a macro, and the line buffers, bias maps and event
+FIFO keep their contents through it. Capture is not covered: with
+``scan_en`` at 0 the enable logic drives the macros from the captured
+flip-flops as in use, so a capture cycle can read or write any macro. A
+test that must keep the bias maps asserts ``rst_n`` before ``scan_en``
+falls, so that no capture cycle starts from a shifted state.
 
 Release 1.0 did not hold the enables. Scan data in the enable registers
 drove them during shift, so the macros were read and written at random and

@@ -9,11 +9,16 @@ samples into corrected pixels, finds X-ray events and sends each event as a
 
 The chip is a full chip on IHP SG13G2 with a 115 MHz core clock. It is one
 flat level, ``neva_fep``, which holds the pad ring and the core
-``fep_core``: 69 pads, 13 SRAM macros and about 33,000 standard cells.
+``fep_core``: 69 pads, 13 SRAM macros and about 26,500 standard cells.
 What a board, a host and a receiver see at the pads and registers is fixed
 in the Neva-FEP interface, and the ports between units in Neva-FEP units
 and internal interfaces. This page explains how the design meets them and
 derives its sizes, clocks, budgets and margins.
+
+This page describes release 2.0, the low-power respin of release 1.1. It
+has the function and the pads of 1.1 and clocks most of its registers
+through clock gates (section Clock gating). What changed from release to
+release is under Releases.
 
 Data flow
 ---------
@@ -87,8 +92,9 @@ LANES is the sizing parameter of ``fep_core``. Four lanes were planned, and
 2, 4 and 8 are legal. The trial synthesis set it to the value whose cell
 count is nearest 33,000: 31,196 cells at two lanes, 40,341 at four and
 59,872 at eight, so the chip has two lanes. Lane k owns channels 4k to
-4k+3, their four line buffers and bias maps 2k and 2k+1. Every bus between units is
-registered at both ends, because the units sit far apart in the floorplan.
+4k+3, their four line buffers and bias maps 2k and 2k+1. Every bus between
+units is registered at both ends, because the units sit far apart in the
+floorplan.
 
 Lane pipeline
 -------------
@@ -259,6 +265,111 @@ pulses of ``clock_divider``.
 ``adc_clk`` and ``spi_sck`` each pass through a ``clock_mux`` as well, so
 in test mode the whole chip runs on ``clk``.
 
+Clock gating
+------------
+
+The kit has no flop with an enable pin. Synthesis builds a register that
+loads only under a condition from a plain scan flop and a feedback mux,
+and that flop is clocked in each cycle whether it loads or not. In
+release 1.1 about half of the 7,178 registers were built this way, and in
+the flood the clock network and the clock pins of the registers took about
+23 mW of the 35.5 mW core (run record Power of release 1.1 by group, unit
+and enable bank). Release 2.0 moves the enables of most of these registers
+from the D pin to the clock.
+
+A bank is a group of registers that load under one condition, the
+asynchronous reset left aside. The rule is:
+
+- A bank of 4 bits or more is clocked through a ``clock_gate`` (one
+  ``sg13g2_slgcp_1``), whose enable is the bank's whole load condition as
+  the 1.1 RTL wrote it.
+- A bank of fewer bits keeps its feedback mux.
+- A register that loads in each cycle has nothing to gate and stays on
+  the clock.
+
+The power record found 400 enable banks in the 1.1 netlist and derived
+from the Liberty the width at which a gate saves more energy than it
+costs. At the low load duty of most banks two registers already pay for
+a gate. The single registers that this rule would gate save 0.04 mW
+together, and the banks of two and three registers 0.25 mW, so the floor
+of 4 bits gives up little and saves the area, enable timing and scan
+wiring of many small gates. The gates of each unit are listed in Neva-FEP
+units and internal interfaces, section Clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - clock gates
+     - 68
+     - 162
+   * - enable flops in the lanes, with a feedback mux
+     - 2,222
+     - 2
+   * - registers
+     - 7,178
+     - 7,178
+   * - cells after synthesis
+     - 31,452
+     - 26,502
+   * - ``a22oi`` cells after synthesis
+     - 5,961
+     - 3,753
+
+No register was added, removed or renamed, so the scan chains, the
+register map and the equivalence with 1.1 pair up register for register.
+
+An enable that drove a mux select now has to reach the gate's latch,
+which sits earlier on the clock path than the registers it feeds. We
+estimated that this costs 0.5 to 0.8 ns on an enable path at the slow
+corner, less than the +1.08 ns by which 1.1 met 115 MHz on its worst
+path.
+
+Every gate takes ``scan_en`` as its test enable, and none takes
+``test_mode``. In scan shift (``scan_en`` at 1) all gates are open, so
+all flops shift. In capture (``scan_en`` at 0) each gate follows its
+functional enable, so a bank whose enable is 0 holds as its mux did in
+1.1, and scan tests the enable logic like any other logic. A gate on
+``test_mode`` instead would load its bank on each capture edge and leave
+its enable untested. In 2.0 ``fep_core`` also passes ``scan_en`` to
+``adc_rx``, ``ingress``, ``packetizer`` and ``spi_if``, which had no gate
+in 1.1. The lanes, bias maps, ``regs``, ``sequencer``, ``evt_tx`` and
+``mbist`` had the port already.
+
+An open gate in shift also changes what the RTL does there, since a
+gated bank then loads in each cycle. Two places had to allow for it:
+
+- ``event_pending`` of each lane has the load condition of the lane's
+  event word and was gated with it at first. With its gate open in shift
+  the flag set itself in each cycle of the testbench's ``test_mode``
+  run, the packetizer popped a packet every 8 cycles and the event
+  transmitter failed its check. The bench of 1.1 is locked for 2.0, so
+  the flag keeps its mux on ``clk``. These are the 2 enable flops left in
+  the lanes.
+- The check in ``evt_tx`` that a packet word is fetched in time is off
+  while ``scan_en`` is 1, because its state then follows no packet.
+
+In each channel the accumulator gate of 1.1 became two, one for the
+baseline sums and one for the signal sums. The overscan registers were
+one bank in 1.1 and are two in 2.0, because the level does not load on an
+overscan column: ``overscan_sum`` and ``overscan_seen`` on a gate of each
+channel, and ``overscan_level`` on one gate for the lane. Both enables
+keep ``frame_update``, which clears the bank when a frame mark comes
+without a row mark. Without it the first row of the next frame would be
+corrected with the old mean, which no bench run looks at, and the
+equivalence run with 1.1 is seen to fail on that change
+(Neva-FEP verification, section Equivalence with release 1.1).
+
+Data gating, holding an operand register while its unit is idle, was
+considered for the multiplier, the accumulators and the neighborhood
+compare. It changes the value of a register, which the equivalence run
+with 1.1 fails because it pairs registers by name, and the power record
+found no case where it would pay without such a change.
+Release 2.0 therefore has no data gating and no enable that exists for
+power alone. Every gate enable is a load condition of 1.1.
+
 Modes
 -----
 
@@ -295,13 +406,13 @@ corners.
 
 Every SRAM enable passes through a gate that holds it low while
 ``scan_en`` is 1 (section Memories). In ``func`` and ``bist`` ``scan_en``
-is 0, so the gates are transparent and every functional and BIST path is
-the path of release 1.0 with one more cell on it. ``shift`` leaves
-``scan_en`` free, so it also times the paths from the ``scan_en`` pad
-through the gates to the enable pins, for setup against the 40 ns tester
+is 0, so these gates pass the enables and every clock gate follows its
+functional enable. ``shift`` leaves ``scan_en`` free, so it also times the
+paths from the ``scan_en`` pad to the SRAM enable pins and to the test
+enable pins of the 162 clock gates, for setup against the 40 ns tester
 clock at the slow corner and for hold at the fast corner. Release 1.0 had
-no such gates, and in shift its enables followed the scan data in the
-enable registers.
+no SRAM enable gates, and in shift its enables followed the scan data in
+the enable registers.
 
 Clock-domain crossings
 ----------------------
@@ -363,16 +474,17 @@ Timing exceptions
 
 The constraints hold 30 exceptions. Twelve pairs bound a path at one clk
 period (8.696 ns, clock latency ignored) and drop its hold check, and six
-case values fix the test pins. There is no multicycle path, clock group
-or disabled arc. The endpoint counts below are generated by
-``scripts/exception_count.tcl`` on the signed-off layout (``final.def``
-with SHA-256 f05ad894…). It times each mode at the slow corner and counts
-the endpoints that a path matching the exception's own ``-from``, ``-to``
-and ``-through`` reaches, or for a case value the endpoints held at a
-constant. Both lines of a pair match the same endpoints. Over the three
-modes the path exceptions match 29,930 endpoints of the 75,619 timed
-(22,793 in ``func``, 30,033 in ``shift`` and 22,793 in ``bist``), the same
-figures that sign-off records.
+case values fix the test pins. There is no multicycle path, clock group or
+disabled arc. The constraints are the same in 2.0. The endpoint counts
+below are those of a signed-off 1.x layout (``final.def`` with SHA-256
+f05ad894…), generated by ``scripts/exception_count.tcl``, which gives the
+counts of any layout the same way. It times each mode at the slow corner
+and counts the endpoints that a path matching the exception's own
+``-from``, ``-to`` and ``-through`` reaches, or for a case value the
+endpoints held at a constant. Both lines of a pair match the same
+endpoints. Over the three modes the path exceptions match 29,930 endpoints
+of the 75,619 timed (22,793 in ``func``, 30,033 in ``shift`` and 22,793 in
+``bist``), the same figures that sign-off records.
 
 .. list-table::
    :header-rows: 1
@@ -646,19 +758,25 @@ them while its enable is low.
 In shift, with ``scan_en`` at 1, every macro therefore sees its enables
 low and neither reads nor writes, while its other inputs still move with
 the scan data. In capture (``scan_en`` 0, ``test_mode`` 1) the gates pass
-the enables as the captured state drives them, as in release 1.0, so a
-capture cycle can read or write any macro. Release 1.0 gated no enable
-(section Release 1.1).
+the enables as the captured state drives them, so a capture cycle can
+read or write any macro. Release 1.0 gated no enable, and release 1.1 added
+these gates to the 1.0 layout in metal (section Releases). In 2.0 they are
+part of the RTL and are synthesized with the rest.
 
 Floorplan
 ---------
 
 The die width is set by the south pad row, which carries the ADC and event
 ports in the previous camera chip's pin order, so the front-end board can
-be reused. The core height follows from 52% core utilization, counted as
-standard cells (no fill or decap) plus macros over the core area. The
-Neva-FEP floorplan derives the die and core sizes, gives the pad order and
-places the macros.
+be reused. The core height followed from 52% core utilization in release
+1.0, counted as standard cells (no fill or decap) plus macros over the core
+area. The Neva-FEP floorplan derives the die and core sizes, gives the pad
+order and places the macros.
+
+Release 2.0 keeps the die, core, pad ring and macro placement of 1.x, so
+that it can replace a 1.x chip on the same board. Its netlist is smaller,
+so its utilization in that core is lower. It is reported and not restored
+by padding.
 
 The macros stand in two rows. The north row (orientation R0, pins facing
 south) holds the six SRAMs of lanes 0 and 1 as two groups of three, each
@@ -723,6 +841,17 @@ are checked first. Sign-off runs the IR analysis on the flood activity.
 The project's own scripts run the same analysis and the current-density
 check on the shift and BIST activity, with the same limits.
 
+Clock gating changes the order of the two smaller loads. In 1.1 the flood
+drew more than scan shift. In 2.0 the gates cut the clock power of the
+flood, while in shift all gates are open and all flops are clocked as
+before, so shift can become the larger of the two. The project's check
+therefore takes the activity below each clock gate from the simulation,
+and names the peak only after its clock network figure for the flood has
+been compared with sign-off's (Neva-FEP verification, section Checks
+beside the bench). The grid itself is unchanged, and 1.1 stayed far
+inside both limits in shift and BIST (0.19% and 9.8% in shift, 0.68% and
+29.1% in BIST, at 1.25 times).
+
 The chip is one flat level, so the whole IR budget belongs to it and there
 is no hierarchy to time flat.
 
@@ -732,32 +861,50 @@ Test
 Every flop is a scan flop with asynchronous clear (the ``sg13g2_sdfrbp``
 family), in eight balanced chains. Chain i runs from ``adc_data[i]`` to
 ``evt_data[i]``, where the test mux in ``pad_ring`` puts its scan output
-in test mode. At about 7,300 flops a chain is about 910 flops long, and a
-full load takes about 37 us at 25 MHz. The layout flow stitches the chains
-by location after the first global placement, ordered by clock domain, so
-no lockup latch should be needed. Any that is placed is listed in the run
-record. A chain never ends on the first stage of a synchronizer.
+in test mode. The 7,178 flops make chains of 897 or 898, and a full load
+takes 898 shift clocks, 35.9 us at 25 MHz. The layout flow stitches the
+chains by location after the first global placement, ordered by clock
+domain, so no lockup latch should be needed. Any that is placed is listed
+in the run record. A chain never ends on the first stage of a
+synchronizer.
 
 In test mode all five clocks are ``clk`` through the clock muxes, and every
-asynchronous clear comes from the ``rst_n`` pad. Clock gates are
-``sg13g2_slgcp_1`` cells in ``clock_gate``, with the test enable on
-``scan_en``, so every gated flop shifts. They are placed at each lane, each
-channel's accumulator bank, the window registers, the register file, the
-sequencer table, ``mbist`` and ``evt_tx``.
+asynchronous clear comes from the ``rst_n`` pad. The 162 clock gates take
+their test enable from ``scan_en`` (section Clock gating). In shift they
+are all open, so all gated flops shift, and in capture each follows the
+enable that its logic computes from the loaded state.
 
-A scan shift simulation runs a 0011 flush pattern through all eight chains
-of the stitched netlist. ``mbist`` runs the March C- test on all 13 SRAMs
-at once and reports done and a fail bit for each. BIST must pass in
-simulation on the final netlist.
+A scan shift simulation of the stitched netlist runs a 0011 flush pattern
+through all eight chains and then one capture through the clock gates:
 
-Shift keeps the contents of every SRAM in release 1.1, since all enables
-are low while ``scan_en`` is 1 (section Memories). The line buffers, bias
-maps and event FIFO hold through shift what they held before it, and only
-a capture cycle can change them. In release 1.0 shift overwrote them. For
-1.1 the scan shift simulation also counts the edges on all 28 enable pins
-while ``scan_en`` is 1 and fails on any edge or unknown value. It leaves
-out the simulation step in which ``scan_en`` rises, because at zero delay
-a gated enable falls in that same step.
+1. The chains are loaded with random bits. From the loaded bits and the
+   kit's cell functions the simulation computes the enable of each gate
+   whose enable logic reaches only chain flops.
+2. ``scan_en`` falls for one clock edge with ``test_mode`` high, and the
+   chains are then shifted out.
+3. Each flop below a closed gate must shift out the bit it was loaded
+   with, and each flop below an open gate the D value it captured. The
+   pattern must close at least one gate whose bank would otherwise have
+   changed, or the hold is not shown and the run fails.
+
+``make scan-sim-final`` runs this on the final netlist and again on a copy
+in which the test enable of one closed gate is tied high
+(``SCAN_FAULT=SCE``). That copy must fail, since its bank then loads in
+capture. On the 1.1 final netlist the pattern closed 61 of the 68 gates,
+with 2,592 flops checked.
+
+``mbist`` runs the March C- test on all 13 SRAMs at once and reports done
+and a fail bit for each. BIST must pass in simulation on the final
+netlist.
+
+Shift keeps the contents of every SRAM since release 1.1, because all
+enables are low while ``scan_en`` is 1 (section Memories). The line
+buffers, bias maps and event FIFO hold through shift what they held before
+it, and only a capture cycle can change them. In release 1.0 shift
+overwrote them. The scan shift simulation also counts the edges on all 28
+enable pins while ``scan_en`` is 1 and fails on any edge or unknown value.
+It leaves out the simulation step in which ``scan_en`` rises, because at
+zero delay a gated enable falls in that same step.
 
 Host procedures
 ---------------
@@ -823,50 +970,72 @@ throughout, because the sequencer runs on and the released pipeline waits
 for the next frame mark. What the reset clears, and how the packet in
 flight ends, is given in the Neva-FEP interface, section Resets.
 
+Releases
+--------
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 1.1 draws 63.85 mW in the flood at the fast corner, as sign-off
+reports it: 28.32 mW in the pads, which the board's 10 pF loads at 3.3 V
+set, and 35.53 mW in the core. Release 2.0 is a full-mask respin with the
+function of 1.1 and every target of 1.x at 115 MHz, and it must draw at
+most 57.5 mW in the same flood. The pads stay as they are, so the core may
+draw at most 29.2 mW, 18% less than in 1.1. The bound is the goal
+``power_mw`` in the locked sign-off limits of ``neva_fep2``. The same
+locked file holds the limits of 1.x and the power workload and window
+(the ``workload`` run from its ``flood_start_ns`` to its ``flood_end_ns``),
+so the configuration cannot move the figure that judges the respin.
+
+Release 2.0 is pin-compatible with 1.x and replaces a 1.x chip on the same
+board. It keeps the die of 3,400 x 2,090 um, the pad cells, pad order and
+pad positions, the port names and clocks, the SRAM macros and their
+placement, the power grid, the spare-cell clusters and the scan
+architecture of eight chains. ``make check-pins`` compares the pad ring
+and pins of the final layout with those of the 1.1 layout. Only the core
+changes:
+
+- clock gates in place of most feedback muxes (section Clock gating),
+- a placed buffer tree for each synchronized reset, in place of the
+  chains that repair built on the reset nets of 1.x,
+- a clock tree built around the gates, with the gates placed at the center
+  of their registers and the clock wires on Metal4 and above.
+
+The layout changes are described in the Neva-FEP floorplan. The figures
+of the 2.0 layout (timing, power, IR drop, utilization, DRC) are given in
+the README's table of targets against results, and in the run records
+Power of release 2.0 and Sign-off runs, section Release 2.0. Release 2.0
+is released only at SIGNOFF PASS of ``neva_fep2``, recorded once and then
+run with ``--release`` from a fresh clone.
+
+The RTL of 2.0 is frozen at commit d01d133, which added the clock gates.
+Every RTL change from 1.1 has the power record of 1.1 as its reason (run
+record Power of release 1.1 by group, unit and enable bank). A later
+change to the RTL needs a reason of its own, from a run record, a review
+or a failing test.
+
 Release 1.1
------------
+~~~~~~~~~~~
 
 Release 1.0 drove the SRAM enables with chain data during scan shift. The
 macros were read and written at random, which made shift the chip's power
 peak outside memory BIST (38.34 mW at the fast corner, 7.78 mW of it SRAM
 accesses) and overwrote the line buffers, bias maps and event FIFO.
 Release 1.1 holds every enable low while ``scan_en`` is 1 (section
-Memories) and changes nothing else in the design. Shift now draws
-30.88 mW, and the flood is the peak at 37.88 mW (run record Power grid on
+Memories) and changes nothing else in the design. Shift then drew
+30.88 mW, and the flood was the peak at 37.88 mW (run record Power grid on
 the 1.1 layout).
 
 The change was made as a metal-only ECO on the 1.0 layout. Each of the 15
-gates is made of spare cells (Neva-FEP floorplan, section Spare cells):
-the cluster's mux2, with the enable on one data input, the low tie on the
-other and a nearby ``scan_en`` net on the select, or its inverter and NOR2
-where the mux2 is taken or its pins are covered by wiring. No cell is
-added, removed or moved, and only Metal2 to Metal4 with their fill and
-Via1 to Via3 change. The RTL change is a patch in ``eco/``, which the build
-applies to a copy of the RTL, bench and constraints. The copy is
-synthesized as the reference for the equivalence check, and a script in
-``eco/`` adds the gates to the 1.0 database and routes them. The RTL,
-bench, constraints and flow of 1.0 stay as they are, so ``make`` still
-builds the 1.0 layout, which is the base of the ECO, and then the 1.1
-layout from it. Release 1.1 is signed off with its own configuration,
-which keeps the limits of 1.0 and compares the layout with the 1.0 one.
-The run record Release 1.1 ECO gives the steps and the results.
+gates was made of spare cells (Neva-FEP floorplan, section Spare cells),
+only Metal2 to Metal4 with their fill and Via1 to Via3 changed, and 1.1
+was signed off with its own configuration against the 1.0 database. The
+run record Release 1.1 ECO gives the steps, the enable paths' timing and
+the mask comparison. For 2.0 the change was folded into the RTL and the
+bench at commit 9260f8c.
 
-Each gated path gains one gate and up to about 400 um of wire. We take the
-1.0 setup slack as the budget for them. The chip met 115 MHz with
-+1.082 ns on its worst path, so a gate and 400 um of wire that cost less
-than that leave even an enable path at the worst slack passing. The enable
-paths had more in the flow's timing at the slow corner, at least 4.607 ns
-to ``MEN`` and 2.841 ns to ``BIST_MEN``. They lost at most 0.561 and
-0.366 ns, and sign-off's worst setup slack moved from +1.0818 to
-+1.0817 ns. Hold at the enable pins gains from the added delay in every
-mode.
-
-In ``shift`` the paths from the ``scan_en`` pad through the gates to the
-enable pins are new. The tester applies ``scan_en`` at most 8 ns after the
-clock edge, and the paths are timed against the 40 ns clock, where the
-enable pins keep at least 20.9 ns of setup slack. For hold at the fast
-corner a change of ``scan_en`` must not reach an enable pin within the
-pin's hold time after the same edge. Each gate therefore takes
-``scan_en`` from a point of its buffer tree that the signal reaches at
-least 1.7 ns after the edge, against about 1.0 ns that the pins need, so
-no delay cells were added.
+Release 1.1 is commit 172f076, and release 1.0 commit c2471d0. ``make
+release-build VERSION=1.1`` exports commit 172f076 into a folder of its
+own under ``build/`` and builds it there. That build makes the 1.0 layout
+as the base of the ECO and then the 1.1 layout, and each ``final.def`` must
+equal the recorded one (run record Earlier releases rebuilt).

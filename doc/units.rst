@@ -109,7 +109,7 @@ Every wrapper register, the fail flag included, is cleared by the clk
 domain reset and never by the pipeline reset, because BIST runs while the
 pipeline is held in reset.
 
-In release 1.1 both wrappers also take ``input scan_en``. It holds the
+Since release 1.1 both wrappers also take ``input scan_en``. It holds the
 macro's ``A_MEN`` (and the FIFO's ``B_MEN``) low while it is 1, so that
 scan shift neither reads nor writes a macro. ``lane`` and ``bias_map``
 pass it on from their own ``scan_en`` port. ``mbist`` gates its
@@ -119,7 +119,8 @@ it is 1, and ``fep_core`` connects it to the wrappers' ``bist_men``. In
 release 1.0 the enables took no part in scan.
 
 ``clock_gate``: ``input clk, enable, test_enable; output gated_clk``; one
-``sg13g2_slgcp_1`` (``test_enable`` is ``scan_en``).
+``sg13g2_slgcp_1``. Every instance takes ``scan_en`` as ``test_enable``
+(section Clock gates).
 
 ``clock_mux``: ``input clk_func, clk_test, select; output clk_out``; one
 ``sg13g2_mux2_1``, ``select`` is ``test_mode``.
@@ -223,7 +224,7 @@ Packetizer and event FIFO
 -------------------------
 
 ``packetizer`` (parameter ``LANES``): ``input clk, rst_n, pipe_rst_n,
-fifo_rst_n; input [LANES-1:0] event_pending; input [31:0]
+fifo_rst_n, scan_en; input [LANES-1:0] event_pending; input [31:0]
 event_word [LANES]; output [LANES-1:0] event_pop``; drives FIFO port A
 with ``output fifo_wen, [8:0] fifo_waddr, [31:0] fifo_wdata``;
 ``output [9:0] fifo_wptr`` (committed write pointer in words, modulo 1024,
@@ -260,3 +261,360 @@ in adc_clk and acknowledges through ``sync_2ff``.
 hot-pixel entries and returns ``hot[7:0]``, registered. The position is
 stable for the whole pixel, so ``ingress`` samples ``hot`` at the pixel
 mark.
+
+Clock gates
+-----------
+
+Release 2.0 clocks each bank of 4 bits or more through a ``clock_gate``,
+with the bank's whole load condition of 1.1 as ``enable`` and ``scan_en``
+as ``test_enable`` (Neva-FEP specification, section Clock gating). A bank
+is a group of registers that load under one condition, the asynchronous
+clear left aside. A narrower bank keeps its feedback mux, and a register
+that loads in each cycle stays on its clock. The chip has 162 gates,
+against 68 in 1.1: 56 in the lanes and 106 in the other units.
+``fep_core`` now also passes ``scan_en`` to ``adc_rx``, ``ingress``,
+``packetizer`` and ``spi_if``, whose ports are otherwise those of 1.1.
+
+The tables give each gate's instance in its unit, the registers below it,
+their bits per instance at ``LANES`` = 2, and its enable. Gates marked 1.1
+existed in 1.1 with the same enable. No register was added, removed or
+renamed for the gates.
+
+Lane
+~~~~
+
+Each lane has 12 lane-wide gates and four in each of its channels
+(``g_channel[j]``), 28 in all. In 1.1 it had only the accumulator gate
+and the window gate of each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``u_pixel_gate``
+     - ``pixel_column``, ``center_column``, ``center_row``,
+       ``pixel_frame``, ``center_allowed``, ``overscan_column``,
+       ``bias_column``, and the ``done_*`` sums, counts and hot bit of each
+       channel
+     - 50 + 4 x 51
+     - ``pixel_mark``
+   * - ``u_schedule_gate``
+     - ``launching``, ``next_channel``, ``launch_channel``
+     - 5
+     - ``pixel_mark``, or ``launching`` with ``spacing_count`` at 0
+   * - ``u_bias_gate``
+     - ``bias_hold``
+     - 64
+     - ``bias_capture``
+   * - ``u_operand_gate``
+     - ``multiplicand``, ``multiplier``
+     - 42
+     - ``launch_valid | stage_valid[1]``
+   * - ``u_stage3_gate``
+     - ``baseline_mean``, ``line_word``
+     - 48
+     - ``stage_valid[3]``
+   * - ``u_stage4_gate``
+     - ``difference``
+     - 17
+     - ``stage_valid[4]``
+   * - ``u_stage5_gate``
+     - ``corrected``, ``zero_pixel``
+     - 20
+     - ``stage_valid[5]``
+   * - ``u_stage6_gate``
+     - ``pixel``
+     - 16
+     - ``stage_valid[6]``
+   * - ``u_stage7_gate``
+     - ``line_din``, ``not_smaller``, ``split``, ``above_threshold``
+     - 49
+     - ``stage_valid[7]``
+   * - ``u_buffer_gate``
+     - ``event_buffer``
+     - 160
+     - ``stage_valid[7]`` with the buffer free, or a pop of the pending
+       event
+   * - ``u_word_gate``
+     - ``event_word``, ``pop_count``
+     - 35
+     - a pop of the pending event, or an event found with none pending
+   * - ``u_level_gate``
+     - ``overscan_level`` of each channel
+     - 4 x 17
+     - ``frame_update | row_update``
+   * - ``g_channel[j].u_baseline_gate``
+     - ``baseline_sum``, ``baseline_count``
+     - 25
+     - any mark, or a baseline sample of the channel
+   * - ``g_channel[j].u_signal_gate``
+     - ``signal_sum``, ``signal_count``
+     - 25
+     - any mark, or a signal sample of the channel
+   * - ``g_channel[j].u_overscan_gate``
+     - ``overscan_sum``, ``overscan_seen``
+     - 33
+     - ``frame_update``, ``row_update``, or the channel in stage 5 on an
+       overscan column
+   * - ``g_channel[j].u_window_gate`` (1.1)
+     - ``west``, ``center``
+     - 96
+     - the channel in stage 7
+
+``event_pending`` keeps its mux on ``clk``. It has the load condition of
+``u_word_gate``, but with the gate open in scan shift it set itself in
+each cycle of the RTL's ``test_mode`` run, the packetizer popped a
+packet every 8 cycles, and ``evt_tx`` failed its check that each packet
+word is fetched in time. ``event_word`` and
+``pop_count`` stay gated. The packetizer pops the six words in
+consecutive cycles, so an open gate can only reload the header word and a
+zero count while an event waits for its first pop, and the packet keeps
+its length. The input stream registers, ``stage_valid`` and the stage
+channels, the multiplier's product registers, the line buffer controls
+and the bias request registers load in each cycle and stay on ``clk``.
+
+Register file
+~~~~~~~~~~~~~
+
+``u_gate_config`` of 1.1, which clocked all configuration registers with
+a select mux for each word, is replaced by one gate for each word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``u_gate_access``
+     - ``access_write``, ``access_address``, ``access_wdata``
+     - 48
+     - ``request_pulse``
+   * - ``u_gate_event_threshold``, ``u_gate_split_threshold``,
+       ``u_gate_overscan``, ``u_gate_pixel_loop``, ``u_gate_row_loop``,
+       ``u_gate_stretch``, ``u_gate_tag_delay``
+     - the register of that name (``event_threshold_stored``,
+       ``split_threshold_stored``, ``overscan``, ...)
+     - 15, 16, 25, 9, 10, 16, 6
+     - a write to that register
+   * - ``g_step[i].u_gate`` (1.1)
+     - ``entry`` of sequencer step i, 32 gates
+     - 32
+     - a write to ``SEQ_STEP[i]``
+   * - ``g_hot[i].u_gate`` (1.1)
+     - ``entry`` of hot-pixel entry i, 16 gates
+     - 23
+     - a write to ``HOT_PIXEL[i]``
+   * - ``u_gate_result``
+     - ``bist_result``
+     - 13
+     - ``bist_done``
+   * - ``u_gate_drop_count``
+     - ``drop_count``
+     - 32
+     - pipeline reset or ``drop_pulse``
+   * - ``u_gate_event_count``
+     - ``event_count``
+     - 32
+     - pipeline reset or ``packet_start``
+   * - ``u_gate_bias``
+     - ``bias_select``, ``bias_spi_write``, ``bias_spi_column``,
+       ``bias_spi_wdata``
+     - 46
+     - ``bias_start``, an SPI bias access outside BIST
+   * - ``u_gate_read``
+     - ``read_from_step``, ``read_from_hot``, ``read_step_word``,
+       ``read_hot_word``, ``read_misc_word``
+     - 98
+     - ``read_access``
+   * - ``u_gate_read_data``
+     - ``spi_read_data``
+     - 32
+     - ``read_stage``, a bias read refused during BIST, or a finished bias
+       read
+
+``ctrl_stored`` (3 bits) sat below ``u_gate_config`` in 1.1 and is now on
+``clk`` with its mux. ``reset_released``, ``refused``,
+``status_bist_done``, ``overflow`` and ``bias_active`` are single bits with
+a mux.
+
+Other units
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``bias_map`` (each of 4)
+     - ``u_gate_request``
+     - ``spi_pending_write``, ``spi_pending_column``, ``spi_pending_data``
+     - 42
+     - ``spi_req``
+   * - 
+     - ``u_gate_read``
+     - ``spi_rdata``
+     - 32
+     - ``ack_wait_2``
+   * - ``adc_rx`` (``adc_clk``)
+     - ``u_gate_pointer``
+     - ``write_binary``, ``write_gray``
+     - 8
+     - ``write_enable``
+   * - 
+     - ``g_entry[i].u_gate``, 8 gates
+     - ``fifo_entries[i]``
+     - 19
+     - ``write_enable`` with the write pointer at entry i
+   * - ``spi_if`` (``spi_sck``)
+     - ``u_gate_header``
+     - ``header_count``
+     - 5
+     - ``~header_done``
+   * - 
+     - ``u_gate_word``
+     - ``word_bit``
+     - 5
+     - ``header_done``
+   * - 
+     - ``u_gate_address``
+     - ``address``
+     - 15
+     - the last address bit, a read word starting or a written word ending
+   * - 
+     - ``u_gate_request``
+     - ``request_toggle``, ``request_write``, ``request_address``
+     - 17
+     - the last address bit of a read, a read word starting or a written
+       word ending
+   * - 
+     - ``u_gate_wdata``
+     - ``request_wdata``
+     - 32
+     - a written word ending
+   * - ``evt_tx``
+     - ``u_address_gate``
+     - ``fifo_raddr``
+     - 9
+     - ``fetch``
+   * - 
+     - ``u_pointer_gate``
+     - ``fifo_rptr``, ``fetch_index``
+     - 13
+     - ``flush | fetch``
+   * - 
+     - ``u_word_gate``
+     - ``next_word``
+     - 32
+     - ``fetch_wait_2`` outside a flush
+   * - 
+     - ``u_byte_gate`` (1.1)
+     - ``byte_index``, and ``tx_valid`` with its mux
+     - 5
+     - an ``evt_clk`` tick with a byte to send
+   * - 
+     - ``u_data_gate``
+     - ``tx_byte``
+     - 8
+     - a packet start, or a tick inside a packet
+   * - 
+     - ``u_shift_gate``
+     - ``shift_word``, ``crc``
+     - 40
+     - a packet start, or a tick inside a packet before bytes 21 and 22
+   * - ``packetizer``
+     - ``u_gate_busy``
+     - ``busy_count``
+     - 4
+     - ``busy_count`` not 0, or an event pending
+   * - 
+     - ``u_gate_address``
+     - ``next_address``
+     - 9
+     - ``busy_count`` at 0, or a pop
+   * - 
+     - ``u_gate_pointer``
+     - ``fifo_wptr``
+     - 10
+     - ``fifo_rst_n`` low, or the sixth word of an event written
+   * - ``sequencer``
+     - ``u_gate_step`` (1.1)
+     - ``next_marks``, and ``waiting`` with its mux
+     - 3
+     - ``step_enable``
+   * - 
+     - ``u_gate_step_update``
+     - ``running``, ``step``, ``next_phases``, ``next_tag``
+     - 20
+     - ``step_enable`` with a step loaded or the table stopping
+   * - 
+     - ``u_gate_target``
+     - ``step_loop``, ``step_target``
+     - 7
+     - ``step_enable`` with a step loaded
+   * - 
+     - ``u_gate_remaining``
+     - ``remaining``
+     - 8
+     - ``step_enable`` with a step loaded, the table stopping, or a step
+       running on
+   * - 
+     - ``u_gate_pixel``, ``u_gate_row``, ``u_gate_stretch``
+     - ``pixel_count``, ``row_count``, ``stretch_acc``
+     - 9, 10, 8
+     - ``step_enable`` with a step loaded that counts for it (the end of a
+       pixel loop or a row loop, or a step with ``stretch``), or with the
+       table stopping
+   * - ``ingress``
+     - ``u_gate_read``
+     - ``read_binary``, ``read_gray``, ``in_set``
+     - 9
+     - ``read_sample``
+   * - 
+     - ``u_gate_column``
+     - ``column``
+     - 9
+     - a passed mark that clears or steps the column
+   * - 
+     - ``u_gate_row``
+     - ``row``
+     - 10
+     - a passed mark that clears or steps the row
+   * - ``mbist``
+     - ``u_gate`` (1.1)
+     - ``bist_done``, ``check_delay``, ``expect_delay``, ``bist_check``,
+       ``bist_expect``, and the state machine with a mux on each of its
+       registers (``state``, ``element``, ``second``, ``drain_count``, the
+       BIST enables and ``bist_clear``)
+     - 5 + 14
+     - ``bist_start | bist_busy | bist_done``
+   * - 
+     - ``u_gate_address``
+     - ``address``
+     - 9
+     - the clear pass, or a March operation that moves the address
+   * - 
+     - ``u_gate_operation``
+     - ``bist_addr``, ``bist_data``
+     - 10
+     - the March state
+
+In 1.1 the step state of ``sequencer`` sat below ``u_gate_step`` with a
+mux on each register, the ``evt_tx`` shift, CRC and byte registers below
+``u_byte_gate``, and the ``mbist`` state machine below its one gate. The
+banks below a gate of 1.1 that reach 4 bits now have gates of their own,
+and the narrower ones keep their mux below the 1.1 gate. The banks that
+keep a mux outside the lanes and ``regs`` are ``spi_pending`` of each
+bias map, ``channel`` of ``adc_rx``, ``header_done`` and ``read_frame`` of
+``spi_if``, ``next_valid`` of ``evt_tx``, ``keep``, ``grant``,
+``last_grant``, ``event_pop`` and ``word_count`` of the packetizer,
+``sync_seen`` and ``tag_now`` of the sequencer, and ``set_tag``, ``armed``
+and ``frame_count`` of ``ingress``. ``keep``, ``grant`` and
+``last_grant`` hold 3 bits at ``LANES`` = 2 and more at 4 or 8 lanes, where
+they still keep their mux. Synchronizers are never gated.

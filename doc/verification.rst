@@ -7,9 +7,17 @@ front-end board, the SPI host and the event receiver, and compares every
 packet with a reference model, ``fep_model``. Nothing in the bench looks
 inside the chip, so the same bench runs on the RTL and on every netlist.
 A second, smaller bench checks the lane's arithmetic on its own (see Lane
-bench below). The bench of release 1.1 differs from that of 1.0 in three
-runs, ``test_mode``, ``resets`` and ``marks``, as their rows under Runs
-give.
+bench below).
+
+Release 2.0 is verified with the bench of release 1.1, which is in ``tb/``
+and is locked for 2.0. It differs from the bench of 1.0 in three runs,
+``test_mode``, ``resets`` and ``marks``, as their rows under Runs give, and
+has not changed since, so the power work could not change what is tested.
+All 12 runs pass on the 2.0 RTL. What 2.0 adds is checked beside the bench:
+an equivalence run of the 2.0 RTL against the 1.1 RTL, a capture through
+the clock gates in the scan shift simulation, and the power-grid check's
+handling of gated clocks (sections Equivalence with release 1.1 and Checks
+beside the bench).
 
 Testbench
 ---------
@@ -117,7 +125,7 @@ The marks run sets ``TAG_DELAY`` to other values, up to the largest (63
 cycles, 548 ns). The board then delays its view of the phases by the
 difference, 7 cycles (61 ns) for a tag delay of 21 for example, so the
 margins above stay the same. Tags and marks then also pass the taps and
-stages of the delay line that 14 cycles never use. In 1.1 the marks runs
+stages of the delay line that 14 cycles never use. Since 1.1 the marks runs
 narrow the guards to one period and add 39 ns to the board's latency, for
 the reason given in their row under Runs.
 
@@ -153,7 +161,7 @@ that ends the frame last one period each. With ``CTRL.wait_sync`` at 0 the
 next frame mark then comes three periods (12 clk cycles) after the last
 pixel mark of a frame, while the lanes are still finishing that pixel. The
 gap from the last pixel mark of a row to the first of the next row stays at
-36 periods. In 1.1 the marks run's pixels also have guards of one period
+36 periods. Since 1.1 the marks run's pixels also have guards of one period
 instead of two on each side of a window, and the transfer step takes the
 four periods so freed, so a pixel still lasts 36 periods.
 
@@ -255,7 +263,7 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        ones. After each, ``CTRL``, ``STATUS``, ``EVENT_THRESHOLD``,
        ``EVENT_COUNT`` and a sequencer step read their reset values. Soft
        reset, an SPI frame and ``rst_n`` together, and full recovery after
-       each group. In 1.1 the run ends with a ``test_mode`` pulse of 40 clk
+       each group. Since 1.1 the run ends with a ``test_mode`` pulse of 40 clk
        cycles while ``rst_n`` is high and the pipeline idle. ``STATUS`` and
        ``EVENT_COUNT`` must read as before, and the next frame must come out
        as the model gives (Neva-FEP interface, section Test mode). The pulse
@@ -272,9 +280,9 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        and from then on ``ccd_clk`` and ``evt_clk`` must be stopped low as
        well. After release every register reads its reset
        value, the bias maps are kept, and a frame is compared with the
-       model. In 1.1 a scan shift follows. The sequencer is stopped, a known
-       pattern is written over SPI into columns 0 to 31 of all four bias
-       maps, and ``test_mode`` and ``scan_en`` are held high for 400 clk
+       model. Since 1.1 a scan shift follows. The sequencer is stopped, a
+       known pattern is written over SPI into columns 0 to 31 of all four
+       bias maps, and ``test_mode`` and ``scan_en`` are held high for 400 clk
        cycles with random data on ``adc_data`` and ``adc_sync``, the scan
        inputs. ``rst_n`` falls while ``scan_en`` is still high, and
        ``scan_en`` and ``test_mode`` fall during the reset, because a
@@ -298,7 +306,7 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        row 1, whose north neighbours show the first row. Between frame
        marks the host reads bias words in bursts of four and compares them
        with what it loaded, so that its accesses meet the lanes' bias reads.
-       In 1.1 the windows have guards of one period (about 35 ns) on each
+       Since 1.1 the windows have guards of one period (about 35 ns) on each
        side, and the board's latency is 39 ns longer. With ``TAG_DELAY`` at
        14 cycles each sample set takes the tag of the phases about 39 ns
        before the board sampled it. The two-period guards hid that offset,
@@ -347,20 +355,40 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
-and the runs must catch 26 and 14 of them. On the 1.1 RTL and bench they
-catch all 30 and all 20, and one more mutant in each set is proved
-equivalent. No mutant of the draw lies on the new ``scan_en`` gates. The
-1.0 bench caught 29 and 19. Three mutants that once survived are caught by
-both: ``bist_wen`` stuck at 1 at the line buffer of channel 4, where every
-March read also writes and returns the written word, and a March that only
-writes, both by ``bist_faults``, and a row counter that wraps instead of
-saturating at 1023, by the last frame of the processing runs. The two that
-survived 1.0 are caught by the runs that 1.1 extends:
+and the runs must catch 26 and 14 of them. The draw is made from the RTL
+under test, so its numbers on the 2.0 RTL are not those of the 1.x draws
+further down. On the 2.0 RTL the locked bench catches 30 of 30 and 19 of
+20. Every clock gate enable of 2.0 is a load condition of 1.1, and no
+enable exists for power alone, so a mutant of the gating logic changes
+function that the bench already checks.
+
+The one survivor is number 97 of the control set, ``read_binary`` of
+``ingress`` never reset. The ingress read index then keeps its value
+through a pipeline reset, and ``ingress`` reads stale entries until the
+index lines up with the write side again. That happens
+before the first frame mark after the reset, and ``ingress`` discards
+every sample and mark until that mark (Neva-FEP specification, section
+Resets), so no run sees a difference at the pads. A bench change that
+would catch it is written out in ``tests/bench_proposals/``. The bench is
+locked for 2.0, so the change can go into a later bench only. The control
+set passes its bar without it.
+
+Sign-off's coverage check passes on the 2.0 RTL, with lines and branches
+above 99% in the unit runs.
+
+On the 1.1 RTL and bench the runs caught all 30 and all 20, and one more
+mutant in each set was proved equivalent. The 1.0 bench caught 29 and 19.
+Three mutants that once survived are caught by both: ``bist_wen`` stuck at
+1 at the line buffer of channel 4, where every March read also writes and
+returns the written word, and a March that only writes, both by
+``bist_faults``, and a row counter that wraps instead of saturating at
+1023, by the last frame of the processing runs. The two that survived 1.0
+are caught by the runs that 1.1 extends:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Mutant of the 1.0 draw
      - Why the 1.0 bench missed it
      - Caught in 1.1
    * - 14: ``u_adc_reset_bypass`` input A1 stuck at 0, so that the ADC
@@ -390,13 +418,13 @@ survived 1.0 are caught by the runs that 1.1 extends:
        window. The mutant fails both, with 22 and 20 errors. In sign-off's
        draw ``marks +seed=1`` catches it.
 
-A second draw with ``--seed 2``, which sign-off does not make, shows a
-weakness. The runs catch only 23 of its 30 (77%, below the 85% that
-sign-off asks), with two more proved equivalent and one set aside, and
-the control logic passes with one survivor. None of the survivors touches
-the ``scan_en`` gates. Four lie in the hot-pixel and overscan logic, which
-suggests that those checks reach few channels. No runs have been written
-for them:
+A second draw with ``--seed 2`` on the 1.1 RTL, which sign-off does not
+make, showed a weakness. The runs caught only 23 of its 30 (77%, below the
+85% that sign-off asks), with two more proved equivalent and one set
+aside, and the control logic passed with one survivor. None of the
+survivors touched the SRAM enable gates. Four lay in the hot-pixel and
+overscan logic, which suggests that those checks reach few channels. No
+runs have been written for them:
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +451,120 @@ for them:
    * - control
      - ``empty`` of ``ingress`` stuck at 0 in ``set_boundary``
 
+Equivalence with release 1.1
+----------------------------
+
+The bench shows that 2.0 passes the same runs as 1.1, but not that a gate
+enable has kept every term of its load condition. An enable that drops
+one would show only where the bench does not look. For example, without
+``frame_update`` in the overscan gate's enable, a frame mark that comes
+without a row mark leaves the overscan sums of the last row, and the
+first row of the next frame is corrected with an old mean. The sign-off
+checks ``equiv`` and ``rtl`` compare the 2.0 netlists with the 2.0 RTL
+only, so the project makes the comparison with 1.1 itself.
+
+``make equivalence-1.1`` proves the RTL equal to the RTL of release 1.1 as
+it was folded into the main line, which ``reference/1.1/rtl`` holds as
+exported from commit 9260f8c. Registers are paired by name, ``scan_en``
+and ``test_mode`` are held at 0, and each clock gate is read as the enable
+of its bank. The checker takes no word-level candidate, so each release
+also goes in as flat generic gates from the first bit-level stage of
+synthesis, and three jobs make the chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Golden
+     - Candidate
+   * - ``release_1_1``
+     - 1.1 RTL reference
+     - 1.1 generic gates
+   * - ``release_2_0``
+     - 2.0 RTL reference
+     - 2.0 generic gates
+   * - ``releases``
+     - 1.1 generic gates
+     - 2.0 generic gates
+
+The releases are compared gate against gate because the reference still
+reads the low product bits of the lane multiplier in its word-level sum,
+where the gates have dropped that read. Against a reference a real
+difference then ends without an answer instead of as a difference. Every
+job must end equal, and a job without an answer fails like a difference.
+On the 2.0 RTL all three end equal, with 7,212 registers paired, in about
+15 s.
+
+``make equivalence-1.1-fault`` applies
+``tests/equivalence/overscan_gate_frame_update.patch`` to a copy of the
+RTL, which drops ``frame_update`` from the overscan gate's enable, and
+runs the same jobs on the copy. Each release must still equal its own
+reference, and the releases must differ. They do, so the proof sees a
+lost enable term. CI runs both targets.
+
+The comparison of the releases rests on synthesis's translation of each
+RTL into bit-level gates, which only the two jobs within a release tie
+back to the references. A fault in that translation that both jobs
+missed would reach the comparison unseen. Data gating would fail this
+run, because holding an operand register changes a paired register, and
+release 2.0 has none (Neva-FEP specification, section Clock gating).
+
+Checks beside the bench
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Seen to fail on
+   * - ``make scan-sim-final``
+     - The flush of all eight chains of the final netlist, no SRAM enable
+       moving while ``scan_en`` is 1, and one capture through the clock
+       gates in which each bank of a closed gate holds its loaded bits
+       and each open one takes D (Neva-FEP specification, section Test).
+       CI runs the same on the placed netlist.
+     - a copy with the test enable of one closed gate tied high, which the
+       target runs each time and which must fail
+   * - ``make check-pins``
+     - The die outline, pads, bond pads, corner cells, I/O fillers and
+       pins of ``final.def`` equal those of the 1.1 layout in
+       ``doc/pads_1_1.csv``.
+     - a layout with one pad moved by one I/O site
+   * - ``make check-power-grid``
+     - Drop and current density of the flood, scan shift and BIST at 1.25
+       times their power, with each pin below a clock gate carrying
+       simulated activity, and the check's clock network for the flood
+       within 8% of sign-off's. The peak is named only after that
+       comparison, and the check fails when it cannot compare.
+     - a copy of sign-off's power with every clock cell scaled by 0.8
+       (30% off)
+   * - ``make check-clocks``
+     - For each clock of the routed chip, buffers, gates, levels, wire,
+       capacitance, C V\ :sup:`2` f power, and insertion and skew at the
+       slow and fast corners. It fails on a clock that is not propagated or
+       has registers off its tree, and on a port register farther from the
+       clock's mean arrival than the larger of 3% of the period and
+       0.5 ns.
+     - not recorded
+   * - ``make check-antenna-strict``
+     - The kit's antenna deck made stricter at run time by
+       ``scripts/antenna_strict.py`` (four edits, each of which must match
+       the kit's deck once), run on the final GDS, with no marker allowed.
+     - not yet tried on a bad layout
+
+The power-grid check walks from each gate's output through buffers and
+inverters and fails if a pin there does not carry the simulation's
+activity. Above the gates the clock definitions' activity stays. The
+margin of 8% holds the difference in extraction, since the layout's
+extraction is nominal and sign-off scales capacitance by 0.88 at the fast
+corner, which accounts for up to 6.5%, and leaves the rest for the two
+simulations. On the 1.1 layout the activity below the 68 gates was
+already simulated, no figure moved, and the check's clock network read
+4.0% above sign-off's (run record Power of release 1.1 by group, unit and
+enable bank). Its result on the 2.0 layout, where far more of the clock
+lies below the gates, is in the run record Power of release 2.0.
+
 Figures
 -------
 
@@ -440,7 +582,10 @@ known to be full.
 
 The run also prints ``flood_start_ns`` and ``flood_end_ns``, the start of
 its first frame and the end of its last, as the window for power analysis.
-Before it the bench only configures the chip over SPI.
+Before it the bench only configures the chip over SPI. For 2.0 the
+workload run and this window are named in the locked sign-off limits, and
+the run's plusargs are those of 1.1, so the flood power that judges the
+respin comes from the same activity as in 1.1.
 
 Running the bench
 -----------------
@@ -452,29 +597,23 @@ logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
 bench, with its log in ``build/lane_bench/``, and CI runs it after the
 sign-off command's function checks. The commands are in ``tools/``.
 
-The bench of release 1.1 is the 1.0 bench with
-``eco/02-bench-test-mode-maps.patch`` and ``eco/03-bench-survivors.patch``
-applied, and it runs on the RTL with ``eco/01-sram-enables-in-shift.patch``.
-The build applies the patches to a copy in ``build/eco/src``, so ``tb/``
-stays the 1.0 bench. ``make bench-eco`` runs the 1.1 bench in Verilator,
-as sign-off of 1.1 does, and ``make bench-eco-poppy`` in the four-state
-simulator, with the logs in ``build/eco/bench/`` and
-``build/eco/bench_poppy/``. ``make eco-test-mode-netlist NETLIST=...``
-runs the ``test_mode`` run on a gate netlist in Verilator, from three
-random starts and from all ones. Its cells are built from the kit's
-Liberty, with the kit's model of the clock gate, because Verilator never
-resets the netlist with the kit's Verilog cell models. It is a check of
-our own beside sign-off's gate simulation, which runs every run on the
-synthesized and the final netlist.
+``tb/`` holds the bench of release 1.1, which is the 1.0 bench with both
+bench patches of 1.1 applied, together with the project's SRAM models and
+the reference model. It is locked for 2.0 and passes unchanged on the 2.0
+RTL. A change to it, such as the one proposed for the surviving mutant,
+is written out under ``tests/bench_proposals/`` and can go into a later
+bench only. Sign-off's gate simulation runs every run on the synthesized
+and the final netlist.
 
 All twelve runs of the 1.0 bench together take about 16 ms of simulated
-time and must stay under 40 s of wall time in Verilator, because the gate
-simulations and the mutants repeat them many times. The 1.1 bench is
+time and should stay under 40 s of wall time in Verilator, because the
+gate simulations and the mutants repeat them many times. The 1.1 bench is
 longer (the extended ``test_mode`` run and the check at the end of the
-``resets`` runs). Its runs stayed under 40 s in the recorded sign-off run,
-but took 40 s in an earlier partial run and 41 s in a CI run on a loaded
-machine, where sign-off notes that gate simulation and mutants get slow.
-The bound has no margin left.
+``resets`` runs), and on the 1.1 RTL it took about 40 s. On the 2.0 RTL
+the twelve runs take 67 s in sign-off's bench check, because Verilator
+treats the output of each of the 162 clock gates as a clock of its own,
+against 68 in 1.1. Sign-off notes that the bench is over 40 s, which
+makes gate simulation and mutants slow, and passes.
 
 Not covered
 -----------
@@ -488,14 +627,20 @@ Not covered
 - Capture from a shifted state. Since 1.1 the ``test_mode`` run shifts
   for 400 cycles, which on a netlist moves every chain, but it asserts
   ``rst_n`` before ``scan_en`` falls, so no capture cycle starts from the
-  shifted state. Capture is left to the scan shift simulation, whose SRAMs
-  are stand-ins. In 1.0 the bench never raised ``scan_en``.
-- The ``scan_en`` gates in the RTL. There the scan chains are a wire from
+  shifted state. Capture is left to the scan shift simulation, which takes
+  one capture through the clock gates and checks the flops, with stand-ins
+  for the SRAMs. Its capture judges only gates whose enable logic is fed
+  by chain flops alone. In 1.0 the bench never raised ``scan_en``.
+- The SRAM enable gates in the RTL. There the scan chains are a wire from
   ``adc_data`` to ``evt_data``, and with the sequencer stopped no SRAM is
   accessed during the shift, so the ``test_mode`` run passes on the RTL
-  with or without the gates. Only the netlist runs show them. A mutant of
-  a gate would survive, since mutants run on the RTL, although none of
-  the sign-off draw lies on one.
+  with or without the gates. Only the netlist runs show them, and a mutant
+  of one would survive, since mutants run on the RTL.
+- The RTL in scan shift. With ``scan_en`` at 1 all clock gates are open,
+  so in the ``test_mode`` run the gated banks of the RTL load in each
+  cycle and follow no packet. The check of ``evt_tx`` that a packet word is
+  fetched in time is off meanwhile, and only the bias maps are compared
+  afterwards.
 - Test mode with ``rst_n`` high beyond the idle pulse of the ``resets``
   runs, for example with the pipeline running.
 - Faults other than one stuck bit, and faults outside BIST. The stuck bits
