@@ -1,0 +1,207 @@
+Power of release 2.0
+====================
+
+Release 2.0 draws 47.88 mW in the flood at the fast corner (1.32 V,
+-40 C), as sign-off reports it, against 63.85 mW for release 1.1 and the
+goal of at most 57.5 mW. The pads are unchanged at 28.3 mW, and the core
+falls from 35.53 to 19.57 mW (45% less, where the goal asked 18%). The
+goal was met at the first attempt, the clock gating that the power record
+of 1.1 chose, with the clock tree and reset trees of the 2.0 flow. No data
+gating was tried.
+
+Both figures come from the same workload run (``test=workload`` of the
+locked bench, with the plusargs of 1.1) and the same window, from the
+bench's ``flood_start_ns`` to its ``flood_end_ns`` (301,313 to 637,533 ns),
+which the locked limits fix. The 1.1 figures are those of the 1.1 release
+run (run record Power of release 1.1 by group, unit and enable bank). The
+2.0 figures are those of the recorded sign-off run of ``neva_fep2`` on the
+layout of commit d61763e (run record Sign-off runs, section Release 2.0),
+split by ``make power-record`` (``scripts/power_groups.py`` and
+``scripts/enable_banks.py``) at commit b508794.
+
+By group
+--------
+
+.. list-table:: Flood power at the fast corner, sign-off (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.1
+     - 2.0
+     - Change
+   * - clock network
+     - 11.56
+     - 6.80
+     - -41%
+   * - sequential
+     - 22.25
+     - 11.08
+     - -50%
+   * - combinational
+     - 1.48
+     - 1.44
+     - -3%
+   * - SRAM
+     - 0.24
+     - 0.24
+     - 0
+   * - pads
+     - 28.32
+     - 28.31
+     - 0
+   * - total
+     - 63.85
+     - 47.88
+     - -25%
+
+Our groups equal sign-off's, cell for cell (2,040 clock network cells in
+both lists). The register clock pins count as sequential: their Liberty
+energy is 4.57 mW on the 1,607 registers that no gate covers and 0.49 mW on
+the 5,571 below the 162 gates, against 11.33 and 0.31 mW in 1.1. Most of
+the sequential saving is therefore clock pins that no longer toggle, and
+the rest is the feedback muxes' inputs that no longer switch.
+
+.. list-table:: Clock network, flood (mW)
+   :header-rows: 1
+
+   * - Part
+     - 1.1
+     - 2.0
+   * - root and branches above the gates
+     - 3.57
+     - 2.89
+   * - leaves above the gates
+     - 7.42
+     - 2.95
+   * - clock gates
+     - 0.16
+     - 0.40
+   * - branches and leaves below the gates
+     - 0.40
+     - 0.55
+   * - clock muxes
+     - 
+     - 0.01
+
+By unit
+-------
+
+.. list-table:: Flood power by unit, sign-off (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 2.0
+   * - lane 0, lane 1
+     - 6.57, 6.57
+     - 3.16, 3.16
+   * - regs
+     - 2.32
+     - 0.60
+   * - bias maps (4)
+     - 2.74
+     - 0.99
+   * - adc_rx
+     - 1.22
+     - 1.00
+   * - ingress
+     - 0.73
+     - 0.62
+   * - sequencer
+     - 2.23
+     - 2.17
+   * - packetizer
+     - 0.49
+     - 0.44
+   * - FIFO
+     - 0.38
+     - 0.39
+   * - evt_tx
+     - 0.74
+     - 0.50
+   * - spi_if, mbist, clocks and resets
+     - 0.11
+     - 0.12
+   * - clock tree
+     - 11.39
+     - 6.39
+   * - pads
+     - 28.36
+     - 28.35
+
+The sequencer keeps most of its power: its step state loads on most clk
+cycles of a pixel, so its gates are open most of the time. The lanes'
+remaining 3.2 mW each are the pipeline and sample registers that load every
+cycle in 1.1 too (no load condition to gate).
+
+Enable banks left
+-----------------
+
+``scripts/enable_banks.py`` on the 2.0 final netlist (``runs/enable_banks_2_0.csv``)
+finds 608 registers still held by a feedback mux, in 542 banks. 483 of
+those banks sit below a gate already: they are sub-banks with a further
+load condition inside a gated bank (for example the bias words under the
+lane's pixel gate). Of the rest, 118 banks with 138 registers would still
+pay for a gate by the energy rule, for an estimated 0.07 mW in all; they
+are below the four-bit floor that the RTL applies. 5,571 of the 7,178
+registers now sit below a gate.
+
+Own power-grid check
+--------------------
+
+``make check-power-grid`` on the 2.0 layout (simulated activity of the 2.0
+final netlist for each workload, fast corner, 1.25 times each workload's
+power), in the own checks of the recorded run at commit b508794. Its clock
+network in the flood is 7.08 mW against sign-off's 6.80 mW (+4.2%, within
+the 8% that the check allows), so the check names the peak:
+
+.. list-table:: Power of the core and SRAMs at 1.0 x, worst drop and current density at 1.25 x
+   :header-rows: 1
+
+   * - Workload
+     - 1.1 power
+     - 2.0 power
+     - 2.0 clock network
+     - 2.0 drop VDD / VSS
+     - 2.0 worst density
+   * - flood
+     - 37.88 mW (peak)
+     - 21.73 mW
+     - 7.08 mW
+     - 0.21% / 0.17%
+     - 13.6% (Metal1)
+   * - scan shift, 25 MHz
+     - 30.88 mW
+     - 29.82 mW (peak)
+     - 5.95 mW
+     - 0.15% / 0.13%
+     - 6.9% (Metal1)
+   * - BIST
+     - 110.21 mW
+     - 92.41 mW
+     - 6.87 mW
+     - 0.59% / 0.44%
+     - 24.1% (Metal1)
+
+BIST is run beside the others, at its own activity. As the plan expected,
+shift is now the peak of the two workloads that the load is sized by:
+every gate is open while ``scan_en`` is high, so shift clocks all 7,178
+registers (4.22 mW of clock network below the gates in shift, 0.55 mW in
+the flood), while the flood's banks stay closed most of the time. All
+drops are far inside the 2% limit, and sign-off's own static drop in the
+flood is 0.16% (limit 1.6%).
+
+The check's SRAM figure in the flood (2.03 mW, from the macros' Liberty
+energy per access) stays far above sign-off's 0.24 mW, as in 1.1; the
+cause was not looked into.
+
+Not done or weak
+----------------
+
+- All activity is zero-delay, so glitch power is left out, in sign-off's
+  figure and in ours.
+- No data gating: the equivalence run with 1.1 pairs registers by name, so
+  holding an idle operand register would fail it, and the remaining
+  combinational power (1.44 mW) leaves little to win.
+- The banks below the four-bit floor (0.07 mW by the energy rule) keep
+  their muxes.
