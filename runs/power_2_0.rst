@@ -129,10 +129,10 @@ By unit
      - 28.36
      - 28.35
 
-The sequencer keeps most of its power: its step state loads on most clk
-cycles of a pixel, so its gates are open most of the time. The lanes'
-remaining 3.2 mW each are the pipeline and sample registers that load every
-cycle in 1.1 too (no load condition to gate).
+The sequencer changes little, since most of its step state already sat
+below a gate in 1.1. Each lane keeps about 270 bits that load on every
+cycle in 1.1 as well (samples, stage valids, products, line buffer
+controls), which have no load condition for a gate to use.
 
 Enable banks left
 -----------------
