@@ -402,3 +402,93 @@ The own checks after it all passed:
      - pass, 9 layers differ (Metal2 to Metal4, Via1 to Via3 and the fill
        of Metal2 to Metal4); the 26 layers held equal are equal
 
+Release 2.0, recorded run
+-------------------------
+
+The 2.0 configuration ``neva_fep2`` (``signoff/neva_fep2.toml``, which
+includes the locked ``signoff/neva_fep2.limits.toml`` with the flood
+workload, its window and the goal ``power_mw`` at most 57.5) had no rows in
+``runs/signoff.csv``. It was run with ``make signoff
+SIGNOFF_FLAGS=--record`` on the layout of commit d61763e (``final.def``
+sha256 7a0b1023…, GDS 35e58d7b…), the sign-off command from 07:17 to 07:50
+UTC on 8 cores, while the kit's extra DRC rules ran beside it::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 38 s
+    PASS  antenna      1 of 1 items passed, 57 s
+    PASS  grid         11 of 11 items passed, 85 s
+    PASS  bench        17 of 17 items passed, 111 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   28 of 28 items passed, 139 s
+    PASS  corners      15 of 15 items passed, 152 s
+    PASS  slack        63 of 63 items passed, 154 s
+    PASS  crossings    13 of 13 items passed, 171 s
+    PASS  macros       11 of 11 items passed, 174 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  coverage     3 of 3 items passed, 182 s
+    PASS  clocks       33 of 33 items passed, 232 s
+    PASS  constrained  26 of 26 items passed, 232 s
+    PASS  exceptions   3 of 3 items passed, 233 s
+    PASS  sdc          34 of 34 items passed, 233 s
+    PASS  routing      6 of 6 items passed, 567 s
+    PASS  power        5 of 5 items passed, 686 s
+    PASS  rtl          7 of 7 items passed, 851 s
+    PASS  ir           2 of 2 items passed, 1264 s
+    PASS  gatesim      24 of 24 items passed, 1308 s
+    PASS  mutants      2 of 2 items passed, 1334 s
+    PASS  lvs          25 of 25 items passed, 1773 s
+    PASS  drc          3 of 3 items passed, 1955 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS neva_fep2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its 17 figures went into ``runs/signoff.csv`` (commit b508794): setup
++1.021 ns (1.1: +1.082), hold +0.126 ns (+0.121), power 47.88 mW (63.85),
+synthesized cells 26,471 (31,452), wire length 2,843,000 um (3,062,000).
+Static drop 0.16% in the flood (limit 1.6%), utilization 50.9%. ``bench``
+noted that the twelve runs took 63 s in all, over the 40 s that keeps
+``gatesim`` and ``mutants`` quick; both passed (1,308 s and 1,334 s
+against 877 s and 846 s for 1.1). ``mutants`` caught 30 of 30 and 19 of 20
+with one survivor, ``rtl/ingress.sv:101``, ``read_binary`` never reset
+(verification plan, section Mutants, and the proposed bench change in
+``tests/bench_proposals``). ``drc`` counted 0 markers with the main rules
+and left out the 852 Pad.fR markers inside the pad cells, as before.
+
+The own checks after it all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - TopMetal2 spacing TM2.bR
+     - 0 violations
+   * - power grid, 1.25 x, fast corner, simulated activity of the 2.0
+       final netlist
+     - clock network in the flood 7.08 mW against sign-off's 6.80 mW
+       (+4.2%, margin 8%); peak scan shift 29.82 mW (flood 21.73, BIST
+       92.41 beside them); worst drop 0.21% flood, 0.15% shift, 0.59%
+       BIST; worst density 13.6%, 6.9%, 24.1% (run record Power of
+       release 2.0)
+   * - clock report
+     - pass (run record Layout of release 2.0)
+   * - utilization
+     - 50.9%, at most 54%
+   * - four-state reset of the final netlist
+     - pass
+   * - scan shift of the final netlist
+     - pass, 8 chains of 897 to 898 flops, no SRAM enable edge while
+       ``scan_en`` is high; capture with 138 of 162 gates closed by the
+       chain state, 4,779 flops held (2,259 of them with other data at D),
+       792 flops of 24 open gates took D; the copy with the test enable of
+       ``u_pixel_gate`` tied high failed (127 hold errors), as it must
+   * - pad ring and ports against 1.1
+     - pass, 69 pads, 69 bond pads, 174 corner and filler cells, 55 pins
+       with 69 ports equal to ``doc/pads_1_1.csv``
