@@ -10,6 +10,17 @@ as skew. The run below is the layout of commit d61763e (RTL of d01d133,
 those of the release 1.1 layout (``final.def`` a92d3db4…), read by the same
 scripts.
 
+Runs
+----
+
+Three layouts were made of the 2.0 RTL. The first used the 1.x flow
+unchanged: flow setup slack +0.969 ns, and sign-off's power alone read
+49.29 mW in the flood. The second added the reset trees and the clock tree
+settings below: flow +1.112 ns, sign-off +1.096 ns setup and +0.127 ns hold
+(``--only slack,clocks,electrical,power,...``), 47.88 mW, but in a die
+30 um too short (section Outline). The third, below, keeps the 1.x outline
+and is the one signed off.
+
 Outline
 -------
 

@@ -180,3 +180,46 @@ macros; utilization is over the core.
      - 0
      - 1,894,136 (51.8%)
      - Sign-off runs, section Release 1.1
+   * - 2.0 RTL (162 clock gates) with the 1.x flow, die sized from utilization
+     - d01d133
+     - routed, partial sign-off (power 49.29 mW)
+     - +0.969
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 1,878,021 (53%, smaller core)
+     - Layout of release 2.0
+
+   * - 2.0 flow: reset trees, gates by their registers, clock tree for power; die 3,400 x 2,060 um
+     - b13f911
+     - routed, partial sign-off, pad check fails
+     - +1.112 (sign-off +1.096)
+     - 0
+     - +0.131 (sign-off +0.127)
+     - 3 edges
+     - 0
+     - 1,861,544 (52%, smaller core)
+     - Layout of release 2.0, section Outline
+
+   * - 2.0 layout in the 1.x outline
+     - d61763e
+     - routed, GDS
+     - +1.057
+     - 0
+     - +0.121
+     - 3 edges
+     - 0
+     - 1,861,776 (50.9%)
+     - Layout of release 2.0
+
+   * - sign-off of ``neva_fep2`` (recorded)
+     - d61763e
+     - SIGNOFF PASS
+     - +1.021
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 1,861,776 (50.9%)
+     - Sign-off runs, section Release 2.0, recorded run
