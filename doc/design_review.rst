@@ -17,8 +17,7 @@ Bench runs are named by their ``+test`` value. Results of R1 to E5 are
 those of release 1.1: every bench run passes in Verilator and in the
 four-state simulator, and the layout results are from the sign-off runs
 of 1.1 (run record Sign-off runs, section Release 1.1). Results of F1 to
-F5 are from the 2.0 RTL. Where a row rests on the sign-off of the 2.0
-layout, it names the run that shows the result.
+F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +327,14 @@ layout, it names the run that shows the result.
        for a later bench to take. 2.0 is released only at SIGNOFF PASS.
      - Sign-off ``mutants`` on the 2.0 RTL with the locked bench: 30 of 30
        and 19 of 20. The survivor, number 97 of the control set
-       (``read_binary`` of ``ingress`` never reset), acts only before the
-       first frame mark after a reset, while ``ingress`` discards its
-       input. Its bench change is proposed in ``tests/bench_proposals/``.
+       (``read_binary`` of ``ingress`` never reset), shows only when a
+       pipeline reset comes with the read index off zero and a frame
+       follows at once, which no run of the locked bench does. Its bench
+       change is proposed in ``tests/bench_proposals/``: it passes on the
+       RTL, fails on the mutant, and sign-off's mutant check on a patched
+       copy catches 30 of 30 and 20 of 20. Since the check passes, no
+       pending row stands for it (sign-off refuses a row under which
+       nothing fails).
    * - F2
      - high
      - Nothing compared 2.0 with 1.1, since ``equiv`` and ``rtl`` compare
@@ -380,8 +384,10 @@ layout, it names the run that shows the result.
        68 gates was already simulated, no figure moved, clock network 4.0%
        above sign-off's, and seen to fail at 30% with sign-off's clock
        power scaled by 0.8 (run record Power of release 1.1 by group, unit
-       and enable bank). On the 2.0 layout for all three workloads: run
-       record Power of release 2.0.
+       and enable bank). On the 2.0 layout: clock network 7.08 mW against
+       sign-off's 6.80 mW (+4.2%), and scan shift named the peak (29.82
+       mW against 21.73 mW in the flood), drops at most 0.59% (run record
+       Power of release 2.0).
    * - F5
      - medium
      - The plan asked every new gate to be open in shift and in capture,
@@ -398,5 +404,7 @@ layout, it names the run that shows the result.
        gate's bank must hold, and a copy with one closed gate's test
        enable tied high, which must fail. On the 1.1 final netlist 61 of
        68 gates closed and 2,592 flops were checked. On the 2.0 final
-       netlist: the own checks of the sign-off run (run record Sign-off
-       runs, section Release 2.0).
+       netlist 138 of 162 gates closed, 4,779 flops held (2,259 of them
+       with other data at D), and the copy with the test enable of
+       ``u_pixel_gate`` tied high failed with 127 hold errors (run record
+       Sign-off runs, section Release 2.0).
