@@ -546,12 +546,16 @@ Checks beside the bench
        has registers off its tree, and on a port register farther from the
        clock's mean arrival than the larger of 3% of the period and
        0.5 ns.
-     - not recorded
+     - not seen to fail: a copy of the 2.0 ``final.def`` with the clock pin
+       of one register (``u_regs.event_count[13]``) cut still passed,
+       because the check does not look for a register with no clock
    * - ``make check-antenna-strict``
      - The kit's antenna deck made stricter at run time by
        ``scripts/antenna_strict.py`` (four edits, each of which must match
        the kit's deck once), run on the final GDS, with no marker allowed.
-     - not yet tried on a bad layout
+     - a copy of the kit's deck with one edited line changed (the script
+       stops), and a report with one marker added (the count fails); not
+       tried on a bad layout
 
 The power-grid check walks from each gate's output through buffers and
 inverters and fails if a pin there does not carry the simulation's
