@@ -49,8 +49,15 @@ Runs to the end
      - 863 and density
      - 0
      - 852 Pad.fR markers where a bond pad meets its I/O cell
+   * - release 2.0 layout (commit d61763e and later, ``final.def`` sha256
+       7a0b1023…, GDS 35e58d7b…)
+     - 4
+     - 3,693 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
 
-All three runs read the GDS against the database first (0 shapes missing, 0
+All four runs read the GDS against the database first (0 shapes missing, 0
 cells differ). The Pad.fR markers lie inside the kit's pad and bond pad
 cells, which sign-off notes and does not count. The front-end part of the
 extra rules (wells, active, poly, implants and their fill) ran for 53
@@ -77,3 +84,17 @@ clean build of commit 6227c9a gave the same ``final.def`` and a GDS equal to
 the checked one record by record, time stamps aside
 (``scripts/gds_compare.py``).
 
+The 2.0 run used the 2.0 configuration::
+
+    signoff run signoff/neva_fep2.toml -D decks=full --only drc -j 4 \
+        --out build/signoff/drc_full
+
+It ran from 07:22 to 08:24 UTC on the GDS of the recorded 2.0 sign-off run,
+with that run and a clean build beside it. The clean build of the release
+commit b508794 gave the same ``final.def`` and a GDS equal to the checked
+one record by record, time stamps aside (``scripts/gds_compare.py``).
+
+The stricter antenna deck (``make check-antenna-strict``, the kit's deck
+with the edits of ``scripts/antenna_strict.py``, 4 threads) ran on the same
+2.0 GDS from 07:57 to 08:30 UTC and found 0 markers in all 31 rule
+categories.
