@@ -223,3 +223,13 @@ macros; utilization is over the core.
      - 0
      - 1,861,776 (50.9%)
      - Sign-off runs, section Release 2.0, recorded run
+   * - Release 2.0, fresh clone
+     - b508794
+     - SIGNOFF PASS (release)
+     - +1.021
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 1,861,776 (50.9%)
+     - Sign-off runs, section Release 2.0

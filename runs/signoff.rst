@@ -492,3 +492,65 @@ The own checks after it all passed:
    * - pad ring and ports against 1.1
      - pass, 69 pads, 69 bond pads, 174 corner and filler cells, 55 pins
        with 69 ports equal to ``doc/pads_1_1.csv``
+
+Release 2.0
+-----------
+
+Commit b508794, in a fresh clone beside the locked limits, with an empty
+build folder and 8 threads. ``make`` ran from 07:57:06 to 08:12:46 UTC (16
+minutes) and gave the same ``final.def`` (7a0b1023…) and ``final.v``
+(dd28e73c…) as the recorded run, and a GDS equal to its GDS record by
+record, time stamps aside (``scripts/gds_compare.py``). ``make signoff
+SIGNOFF_FLAGS=--release`` then ran from 08:12:46 to 08:42:34 (30 minutes,
+the sign-off command on ``neva_fep2`` and every own check) and exited 0,
+while the kit's extra DRC rules and the stricter antenna deck ran beside it
+on the recorded run's GDS::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    6 of 6 items passed, 28 s
+    PASS  placement    3 of 3 items passed, 31 s
+    PASS  antenna      1 of 1 items passed, 52 s
+    PASS  grid         11 of 11 items passed, 64 s
+    PASS  bench        17 of 17 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  crossings    13 of 13 items passed, 125 s
+    PASS  parasitics   3 of 3 items passed, 128 s
+    PASS  electrical   28 of 28 items passed, 130 s
+    PASS  slack        63 of 63 items passed, 137 s
+    PASS  corners      15 of 15 items passed, 137 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    PASS  macros       11 of 11 items passed, 156 s
+    PASS  constrained  26 of 26 items passed, 190 s
+    PASS  clocks       33 of 33 items passed, 190 s
+    PASS  sdc          34 of 34 items passed, 190 s
+    PASS  exceptions   3 of 3 items passed, 190 s
+    PASS  routing      6 of 6 items passed, 430 s
+    PASS  power        5 of 5 items passed, 571 s
+    PASS  rtl          7 of 7 items passed, 683 s
+    PASS  ir           2 of 2 items passed, 871 s
+    PASS  mutants      2 of 2 items passed, 973 s
+    PASS  lvs          25 of 25 items passed, 1042 s
+    PASS  gatesim      24 of 24 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 1409 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS neva_fep2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed, so every figure is within 2% of the recorded run: setup
++1.021 ns, hold +0.126 ns, power 47.88 mW, static drop 0.16%. ``bench``
+noted that the runs took 49 s in all. ``drc`` left out the kit's extra
+rules, as a release of over 10,000 cells does; they ran to the end on their
+own (run record The kit's extra DRC rules). The own checks after it all
+passed with the figures of the recorded run: TM2.bR 0 violations; the
+grid check's clock network 7.08 mW against sign-off's 6.80 mW (+4.2%),
+peak scan shift 29.82 mW, drops 0.21% flood, 0.15% shift, 0.59% BIST; clock
+report pass; utilization 50.9%; reset pass; scan flush and gated capture
+pass with the fault copy failing as it must; pad ring and ports equal to
+1.1's.
+
