@@ -33,3 +33,11 @@ Release 1.0, commit c2471d0
 
 Not run on its own commit. Its layout is the base that the 1.1 run above
 rebuilt and checked.
+
+Release 2.0, commit b508794
+---------------------------
+
+Listed in ``make/releases.txt`` with the ``final.def`` sha256 of its
+release run, a fresh clone built with ``make`` (run record Sign-off runs,
+section Release 2.0). ``make release-build VERSION=2.0`` itself was not
+run.
