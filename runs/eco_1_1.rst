@@ -9,6 +9,13 @@ Metal4, with every cell, every other net and every layer from Via4 up left
 as it was. The result is ``build/eco/layout/final.def`` with sha256
 a92d3db4…, and two clean runs gave it byte for byte.
 
+The scripts, patches and make rules named below (``eco/``,
+``tools/eco_layout.mk``, ``tools/eco_bench.mk``, ``signoff/neva_fep_eco.toml``)
+are those of the release commit 172f076. The main line has since folded the
+change into its RTL for release 2.0 and dropped them; ``make release-build
+VERSION=1.1`` rebuilds them from that commit (run record Earlier releases
+rebuilt).
+
 Run
 ---
 
