@@ -1,8 +1,5 @@
 # Reset and status pins, every mode
 
-# One core clock period, the longest bound the sign-off limits allow
-set crossing_bound 8.696
-
 # frame_sync is asynchronous and enters the sequencer through sync_2ff
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports frame_sync]
 set_false_path -hold -from [get_ports frame_sync]

@@ -1,9 +1,9 @@
 # Clocks, ports and crossings of function and memory BIST
 
+source [file join [file dirname [info script]] core_period.sdc]
+
 # Core clock
-# 8.6955 ns rather than 8.696, so that the divided clocks stay within their
-# own limits of 17.391 and 34.783 ns.
-create_clock -name clk -period 8.6955 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # ADC port clock, asynchronous to clk
 create_clock -name adc_clk -period 10.0 [get_ports adc_clk]

@@ -1,5 +1,7 @@
 # Neva-FEP scan shift and capture
 
+source [file join [file dirname [info script]] core_period.sdc]
+
 # Test mode: every clock mux selects clk and every clear comes from rst_n
 set_case_analysis 1 [get_ports test_mode]
 
