@@ -100,3 +100,14 @@ power-record:
 	  --scope $$(python3 -c "import json;print(json.load(open('$(ACTIVITY_DIR)/flood/activity.json'))['scope'])") \
 	  --power $(SIGNOFF_POWER_DIR) --period-ns $(CLOCK_PERIOD) --csv $(ENABLE_BANKS_CSV) \
 	  --summary $(POWER_RECORD_DIR)/enable_banks.txt
+
+# SRAM enable counts of the flood, and the macros' power from counted edges
+# against power from independent duty cycles (run record Power of release
+# 2.0, section SRAM power against sign-off)
+.PHONY: sram-enable-power
+sram-enable-power: $(ACTIVITY_DIR)/flood/activity.saif
+	python3 scripts/sram_enable_power.py --counts $(ACTIVITY_DIR)/flood/sram_counts.tsv \
+	  --saif $(ACTIVITY_DIR)/flood/nets.saif \
+	  --scope $$(python3 -c "import json;print(json.load(open('$(ACTIVITY_DIR)/flood/activity.json'))['scope'])") \
+	  --netlist $(POWER_NETLIST) $(addprefix --lib ,$(SRAM_LIBS)) \
+	  $(if $(SIGNOFF_POWER_DIR),--signoff $(SIGNOFF_POWER_DIR)/instances.tsv)

@@ -191,9 +191,141 @@ the flood), while the flood's banks stay closed most of the time. All
 drops are far inside the 2% limit, and sign-off's own static drop in the
 flood is 0.16% (limit 1.6%).
 
-The check's SRAM figure in the flood (2.03 mW, from the macros' Liberty
-energy per access) stays far above sign-off's 0.24 mW, as in 1.1; the
-cause was not looked into.
+SRAM power against sign-off
+---------------------------
+
+The check gives the SRAMs 2.03 mW in the flood, and sign-off gives them
+0.24 mW. Both take the same clock pin energies from the macros' fast
+Liberty. They differ in how often each ``when`` of the clock pin is taken to
+hold. The check counts the clock edges of every port by the state of MEN,
+WEN and REN in the simulation and charges each edge the energy of its
+state. The timing view that sign-off uses weighs each ``when`` by the
+product of the duty cycles of the pins that it names, as if MEN, WEN and
+REN were independent, and multiplies by the clock's toggle rate. On our
+ports MEN is high on exactly the edges where WEN or REN is high, so the
+chance of an access comes out near the square of the duty cycle where it is
+the duty cycle itself.
+
+The FIFO (``u_core.u_fifo.u_ram``) shows it best. Its write port A and read
+port B see these edges in the check's flood window (301,313 to 637,633 ns):
+
+.. list-table:: FIFO clock edges by state in the flood, with the clock pin energy of the fast Liberty
+   :header-rows: 1
+
+   * - MEN, WEN, REN
+     - Energy (pJ)
+     - Port A edges
+     - Port B edges
+   * - 0, 0, 0
+     - 0
+     - 34,200
+     - 34,711
+   * - 0, 0, 1
+     - 0.4386
+     - 0
+     - 0
+   * - 0, 1, 0
+     - 0.6735
+     - 0
+     - 0
+   * - 0, 1, 1
+     - 1.6639
+     - 0
+     - 0
+   * - 1, 0, 0
+     - 0
+     - 0
+     - 0
+   * - 1, 0, 1 (read)
+     - 45.3648
+     - 0
+     - 3,965
+   * - 1, 1, 0 (write)
+     - 54.8620
+     - 4,476
+     - 0
+   * - 1, 1, 1
+     - 56.6091
+     - 0
+     - 0
+   * - all
+     -
+     - 38,676
+     - 38,676
+
+The fall energy is 0 in every state. On port A, MEN and WEN are each high on
+4,476 edges and never apart, and REN is tied low. On port B, MEN and REN are
+each high on 3,965 edges and never apart, and WEN is tied low. The duty cycles (time high over
+the window) are 0.1157 for ``A_MEN`` and ``A_WEN`` and 0.1025 for ``B_MEN``
+and ``B_REN``. Unlike 1.0, the pairs are not one net in the 2.0 netlist.
+``A_MEN`` is the packetizer's ``fifo_wen`` ANDed with the inverted
+``scan_en``, which holds the enables low in shift since 1.1, and ``A_WEN`` is
+``fifo_wen`` through buffers. Port B is built the same way from evt_tx's
+``fifo_ren``. ``scan_en`` stays low through the flood, so each pair is equal
+at every edge, and the simulated nets have the same time high and toggle
+count.
+
+Counted as the check does it, port A draws 4,476 x 54.862 pJ over
+336.32 us, which is 0.730 mW. The timing view instead takes the write
+``when`` to hold with a chance of 0.1157 x 0.1157 = 0.0134, and
+``!MEN & WEN & !REN``, which never occurs, with 0.1157 x 0.8843 = 0.1023.
+At the clock's 115.0 MHz this gives (0.0134 x 54.862 + 0.1023 x 0.6735) pJ
+x 115.0 MHz, which is 0.092 mW. Port B draws 0.535 mW counted and 0.060 mW
+weighted.
+
+Sign-off reports power per instance (``instances.tsv`` of its power
+folder) and gives the FIFO 0.1834 mW of internal power. The weighted clock
+pins account for 0.152 mW of it. With the same weighting on every input pin
+of the macro, which adds the data and address pins (0.032 mW, most of it on
+``A_DIN``), our flood activity gives 0.1836 mW. ``scripts/sram_enable_power.py``
+does this for all 13 macros from the check's flood counts and nets, the
+final netlist and the two Liberty files:
+
+.. list-table:: SRAM power in the flood (mW)
+   :header-rows: 1
+
+   * - Macros
+     - Counted edges, clock pins
+     - Weighted, clock pins
+     - Weighted, every input pin
+     - Sign-off, internal
+   * - FIFO
+     - 1.265
+     - 0.152
+     - 0.184
+     - 0.183
+   * - line buffers (8)
+     - 0.609
+     - 0.014
+     - 0.050
+     - 0.050
+   * - bias map RAMs (4)
+     - 0.138
+     - 0.002
+     - 0.004
+     - 0.004
+   * - all 13
+     - 2.012
+     - 0.169
+     - 0.2375
+     - 0.2373
+
+Each line buffer writes and reads about 256 times in the window, so MEN is
+high on about 512 edges and WEN and REN on about 256 each, never together. The bias map
+RAMs only read, with MEN and REN together on 256 edges. The weighting takes
+a line buffer write as 0.0132 x 0.0066 instead of 0.0066, and a bias read as
+0.0066 x 0.0066, so these macros keep almost none of their clock pin power.
+The rest of sign-off's 0.24 mW is leakage (0.0065 mW) and switching on the
+outputs (0.0006 mW). The check adds the same leakage and 0.011 mW of input
+pin toggles to its 2.012 mW.
+
+The weighting explains the difference in full. The counted figure is the
+right one, because every access draws the Liberty's energy for its state
+however the enables are correlated. Sign-off's SRAM group therefore reads
+about 1.8 mW low in the flood, and release 2.0 draws about 49.7 mW rather
+than 47.88 mW, still inside the goal of 57.5 mW. The SRAM traffic of the
+flood is the same in 1.1, so its 63.85 mW is low by the same amount, and the
+saving becomes 24% instead of 25%.
 
 Not done or weak
 ----------------
@@ -205,3 +337,9 @@ Not done or weak
   combinational power (1.44 mW) leaves little to win.
 - The banks below the four-bit floor (0.07 mW by the energy rule) keep
   their muxes.
+- ``scripts/activity_sram.py`` charges input pin toggles on the scalar pins
+  only. The kit's Liberty gives the address, data and byte-mask buses their
+  ``direction`` on the bus and not on the pin, so the script skips them. At
+  the larger ``when`` variant they would add 0.06 mW in the flood, 1.75 mW
+  in scan shift and 6.27 mW in BIST to the check's power. Shift would stay
+  the peak.

@@ -390,10 +390,17 @@ there when its gate is shut.
 
 The SRAMs differ most. Sign-off gives the macros to the timing view, which
 weighs each ``when`` of the clock pin by the product of the pins' duty
-cycles, as if MEN, WEN and REN were independent. On the FIFO's write port,
-MEN and WEN are one net, so the chance that both are high is the duty cycle
-itself and not its square, and the same holds for the other ports. Counting
-the enabled edges, as here, gives the Liberty's energy for every access.
+cycles, as if MEN, WEN and REN were independent. On the FIFO's write port of
+this layout, MEN and WEN are one net, so the chance that both are high is
+the duty cycle itself and not its square. The other ports behave alike.
+MEN and REN are one net on the FIFO's read port, and in the flood MEN is
+high exactly when REN is on the bias map RAMs and exactly when WEN or REN is
+on the line buffers. Counting the enabled edges, as here, gives the
+Liberty's energy for every access. From 1.1 on, MEN is the write or read
+enable gated by ``scan_en``, a net of its own that still equals the enable
+at every edge of the flood. The edge counts of 2.0, and the weighting worked through to
+sign-off's macro figure, are in the run record Power of release 2.0, section
+SRAM power against sign-off.
 
 The drop scales with the power, so at sign-off's power the VDD drop here
 is within 1% of sign-off's, at a different pin of nearly the same
