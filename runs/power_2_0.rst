@@ -337,9 +337,12 @@ Not done or weak
   combinational power (1.44 mW) leaves little to win.
 - The banks below the four-bit floor (0.07 mW by the energy rule) keep
   their muxes.
-- ``scripts/activity_sram.py`` charges input pin toggles on the scalar pins
-  only. The kit's Liberty gives the address, data and byte-mask buses their
-  ``direction`` on the bus and not on the pin, so the script skips them. At
-  the larger ``when`` variant they would add 0.06 mW in the flood, 1.75 mW
-  in scan shift and 6.27 mW in BIST to the check's power. Shift would stay
-  the peak.
+- Up to commit ad319fd, ``scripts/activity_sram.py`` charged input pin
+  toggles on the scalar pins only. The kit's Liberty gives the address,
+  data and byte-mask buses their ``direction`` on the bus and not on the
+  pin, so the script skipped them. At the larger ``when`` variant they add
+  about 0.06 mW in the flood, 1.75 mW in scan shift and 6.27 mW in BIST.
+  The script now takes a bus pin's direction from its bus. The figures of
+  the three workloads above predate the fix; the check's figures after it
+  are in the run record Sign-off runs, section Release 2.0 with the bench
+  of 2.1.

@@ -65,7 +65,10 @@ class Macro:
             if group[0] == "pin":
                 pins.append(group)
             elif group[0] == "bus":
-                pins += [child for child in group[3] if child[0] == "pin"]
+                # A bus pin takes its direction from the bus, where the kit's Liberty gives it
+                for child in group[3]:
+                    if child[0] == "pin":
+                        pins.append((child[0], child[1], {**group[2], **child[2]}, child[3]))
         for pin in pins:
             name = pin[1].split("[")[0]
             powers = [child for child in pin[3] if child[0] == "internal_power"]
