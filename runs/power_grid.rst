@@ -90,7 +90,10 @@ fast-corner Liberty. For example, a write costs 54.86 pJ, a read 45.36 pJ
 and both 56.61 pJ. Toggles of the macro's input pins add their own energy,
 counted from the simulated nets at the larger of each pin's two ``when``
 variants. Leakage is added from ``cell_leakage_power``. The input pin
-energy is under 0.1 mW in every workload.
+energy is under 0.1 mW in every workload. That figure left out the
+address, data and byte-mask buses, whose direction the kit's Liberty gives
+on the bus, which the script did not read until 2.0 (run record Power of
+release 2.0, section Not done or weak).
 
 The grid solver adds the timing view's own instance power to the power that
 it is given. After the cell powers are taken, the check sets every pin idle
