@@ -554,3 +554,105 @@ report pass; utilization 50.9%; reset pass; scan flush and gated capture
 pass with the fault copy failing as it must; pad ring and ports equal to
 1.1's.
 
+Compare points left to simulation
+---------------------------------
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL register
+by register. On the 2.0 layout (recorded run) it passes with a note::
+
+    PASS  rtl          7 of 7 items passed, 851 s
+            note: not a full proof: 108 of 23693 compare points rest on 20000 random
+            cycles (u_core.g_lane[0].u_lane.product_high[10],
+            u_core.g_lane[0].u_lane.product_high[11],
+            u_core.g_lane[0].u_lane.product_high[12] and 105 more)
+
+and its registers item reads "7096 of 7204 registers' next states proved
+equal to the RTL". The check's list of points that are not proved names
+108 registers, all in the first stage of the lane multiplier and the same
+54 bits in each of the two lanes. They are the middle bits of the three
+partial products (20 by 8, 20 by 8 and 20 by 6 bits), and the check leaves
+them to its 64 random runs of 20,000 cycles, as it does for a restructured
+multiplier. The other bits of these registers are proved.
+``product_low[7:0]`` and ``product_high[25:21]`` are read by nothing, and
+synthesis removes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register, each lane
+     - Bits left to simulation
+     - Count
+   * - ``product_low``
+     - 8 to 26
+     - 19
+   * - ``product_middle``
+     - 6 to 26
+     - 21
+   * - ``product_high``
+     - 7 to 20
+     - 14
+
+We ran the project's own equivalence runs on the 2.0 netlists, with
+``scan_en`` and ``test_mode`` held at 0 as in sign-off. ``make
+equivalence`` proved the synthesis netlist (the one that sign-off's
+``equiv`` check reads) and the final netlist (``final.v``, dd28e73c…)
+equal to the RTL, with no compare point left open. The product registers
+keep their RTL names through synthesis and layout, and the data input of
+each one is a compare point of these runs. The checker matches registers
+by name or behaviour rather than strictly one to one, and it lets the RTL
+start in whichever state matches the netlist. It also proved the synthesis
+netlist without synthesis's intermediate netlists as guides, so the proof
+does not lean on them. To see that these points are really compared, we
+swapped two inputs of the gate in front of lane 0's ``product_high[15]``
+in a copy of the synthesis netlist. That run ended without an answer after
+7 minutes, naming the data input of that register as the one point that
+differs, and the make rule fails on it.
+
+``make equivalence-1.1`` compares registers strictly one to one. Its job
+for release 2.0 proves the RTL equal to synthesis's generic gates with
+every register paired (7,212), the product bits among them, and the job
+between the releases pairs them with 1.1's, whose multiplier lines are the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Compared
+     - Product registers
+     - Time
+   * - sign-off ``rtl``
+     - final netlist with the RTL
+     - 108 bits on random cycles only
+     - 851 s
+   * - sign-off ``equiv``
+     - final netlist with the synthesis netlist
+     - proved, 7,178 of 7,178 registers
+     - 181 s
+   * - ``make equivalence``, synthesis netlist
+     - with the RTL
+     - proved, nothing open
+     - 4 s
+   * - ``make equivalence``, final netlist
+     - with the RTL
+     - proved, nothing open
+     - 5 s
+   * - ``make equivalence-1.1``, 2.0 job
+     - RTL with generic gates, one to one
+     - proved
+     - 2 s
+   * - copy with one gate changed
+     - with the RTL
+     - ``product_high[15]`` of lane 0 differs, run fails
+     - 420 s
+
+So the project's own runs prove the 108 points, twice over. The final netlist is proved
+equal to the RTL directly, and through the synthesis netlist, which our run
+ties to the RTL and sign-off's ``equiv`` ties to the final netlist register
+by register. What stays open is narrow. Every proof holds in functional
+mode only (``scan_en`` and ``test_mode`` at 0), as sign-off's does. These
+bits are paired strictly one to one between the RTL and synthesis's generic
+gates and between the synthesis and final netlists, but from the RTL to a
+mapped netlist the checker matches registers its own way. Sign-off's
+``rtl`` check cannot take our proof, so its note will stay in every run of
+this layout.
