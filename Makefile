@@ -20,7 +20,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)2.toml
 all: gds views
 
 include tools/tools.mk
-include make/power.mk make/views.mk make/release.mk
+include make/power.mk make/views.mk make/release.mk make/bench.mk
 
 # ---- GDS ----
 BONDPAD_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
