@@ -112,14 +112,25 @@ signoff-run:
 	exit $$status
 
 # ---- continuous integration ----
-# Function checks, the lane bench on the RTL, equivalence of the RTL with
-# release 1.1 and its fault run, the flow through placement with the scan
-# flush and gated capture of its netlist, equivalence of the placed netlist,
-# the early sign-off of its constraints and the floorplan targets.
+# Function checks of both speed grades, the lane bench on the RTL,
+# equivalence of the RTL with release 1.1 and its fault run, the flow
+# through placement with the scan flush and gated capture of its netlist,
+# equivalence of the placed netlist, the early sign-off of its constraints
+# and the floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci:
+# The 140 MHz grade signs off the same layout: its design file is design.json
+# with the core clock at its period, and its bench runs at that period.
+GRADE_140_CONFIG := signoff/$(TOP)140.toml
+GRADE_140_PERIOD := 7.1427
+
+.PHONY: check-design-140
+check-design-140:
+	python3 scripts/design_grade.py --period $(GRADE_140_PERIOD) --out design_140.json --check
+
+ci: check-design-140
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+	signoff run $(GRADE_140_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)140_function
 	$(MAKE) lane-bench
 	$(MAKE) equivalence-1.1 equivalence-1.1-fault
 	$(MAKE) place check-floorplan

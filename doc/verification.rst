@@ -9,11 +9,15 @@ inside the chip, so the same bench runs on the RTL and on every netlist.
 A second, smaller bench checks the lane's arithmetic on its own (see Lane
 bench below).
 
-Release 2.0 is verified with the bench of release 1.1, which is in ``tb/``
-and is locked for 2.0. It differs from the bench of 1.0 in three runs,
-``test_mode``, ``resets`` and ``marks``, as their rows under Runs give, and
-has not changed since, so the power work could not change what is tested.
-All 12 runs pass on the 2.0 RTL. What 2.0 adds is checked beside the bench:
+Release 2.0 was verified with the bench of release 1.1, which was locked
+for 2.0. It differs from the bench of 1.0 in three runs, ``test_mode``,
+``resets`` and ``marks``, as their rows under Runs give, and did not change
+during the power work, so that work could not change what is tested. All
+12 runs pass on the 2.0 RTL. Since then the bench in ``tb/`` has taken the
+read index check at the end of ``flood36`` and derives its timing from the
+clock period, for the 140 MHz speed grade (section Timing derived from the
+clock period). At 115 MHz it drives every pin as the locked bench did, apart
+from the added end of ``flood36``. What 2.0 adds is checked beside the bench:
 an equivalence run of the 2.0 RTL against the 1.1 RTL, a capture through
 the clock gates in the scan shift simulation, and the power-grid check's
 handling of gated clocks (sections Equivalence with release 1.1 and Checks
@@ -35,8 +39,9 @@ Board
   The board model watches ``ccd_phase`` and produces the eight CCD outputs.
   A channel shows its pixel's baseline level while phase bit 0 is high and
   its signal level while bit 1 is high, and random values at all other
-  times. The board sees ``ccd_phase`` late by ``TAG_DELAY`` minus 14 clk
-  cycles, so that its latency follows the register. Bits 2, 3 and 4 step
+  times. The board sees ``ccd_phase`` late by ``TAG_DELAY`` minus the
+  nominal tag delay (14 clk cycles at 115 MHz), so that its latency follows
+  the register. Bits 2, 3 and 4 step
   the board's column, row and frame the same way the pixel, row and frame
   marks step the chip's. The eight channels are
   sampled together at the start of each sample set and sent during the next
@@ -164,6 +169,230 @@ gap from the last pixel mark of a row to the first of the next row stays at
 36 periods. Since 1.1 the marks run's pixels also have guards of one period
 instead of two on each side of a window, and the transfer step takes the
 four periods so freed, so a pixel still lasts 36 periods.
+
+Timing derived from the clock period
+------------------------------------
+
+The 140 MHz speed grade runs ``clk`` at 7.1427 ns instead of 8.6955 ns,
+with the same RTL, the same ADC port and the same board. The bench
+therefore takes every length that depends on ``clk`` from ``+period_ns``.
+A few quantities are fixed in ns by the board, the ADC and the pixel rate,
+and at time 0 the bench turns them into clk cycles and ``ccd_clk``
+periods. A length that must last at least so long is rounded up, the pixel
+is rounded down so that the rate stays at 6.25 Mpixel/s or more, and a
+length that nothing bounds goes to the nearest period. Each conversion
+allows 10\ :sup:`-6` of a period for rounding error. At 8.6955 ns the bench
+computes exactly the values that the locked bench had as constants, and the
+other sections of this page give the values at 115 MHz.
+
+.. list-table:: Sources in ns
+   :header-rows: 1
+
+   * - Source
+     - Value
+     - Origin
+   * - board latency
+     - 123 ns
+     - middle of the 83 to 163 ns from a phase change to the first channel 0
+       sample that it affects (section Board timing and tag delay)
+   * - sample latency
+     - 100 ns
+     - ten ``adc_clk`` periods from sample and hold to the ingress FIFO: the
+       set is sent one set later, captured one period after that and
+       written in the next
+   * - sample set
+     - 80.32 ns
+     - eight ``adc_clk`` periods at the slowest clock of the runs (0.4% slow)
+   * - five pixels
+     - 6,400 ns
+     - one stretch pattern of five pixels at 6.25 Mpixel/s
+   * - short steps
+     - 70 ns
+     - mark, hold and shortest transfer steps, whose length no rule bounds
+   * - frame and row steps
+     - 140 ns
+     - longer than a set and a clk cycle, so that each empty row of the
+       processing run brings its row mark to ingress in a set of its own
+   * - single windows
+     - 140 ns
+     - the one window of a single-window pixel, which holds one or two sets
+
+The tag path is ``TAG_DELAY`` + 4 clk cycles from a phase change to
+ingress (the delay line, its three capture cycles and the output register),
+and the channel 0 sample of a set is read two or three cycles after its
+FIFO write. A set therefore takes the tag of the phases ``TAG_DELAY`` + 2
+to ``TAG_DELAY`` + 3 clk cycles less 100 ns before the board sampled it,
+39 to 48 ns at 115 MHz and 36 to 43 ns at 140 MHz. Guards cover the longer
+lag with 5 ns to spare. The marks run delays the board by the shorter lag,
+taken to whole ns, which keeps the 39 ns of the locked bench.
+
+.. list-table:: Settings that depend on the clock period
+   :header-rows: 1
+
+   * - Setting
+     - Rule
+     - 8.6955 ns
+     - 7.1427 ns
+     - Holds while
+   * - nominal ``TAG_DELAY``
+     - 123 ns in clk cycles, to the nearest
+     - 14
+     - 17
+     - the marks run's steps above it fit the 6-bit field
+   * - ``TAG_DELAY`` of the marks run
+     - nominal + 7 and 63 (seed 1), nominal + 26 and nominal + 38 (seed 2)
+     - 21, 63, 40, 52
+     - 24, 63, 43, 55
+     - nominal + 38 stays below 63, so from 5.02 ns up
+   * - board lag of the marks run
+     - (``TAG_DELAY`` + 2) clk cycles less 100 ns, to whole ns
+     - 39 ns
+     - 36 ns
+     - one-period guards pass with the lag moved by -30 to +30 ns at
+       115 MHz and by -25 to +20 ns at 140 MHz
+   * - guard
+     - at least the longer lag and 5 ns, in ``ccd_clk`` periods
+     - 2 (70 ns)
+     - 2 (57 ns)
+     - it fits the pixel (see transfer)
+   * - pixel and stretch
+     - 6,400 ns in whole periods, divided by 5 for the pixel, the remainder
+       as ``STRETCH.add`` over modulus 5
+     - 184 periods, 36 and add 4
+     - 224 periods, 44 and add 4
+     - the pixel keeps the lanes' 144 clk cycles, so up to 8.888 ns. The
+       remainder is always below the modulus.
+   * - window
+     - at least 5 sets
+     - 12 (417 ns)
+     - 15 (429 ns)
+     - swing 2 stays exact for every count from 5
+   * - long window, processing frame 1
+     - at least 16 sets
+     - 37
+     - 45
+     - its count is always 16
+   * - full window, processing frame 1
+     - 20 sets of 80 ns, to the nearest period
+     - 46
+     - 56
+     - at most 128 periods, so from 3.113 ns up
+   * - short window, processing frame 2
+     - at least 1 set
+     - 3
+     - 3
+     - it holds at most two sets while ``ccd_clk`` is shorter than 79 ns
+   * - frame step of the read index check
+     - at least 17 sets, the 16 of the ramp and one to spare
+     - 40
+     - 48
+     - at most 128 periods
+   * - single window
+     - 140 ns, to the nearest period
+     - 4
+     - 5
+     -
+   * - mark, hold and shortest transfer steps
+     - 70 ns, to the nearest period
+     - 2
+     - 2
+     -
+   * - frame and row steps, empty rows
+     - 140 ns, to the nearest period, the empty row as that less one and a
+       one-period loop step
+     - 4 (3 + 1)
+     - 5 (4 + 1)
+     - an empty row lasts longer than a set and a clk cycle
+   * - transfer
+     - the pixel less the mark step, four guards and both windows, and at
+       least a short step
+     - 2
+     - 4
+     - mark step, guards and windows leave room for it
+   * - pad of a single-window pixel
+     - the pixel less two mark steps, a guard and the single window
+     - 26
+     - 33
+     -
+   * - BIST of the ``bist`` run
+     - 5,120 clk cycles
+     - 44.5 us
+     - 36.6 us
+     - it outlasts the 31.6 us from ``bist_start`` to the ``STATUS`` read
+       of the seventh SPI frame, so from 6.172 ns up
+   * - clear of ``overflow`` in ``flood36``
+     - written from column 4 to 8 of a row, once ``overflow`` is set
+     - at once (column 7)
+     - column 4 of the next row
+     - see below
+
+Waits that count clk cycles keep their counts, because the chip counts
+them: the 48 clk cycles of a packet in ``soft_reset_in_packet``, the clk
+offsets of the reset crossings, the ``test_mode`` pulse of 40 cycles
+(below the 56 at which the SPI frame logic completes a word), the scan
+shift of 400 cycles and the BIST limits of 5,120 cycles. Waits and
+watchdogs in ns stay in ns, because frames, SPI frames and sample sets
+last the same time at every period.
+
+The derivation holds for clk periods from 6.172 to 8.888 ns. Above
+8.888 ns five pixels in 6,400 ns give less than 36 periods a pixel, below
+the lanes' 144 clk cycles, so the chip cannot reach 6.25 Mpixel/s. Below
+6.172 ns BIST ends before the ``bist`` run has made its seven SPI frames
+during it. Looser bounds lie below, at 5.02 ns for the marks run's tag
+delays and at 3.113 ns for the 128 periods of a step. The bench checks
+each bound at time 0 and stops with ``BENCH FAIL`` outside the range, for
+example at 6.17 ns::
+
+    BENCH FAIL 0.0 ns: period_ns 6.1700: BIST takes 31.59 us, less than the 31.60 us of SPI frames that the bist run makes during it
+
+Two checks of the locked bench depended on the period by chance and were
+changed without any change at 8.6955 ns. The ``flood36`` run cleared
+``overflow`` at the first drop of a frame and expected a drop within the
+next 2 us. Below 6.67 ns that first drop comes late in a row, and the clear
+falls on the next row's first pixels, which find no event while the port
+drains the FIFO. The run now clears from column 4 to 8 of a row, which is
+where the first drop comes at 8.6955 ns. The check that ``spi_miso`` is 0
+between frames sampled both pins on the clk edge itself, and at 8.0 ns
+an edge fell in the same instant as the rise of ``spi_cs_n``. It now
+samples them just before the edge, as the event receiver does.
+
+At 8.6955 ns a pin-level trace of all 12 runs (every SPI, ADC, reset and
+``frame_sync`` change, every ``ccd_phase`` change, every event byte and
+``overflow``, with its time) is equal to that of the locked bench with
+the read index check, and so are the logs, ``FIGURE`` lines included.
+All 12 runs pass at 8.6955, 7.1427, 8.0 and 7.5 ns and at 16 more periods
+from 6.172 to 8.888 ns, and ``flood36`` passes at every 0.01 ns from 6.172
+to 8.882 ns.
+
+.. list-table:: Flood figures
+   :header-rows: 1
+
+   * - Figure
+     - 8.6955 ns
+     - 7.1427 ns
+   * - ``pixel_rate_mpix`` (workload)
+     - 6.2501
+     - 6.2501
+   * - ``event_cycles`` (workload)
+     - 48.00
+     - 48.00
+   * - pixel period (workload)
+     - 1279.98 ns
+     - 1279.97 ns
+   * - pixel rate of ``flood36``
+     - 6.3890
+     - 6.3638
+
+The read index check is not derived. It goes back into soft reset 649
+``adc_clk`` cycles after leaving it. A surviving read index shows only when
+that count lies a few cycles past a multiple of the 16 FIFO positions, and
+the window moves and narrows with the clk period: with the mutant planted
+by hand, 8 to 15 past at 8.6955 ns, 6 to 9 past at 7.1427 ns, 7 to 9 past
+at 7.3 ns and 9 to 12 past at 7.8 ns, in a sweep of counts 636 to 668 at
+nine periods from 6.8 to 8.88 ns. Nine past (649) is the one count inside
+the window at every swept period, and the unchanged RTL passes at all of
+them. It sits at the window's edge at 7.1427, 7.3 and 7.8 ns. The count
+first written for this check, 652, misses the mutant below 7.8 ns.
 
 Runs
 ----
@@ -294,7 +523,13 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
      - The flood at 36-period pixels without stretch, where no pixel may be
        lost. ``clear_status`` with no drop pending clears ``overflow`` and
        keeps ``DROP_COUNT``; during drops ``overflow`` is set again at once;
-       soft reset clears ``DROP_COUNT``, ``EVENT_COUNT`` and the pin.
+       soft reset clears ``DROP_COUNT``, ``EVENT_COUNT`` and the pin. The
+       run then leaves soft reset with the sequencer stopped and goes back
+       in 649 ``adc_clk`` cycles later, so that the ingress read index stands
+       off zero, and starts a 3 x 3 frame at once. The frame step is the
+       baseline window of pixel (0, 0) and carries a ramp of 16 levels, so a
+       read index that survived the reset moves that pixel and the packet of
+       the event at (1, 1).
      - R7
    * - ``+test=marks +seed=1``, ``+seed=2 +adc_ppm=4000``
      - The second run with ``adc_clk`` 0.4% slow. Two groups of three
@@ -368,10 +603,13 @@ through a pipeline reset, and ``ingress`` reads stale entries until the
 index lines up with the write side again. That happens
 before the first frame mark after the reset, and ``ingress`` discards
 every sample and mark until that mark (Neva-FEP specification, section
-Resets), so no run sees a difference at the pads. A bench change that
-would catch it is written out in ``tests/bench_proposals/``. The bench is
-locked for 2.0, so the change can go into a later bench only. The control
-set passes its bar without it.
+Resets), so no run of the locked bench sees a difference at the pads. The
+control set passes its bar without it. The check that catches it was
+written out as a patch while the bench was locked for 2.0
+(``tests/bench_compare/ingress_read_reset.patch``, with the count now 649),
+and the bench in ``tb/`` now ends ``flood36`` with it. With the mutant
+planted by hand, ``flood36`` fails with 9 errors at 8.6955 ns and 5 at
+7.1427 ns.
 
 Sign-off's coverage check passes on the 2.0 RTL, with lines and branches
 above 99% in the unit runs.
@@ -576,9 +814,9 @@ Figures
 ``ccd_phase``: the bench sums the periods of whole groups of five pixels
 inside each row, where the stretch pattern repeats, and multiplies the rate
 by the 8 channels. It is printed only when every expected event was either
-sent or counted as dropped. At the sign-off period of 8.696 ns, which is
-115 MHz rounded, a 36.8-period pixel takes 1280.05 ns, so the unrounded
-figure is 6.2498 and it is printed to three decimals as 6.250.
+sent or counted as dropped. At 8.6955 ns a 36.8-period pixel takes
+1279.98 ns and the figure is 6.2501, and at 7.1427 ns a 44.8-period pixel
+takes 1279.97 ns and the figure is again 6.2501.
 
 ``event_cycles`` is the mean spacing of packet starts, in clk cycles, from
 the first drop of a frame to the end of its last row, while the FIFO is
@@ -602,12 +840,11 @@ bench, with its log in ``build/lane_bench/``, and CI runs it after the
 sign-off command's function checks. The commands are in ``tools/``.
 
 ``tb/`` holds the bench of release 1.1, which is the 1.0 bench with both
-bench patches of 1.1 applied, together with the project's SRAM models and
-the reference model. It is locked for 2.0 and passes unchanged on the 2.0
-RTL. A change to it, such as the one proposed for the surviving mutant,
-is written out under ``tests/bench_proposals/`` and can go into a later
-bench only. Sign-off's gate simulation runs every run on the synthesized
-and the final netlist.
+bench patches of 1.1 applied, with the read index check and the timing
+derived from the clock period,
+together with the project's SRAM models and the reference model.
+Sign-off's gate simulation runs every run on the synthesized and the final
+netlist.
 
 All twelve runs of the 1.0 bench together take about 16 ms of simulated
 time and should stay under 40 s of wall time in Verilator, because the

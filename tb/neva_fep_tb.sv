@@ -48,13 +48,31 @@ module neva_fep_tb;
   localparam int S_REFUSED = 4;
   localparam int S_OVERFLOW = 5;
 
-  // Board latency from a phase change to the first affected channel 0 sample
-  // at the port is 83 to 163 ns (sample and hold at a set start, sent one set
-  // later), so the tags are delayed by 14 clk cycles, about 122 ns.
-  localparam int TAG_DELAY_CYCLES = 14;
+  // Timing sources, from which the tag delays, lags and step lengths are
+  // derived for the clk period at time 0
+  localparam real BOARD_LATENCY_NS = 123.0;   // middle of the board's 83 to 163 ns
+  localparam real SAMPLE_LATENCY_NS = 100.0;  // sample and hold to the ingress FIFO, ten adc_clk periods
+  localparam real SET_NS = 80.32;             // eight adc_clk periods at the slowest clock of the runs
+  localparam real FIVE_PIXELS_NS = 6400.0;    // five pixels at 6.25 Mpixel/s
+  localparam real STEP_NS = 70.0;             // mark, hold and shortest transfer steps, free of any bound
+  localparam real ROW_STEP_NS = 140.0;        // frame and row steps, longer than a set and a clk cycle
+  localparam real SINGLE_WINDOW_NS = 140.0;   // one window of a single-window pixel, one or two sets
+  localparam real BIST_ACCESS_NS = 31600.0;   // bist run, bist_start to the STATUS read of its seventh frame
+  localparam int STRETCH_MODULUS = 5;         // pixels in one stretch pattern
+  localparam int LANE_CYCLES = 144;           // the lanes' slots between two pixel marks
+  localparam int BIST_CYCLES = 5120;
+  localparam int MARKS_TAG_REACH = 38;        // marks run, largest tag delay step above the nominal one
 
   // Scan shift of the test_mode run: its clk cycles and the words of each map
   localparam int SHIFT_CYCLES = 400, SHIFT_COLUMNS = 32;
+
+  // adc_clk cycles from leaving soft reset to going back in read_index_reset.
+  // A stale read index shows in frame 0 only when the count lies a few cycles
+  // past a multiple of the 16 FIFO positions, and that window moves and
+  // narrows with the clk period (8 to 15 past at 8.6955 ns, 6 to 9 at
+  // 7.1427 ns, 9 to 12 at 7.8 ns, measured on the 2.0 RTL). Nine past is
+  // inside it at every period from 6.8 to 8.88 ns.
+  localparam int READ_INDEX_CYCLES = 16 * 40 + 9;
 
   localparam real SPI_HALF = 50.0;
   localparam int TAG_DISCARD = 0;
@@ -115,6 +133,94 @@ module neva_fep_tb;
   int packets_received;
   int tag_delay;
 
+  // ccd_clk periods, clk cycles and ns derived from clk_period
+  real ccd_period;
+  int tag_delay_nominal;
+  real board_lag;
+  int pixel_periods;
+  int pixel_stretch;
+  int guard_periods;
+  int window_periods;
+  int long_window_periods;
+  int full_window_periods;
+  int short_window_periods;
+  int single_window_periods;
+  int ramp_window_periods;
+  int step_periods;
+  int row_periods;
+
+  // Lengths in ns to whole ccd_clk periods. The tolerance keeps a length
+  // that is an exact multiple from being moved by rounding error.
+  function automatic int periods_covering(real ns);
+    return int'($ceil(ns / ccd_period - 1.0e-6));
+  endfunction
+
+  function automatic int periods_within(real ns);
+    return int'($floor(ns / ccd_period + 1.0e-6));
+  endfunction
+
+  function automatic int periods_nearest(real ns);
+    return int'($floor(ns / ccd_period + 0.5));
+  endfunction
+
+  // A sample set takes the tag of the phases between TAG_DELAY + 2 and
+  // TAG_DELAY + 3 clk cycles, less SAMPLE_LATENCY_NS, before the board
+  // sampled it. Guards cover the longest lag with 5 ns to spare, and the
+  // marks run delays the board by the shortest, taken to whole ns, which
+  // keeps the 39 ns of the 115 MHz runs.
+  function automatic void derive_timing();
+    int five_pixels;
+    ccd_period = 4.0 * clk_period;
+
+    // tags and guards
+    tag_delay_nominal = int'($floor(BOARD_LATENCY_NS / clk_period + 0.5));
+    board_lag = $floor((tag_delay_nominal + 2) * clk_period - SAMPLE_LATENCY_NS + 0.5);
+    guard_periods = periods_covering((tag_delay_nominal + 3) * clk_period - SAMPLE_LATENCY_NS + 5.0);
+
+    // pixel and stretch
+    five_pixels = periods_within(FIVE_PIXELS_NS);
+    pixel_periods = five_pixels / STRETCH_MODULUS;
+    pixel_stretch = five_pixels % STRETCH_MODULUS;
+
+    // windows of at least 5, 16, 17 and 1 sets, and of 20 sets
+    window_periods = periods_covering(5 * SET_NS);
+    long_window_periods = periods_covering(16 * SET_NS);
+    ramp_window_periods = periods_covering(17 * SET_NS);
+    short_window_periods = periods_covering(SET_NS);
+    full_window_periods = periods_nearest(20 * 80.0);
+
+    // other steps
+    single_window_periods = periods_nearest(SINGLE_WINDOW_NS);
+    step_periods = periods_nearest(STEP_NS);
+    row_periods = periods_nearest(ROW_STEP_NS);
+  endfunction
+
+  // The derived timing holds for clk periods from 6.172 to 8.888 ns. Outside
+  // that range the run stops at once, with each bound that failed.
+  task automatic check_period();
+    int faults;
+    faults = error_count;
+    if (4 * pixel_periods < LANE_CYCLES)
+      fail($sformatf("period_ns %.4f: five pixels in %.0f ns leave %0d clk cycles a pixel, %s %0d",
+                     clk_period, FIVE_PIXELS_NS, 4 * pixel_periods, "fewer than the lanes'", LANE_CYCLES));
+    if (2 * step_periods + 4 * guard_periods + 2 * window_periods > pixel_periods)
+      fail($sformatf("period_ns %.4f: windows, guards and mark step take %0d periods, %s %0d-period pixel",
+                     clk_period, step_periods + 4 * guard_periods + 2 * window_periods,
+                     "leaving no transfer step in a", pixel_periods));
+    if (full_window_periods > 128)
+      fail($sformatf("period_ns %.4f: a window of 20 sets takes %0d periods, more than the 128 of a step",
+                     clk_period, full_window_periods));
+    if (tag_delay_nominal + MARKS_TAG_REACH >= 63)
+      fail($sformatf("period_ns %.4f: tag delay %0d leaves the marks run no room below the 63 cycles of TAG_DELAY",
+                     clk_period, tag_delay_nominal));
+    if (BIST_CYCLES * clk_period < BIST_ACCESS_NS)
+      fail($sformatf("period_ns %.4f: BIST takes %.2f us, less than the %.2f us of SPI frames %s",
+                     clk_period, BIST_CYCLES * clk_period / 1000.0, BIST_ACCESS_NS / 1000.0,
+                     "that the bist run makes during it"));
+    if (error_count != faults)
+      finish_run();
+  endtask
+
   initial begin
     clk = 0;
     adc_clk = 0;
@@ -130,12 +236,14 @@ module neva_fep_tb;
     error_count = 0;
     receiver_on = 0;
     clk_period = 8.696;
-    tag_delay = TAG_DELAY_CYCLES;
     seed = 1;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    derive_timing();
+    check_period();
+    tag_delay = tag_delay_nominal;
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     board_state = 32'h2545F491 ^ (seed * 32'h27D4EB2F);
     if (random_state == 0)
@@ -253,11 +361,17 @@ module neva_fep_tb;
   bit board_quiet;
   bit board_off;
   bit set_parity;
+  int set_count;
 
   // Each window level alternates by this much above and below it from one
   // sample set to the next.
   int baseline_swing [8][fep_model::MAX_ROWS][fep_model::MAX_COLUMNS];
   int signal_swing [8][fep_model::MAX_ROWS][fep_model::MAX_COLUMNS];
+
+  // A ramp adds (2n - 15) times its value to a baseline level in set n of
+  // every 16. Any 16 sets in a row then average to the level, but not when a
+  // sample among them is repeated or lost.
+  int baseline_ramp [8][fep_model::MAX_ROWS][fep_model::MAX_COLUMNS];
 
   initial begin
     board_row = 0;
@@ -268,9 +382,11 @@ module neva_fep_tb;
     board_quiet = 0;
     board_off = 0;
     set_parity = 0;
+    set_count = 0;
     foreach (baseline_swing[channel, row, column]) begin
       baseline_swing[channel][row][column] = 0;
       signal_swing[channel][row][column] = 0;
+      baseline_ramp[channel][row][column] = 0;
     end
     for (int channel = 0; channel < fep_model::channel_count; channel++) begin
       set_sampled[channel] = 0;
@@ -326,7 +442,8 @@ module neva_fep_tb;
     if (board_row < fep_model::row_limit && board_column < fep_model::column_limit) begin
       if (board_phase[P_BASE] === 1'b1)
         return 16'(fep_model::baseline_level[channel][board_row][board_column] +
-                   (set_parity ? 1 : -1) * baseline_swing[channel][board_row][board_column]);
+                   (set_parity ? 1 : -1) * baseline_swing[channel][board_row][board_column] +
+                   (2 * (set_count % 16) - 15) * baseline_ramp[channel][board_row][board_column]);
       if (board_phase[P_SIG] === 1'b1)
         return 16'(fep_model::signal_level[channel][board_row][board_column] +
                    (set_parity ? 1 : -1) * signal_swing[channel][board_row][board_column]);
@@ -341,6 +458,7 @@ module neva_fep_tb;
     if (adc_slot == 0) begin
       board_follow();
       set_parity = !set_parity;
+      set_count++;
       for (int channel = 0; channel < fep_model::channel_count; channel++) begin
         set_sent[channel] = set_sampled[channel];
         set_sampled[channel] = ccd_level(channel);
@@ -376,40 +494,38 @@ module neva_fep_tb;
     return entry;
   endfunction
 
-  // Pixel body of eight steps. The board shows a level for two periods
+  // Pixel body of eight steps. The board shows a level for guard_periods
   // before and after each tagged window unless told otherwise, so that no
-  // tagged sample catches a level change whatever the ADC phase. Short
-  // windows are padded to the shortest pixel, 36 periods, which the lanes are
-  // budgeted for.
-  function automatic void pixel_body(int first, int baseline_periods, int signal_periods,
-                                     int guard_periods = 2);
+  // tagged sample catches a level change whatever the ADC phase. The
+  // transfer step pads short windows to pixel_periods, the shortest pixel.
+  function automatic void pixel_body(int first, int baseline_periods, int signal_periods, int guards = -1);
     int transfer_periods;
-    transfer_periods = 34 - 4 * guard_periods - baseline_periods - signal_periods;
-    if (transfer_periods < 2)
-      transfer_periods = 2;
-    fep_model::seq_table[first] = step_entry(first, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guard_periods, 0, 0);
+    if (guards < 0)
+      guards = guard_periods;
+    transfer_periods = pixel_periods - step_periods - 4 * guards - baseline_periods - signal_periods;
+    if (transfer_periods < step_periods)
+      transfer_periods = step_periods;
+    fep_model::seq_table[first] = step_entry(first, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guards, 0, 0);
     fep_model::seq_table[first + 1] = step_entry(first + 1, 1 << P_BASE, TAG_BASELINE, 0, 0, 0, 0,
                                                  baseline_periods, 0, 0);
-    fep_model::seq_table[first + 2] = step_entry(first + 2, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guard_periods,
-                                                 0, 0);
+    fep_model::seq_table[first + 2] = step_entry(first + 2, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guards, 0, 0);
     fep_model::seq_table[first + 3] = step_entry(first + 3, 0, TAG_DISCARD, 0, 0, 0, 1, transfer_periods, 0, 0);
-    fep_model::seq_table[first + 4] = step_entry(first + 4, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guard_periods, 0, 0);
+    fep_model::seq_table[first + 4] = step_entry(first + 4, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guards, 0, 0);
     fep_model::seq_table[first + 5] = step_entry(first + 5, 1 << P_SIG, TAG_SIGNAL, 0, 0, 0, 0,
                                                  signal_periods, 0, 0);
-    fep_model::seq_table[first + 6] = step_entry(first + 6, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guard_periods,
-                                                 0, 0);
-    fep_model::seq_table[first + 7] = step_entry(first + 7, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 2,
+    fep_model::seq_table[first + 6] = step_entry(first + 6, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guards, 0, 0);
+    fep_model::seq_table[first + 7] = step_entry(first + 7, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, step_periods,
                                                  first, 1);
   endfunction
 
-  // flood table: 36-period pixels, steps 0 to 10
+  // flood table, steps 0 to 10
   function automatic void flood_table();
     for (int step = 0; step < fep_model::step_count; step++)
       fep_model::seq_table[step] = 0;
-    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, 4, 0, 0);
-    pixel_body(1, 12, 12);
-    fep_model::seq_table[9] = step_entry(9, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 4, 1, 2);
-    fep_model::seq_table[10] = step_entry(10, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 3);
+    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, row_periods, 0, 0);
+    pixel_body(1, window_periods, window_periods);
+    fep_model::seq_table[9] = step_entry(9, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, row_periods, 1, 2);
+    fep_model::seq_table[10] = step_entry(10, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, step_periods, 0, 3);
   endfunction
 
   // Directed table, steps 0 to 26: two pixel loops, a pixel with a baseline
@@ -418,21 +534,23 @@ module neva_fep_tb;
   function automatic void directed_table(int window_a_baseline, int window_a_signal,
                                          int window_b_baseline, int window_b_signal,
                                          int single_window);
+    int pad;
+    pad = pixel_periods - 2 * step_periods - guard_periods - single_window;
     for (int step = 0; step < fep_model::step_count; step++)
       fep_model::seq_table[step] = 0;
-    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, 4, 0, 0);
+    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, row_periods, 0, 0);
     pixel_body(1, window_a_baseline, window_a_signal);
-    fep_model::seq_table[9] = step_entry(9, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, 30 - single_window, 0, 0);
+    fep_model::seq_table[9] = step_entry(9, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, pad, 0, 0);
     fep_model::seq_table[10] = step_entry(10, 1 << P_BASE, TAG_BASELINE, 0, 0, 0, 0, single_window, 0, 0);
-    fep_model::seq_table[11] = step_entry(11, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 0);
-    fep_model::seq_table[12] = step_entry(12, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 2, 0, 0);
+    fep_model::seq_table[11] = step_entry(11, 1 << P_BASE, TAG_DISCARD, 0, 0, 0, 0, guard_periods, 0, 0);
+    fep_model::seq_table[12] = step_entry(12, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, step_periods, 0, 0);
     pixel_body(13, window_b_baseline, window_b_signal);
-    fep_model::seq_table[21] = step_entry(21, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, 30 - single_window, 0, 0);
+    fep_model::seq_table[21] = step_entry(21, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, pad, 0, 0);
     fep_model::seq_table[22] = step_entry(22, 1 << P_SIG, TAG_SIGNAL, 0, 0, 0, 0, single_window, 0, 0);
-    fep_model::seq_table[23] = step_entry(23, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 0);
-    fep_model::seq_table[24] = step_entry(24, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 2, 0, 0);
-    fep_model::seq_table[25] = step_entry(25, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 4, 1, 2);
-    fep_model::seq_table[26] = step_entry(26, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 3);
+    fep_model::seq_table[23] = step_entry(23, 1 << P_SIG, TAG_DISCARD, 0, 0, 0, 0, guard_periods, 0, 0);
+    fep_model::seq_table[24] = step_entry(24, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, step_periods, 0, 0);
+    fep_model::seq_table[25] = step_entry(25, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, row_periods, 1, 2);
+    fep_model::seq_table[26] = step_entry(26, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, step_periods, 0, 3);
   endfunction
 
   // phase checker, run against the model's walk of the table
@@ -543,12 +661,14 @@ module neva_fep_tb;
   real spi_idle_from;
   int spi_hold_byte;
   real spi_hold_delay;
+  real spi_hold_until;
   real spi_last_edge;
 
   initial begin
     spi_idle_from = 0;
     spi_hold_byte = -1;
     spi_hold_delay = 0;
+    spi_hold_until = -1;
     spi_last_edge = 0;
   end
 
@@ -571,6 +691,12 @@ module neva_fep_tb;
     #(spi_hold_delay);
   endtask
 
+  task automatic hold_until();
+    if ($realtime < spi_hold_until)
+      #(spi_hold_until - $realtime);
+    @(negedge clk);
+  endtask
+
   function automatic logic spi_frame_bit(bit read, int address, int index);
     if (index == 0)
       return read;
@@ -583,9 +709,11 @@ module neva_fep_tb;
 
   // One frame at 10 MHz. stop_bits >= 0 raises spi_cs_n after that many
   // bits. With spi_hold_byte >= 0 the last rising edge waits until that byte
-  // of a packet is being received, plus spi_hold_delay. Frames run in one
-  // host process, so that the simulator does not copy the frame code into
-  // every caller.
+  // of a packet is being received, plus spi_hold_delay. With spi_hold_until
+  // >= 0 it waits until that time and then for a falling clk edge, so that
+  // the crossing into clk takes the same cycles in every frame. Frames run
+  // in one host process, so that the simulator does not copy the frame code
+  // into every caller.
   bit spi_request;
   bit spi_request_read;
   int spi_request_address;
@@ -617,6 +745,8 @@ module neva_fep_tb;
       for (int index = 0; index < total; index++) begin
         if (index == total - 1 && spi_hold_byte >= 0)
           hold_for_byte();
+        if (index == total - 1 && spi_hold_until >= 0)
+          hold_until();
         miso = spi_miso;
         spi_last_edge = $realtime;
         if (read && index >= 24)
@@ -636,19 +766,29 @@ module neva_fep_tb;
       spi_idle_from = $realtime;
       spi_hold_byte = -1;
       spi_hold_delay = 0;
+      spi_hold_until = -1;
       spi_request = 0;
     end
   end
 
-  // spi_miso between frames
+  // spi_miso between frames. Both pins are sampled just before the clk
+  // edge, because at a period that divides the SPI timing a clk edge can
+  // fall in the same instant as the rise of spi_cs_n, which clears spi_miso.
   bit miso_reported;
 
   initial
     miso_reported = 0;
 
-  always @(posedge clk) begin
-    if (receiver_on && rst_n === 1'b1 && spi_cs_n === 1'b1 && spi_miso !== 1'b0 && !miso_reported) begin
-      fail($sformatf("spi_miso %b while spi_cs_n is high", spi_miso));
+  clocking host_port @(posedge clk);
+    default input #1step;
+    input spi_cs_n;
+    input spi_miso;
+  endclocking
+
+  always @(host_port) begin
+    if (receiver_on && rst_n === 1'b1 && host_port.spi_cs_n === 1'b1 && host_port.spi_miso !== 1'b0 &&
+        !miso_reported) begin
+      fail($sformatf("spi_miso %b while spi_cs_n is high", host_port.spi_miso));
       miso_reported = 1;
     end
   end
@@ -1124,8 +1264,8 @@ module neva_fep_tb;
     frame_rows = 8;
     fep_model::pixel_loop = frame_columns - 1;
     fep_model::row_loop = frame_rows - 1;
-    fep_model::stretch_add = stretch ? 4 : 0;
-    fep_model::stretch_modulus = stretch ? 5 : 0;
+    fep_model::stretch_add = stretch ? pixel_stretch : 0;
+    fep_model::stretch_modulus = stretch ? STRETCH_MODULUS : 0;
     fep_model::event_threshold = 'h100;
     fep_model::split_threshold = 'h40;
     flood_table();
@@ -1197,7 +1337,7 @@ module neva_fep_tb;
     end
   endtask
 
-  // 36-period pixels without stretch, then overflow and its clearing
+  // the flood without stretch, then overflow and its clearing
   task automatic test_flood36();
     logic [31:0] drop_count;
     logic [31:0] value;
@@ -1214,10 +1354,13 @@ module neva_fep_tb;
     check_status(6'b000000, 6'b111111, "after clear_status");
     check_register(A_DROP_COUNT, drop_count, "DROP_COUNT after clear_status");
 
-    // clear_status while events are still dropped
+    // clear_status while events are still dropped. The clear is written
+    // from column 4 to 8 of a row, so that it takes effect while every pixel
+    // drops events. The first two pixels of a row find none, and at short clk
+    // periods the port drains the FIFO meanwhile.
     ends_before = frame_ends;
     start_frame(0);
-    while (overflow !== 1'b1 && frame_ends <= ends_before)
+    while (!(overflow === 1'b1 && board_column >= 4 && board_column <= 8) && frame_ends <= ends_before)
       #100;
     write_register(A_COMMAND, 32'h2);
     read_register(A_STATUS, value);
@@ -1234,6 +1377,62 @@ module neva_fep_tb;
     check_register(A_DROP_COUNT, 0, "DROP_COUNT in soft reset");
     check_register(A_EVENT_COUNT, 0, "EVENT_COUNT in soft reset");
     check_status(6'b000001, 6'b111111, "in soft reset");
+
+    read_index_reset();
+  endtask
+
+  // A pipeline reset must clear the read index of the ingress FIFO along
+  // with its write side. We leave soft reset with the sequencer stopped and
+  // go back READ_INDEX_CYCLES adc_clk cycles later, so that the index stands
+  // a few entries past the one the writer restarts at. Had the index kept
+  // that value, the next release would read stale entries for some 80 clk
+  // cycles, taking one set twice and losing about one set. That release
+  // starts frame 0, whose frame step is also the baseline window of pixel
+  // (0, 0). The frame mark reaches ingress about 20 clk cycles after the
+  // release, and the first 16 sets of the window carry a ramp. A sample
+  // repeated or lost among them moves the mean of pixel (0, 0), and with it
+  // the packet of the event at (1, 1).
+  task automatic read_index_reset();
+    seq_check_on = 0;
+    allow_drops = 0;
+    fep_model::clear_expected();
+
+    // 3 x 3 pixels of the flood table, after a frame step that holds the 16
+    // sets of the ramp and one to spare
+    frame_columns = 3;
+    frame_rows = 3;
+    fep_model::pixel_loop = frame_columns - 1;
+    fep_model::row_loop = frame_rows - 1;
+    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME | 1 << P_BASE, TAG_BASELINE, 0, 0, 1, 0,
+                                         ramp_window_periods, 0, 0);
+    for (int channel = 0; channel < fep_model::channel_count; channel++) begin
+      for (int row = 0; row < frame_rows; row++)
+        for (int column = 0; column < frame_columns; column++)
+          wanted[channel][row][column] = 600;
+      wanted[channel][1][1] = 3000;
+    end
+    work(DO_VALID);
+    window_swing = 0;
+    work(DO_IMAGE, 0, 20000, 45000);
+    for (int channel = 0; channel < fep_model::channel_count; channel++)
+      baseline_ramp[channel][0][0] = 1000;
+    spi_words[0] = fep_model::pixel_loop;
+    spi_words[1] = fep_model::row_loop;
+    spi_transfer(0, A_PIXEL_LOOP, 2, -1);
+    load_table(0, 1);
+
+    // out of soft reset with the sequencer stopped, and back in
+    spi_hold_until = 0;
+    set_control(0, 0, 1);
+    spi_hold_until = spi_last_edge + READ_INDEX_CYCLES * adc_period;
+    set_control(1, 0, 1);
+
+    // out again, straight into frame 0
+    model_frame = 0;
+    start_frame(1);
+    wait_holding();
+    drain(2000.0);
+    check_register(A_EVENT_COUNT, packets_received - packets_mark, "EVENT_COUNT after the read index reset");
   endtask
 
   // --------------------------------------------------------------- SPI run
@@ -1457,12 +1656,12 @@ module neva_fep_tb;
 
     power_up();
     adc_skip_syncs = 1;
-    fep_model::stretch_add = 4;
-    fep_model::stretch_modulus = 5;
+    fep_model::stretch_add = pixel_stretch;
+    fep_model::stretch_modulus = STRETCH_MODULUS;
 
     // frame 0: 16-sample windows, overscan over columns 11 and 12 with a
     // constant offset, bad columns and hot pixels
-    directed_frame(6, 6, 12, 12, 12, 12, 4);
+    directed_frame(6, 6, window_periods, window_periods, window_periods, window_periods, single_window_periods);
     work(DO_BIAS, frame_columns, 300, 0);
     fep_model::bias_word[2][5][15] = 1;
     fep_model::bias_word[1][9][31] = 1;
@@ -1500,9 +1699,10 @@ module neva_fep_tb;
     check_offset_removed(offset);
     $display("frame 0: %0d events", fep_model::expected_total);
 
-    // frame 1: 148-clk and 20-sample windows at full scale
+    // frame 1: 16-set and 20-set windows at full scale
     wait_holding();
-    directed_frame(3, 5, 37, 46, 46, 37, 4);
+    directed_frame(3, 5, long_window_periods, full_window_periods, full_window_periods, long_window_periods,
+                   single_window_periods);
     fep_model::overscan_enable = 0;
     work(DO_NOISE, -100, 100);
     for (int channel = 0; channel < fep_model::channel_count; channel++) begin
@@ -1529,7 +1729,8 @@ module neva_fep_tb;
     // frame 2: windows of one or two sets, random overscan values with an
     // invalid overscan column, negative split threshold
     wait_holding();
-    directed_frame(6, 6, 3, 3, 3, 3, 3);
+    directed_frame(6, 6, short_window_periods, short_window_periods, short_window_periods, short_window_periods,
+                   short_window_periods);
     fep_model::overscan_enable = 1;
     fep_model::overscan_start = 12;
     fep_model::overscan_log2 = 1;
@@ -1551,7 +1752,7 @@ module neva_fep_tb;
 
     // frame 3: threshold edges, plateaus, a single overscan column
     wait_holding();
-    directed_frame(6, 6, 12, 12, 12, 12, 4);
+    directed_frame(6, 6, window_periods, window_periods, window_periods, window_periods, single_window_periods);
     fep_model::overscan_start = 12;
     fep_model::overscan_log2 = 0;
     fep_model::event_threshold = 500;
@@ -1626,15 +1827,15 @@ module neva_fep_tb;
       fep_model::hot_pixel[entry] = 0;
     for (int step = 0; step < fep_model::step_count; step++)
       fep_model::seq_table[step] = 0;
-    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, 4, 0, 0);
-    fep_model::seq_table[1] = step_entry(1, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 3, 0, 0);
+    fep_model::seq_table[0] = step_entry(0, 1 << P_FRAME, TAG_DISCARD, 0, 0, 1, 0, row_periods, 0, 0);
+    fep_model::seq_table[1] = step_entry(1, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, row_periods - 1, 0, 0);
     fep_model::seq_table[2] = step_entry(2, 1 << P_ROW, TAG_DISCARD, 0, 0, 0, 0, 1, 1, 2);
-    pixel_body(3, 12, 12);
-    fep_model::seq_table[11] = step_entry(11, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 4, 0, 0);
-    pixel_body(12, 12, 12);
-    fep_model::seq_table[20] = step_entry(20, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 4, 0, 0);
-    pixel_body(21, 12, 12);
-    fep_model::seq_table[29] = step_entry(29, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 2, 0, 3);
+    pixel_body(3, window_periods, window_periods);
+    fep_model::seq_table[11] = step_entry(11, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, row_periods, 0, 0);
+    pixel_body(12, window_periods, window_periods);
+    fep_model::seq_table[20] = step_entry(20, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, row_periods, 0, 0);
+    pixel_body(21, window_periods, window_periods);
+    fep_model::seq_table[29] = step_entry(29, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, step_periods, 0, 3);
 
     // board rows 1 to 3 are the pixel rows; row 0 is never shown
     work(DO_NOISE, -20, 40);
@@ -1676,12 +1877,13 @@ module neva_fep_tb;
   // ---------------------------------------------------------- frame helpers
 
   task automatic traffic_setup(int loop_pixels, int rows);
-    directed_frame(loop_pixels, rows, 12, 12, 12, 12, 4);
+    directed_frame(loop_pixels, rows, window_periods, window_periods, window_periods, window_periods,
+                   single_window_periods);
     work(DO_BIAS, frame_columns, 300, 2);
     fep_model::event_threshold = 'h100;
     fep_model::split_threshold = 'h40;
-    fep_model::stretch_add = 4;
-    fep_model::stretch_modulus = 5;
+    fep_model::stretch_add = pixel_stretch;
+    fep_model::stretch_modulus = STRETCH_MODULUS;
     load_settings();
     load_table(0, 27);
     load_bias(frame_columns);
@@ -1704,7 +1906,7 @@ module neva_fep_tb;
     logic [31:0] value;
     real length;
     real limit;
-    limit = 5120 * clk_period;
+    limit = BIST_CYCLES * clk_period;
     read_register(A_STATUS, value);
     while (value[S_BIST_BUSY] === 1'b1 && $realtime < started + 4.0 * limit)
       read_register(A_STATUS, value);
@@ -1745,8 +1947,9 @@ module neva_fep_tb;
     // BIST under soft reset
     set_control(1, 1, 1);
     wait_pipe_reset(1);
-    // BIST lasts 44.5 us, about eight SPI frames, so every access below
-    // must fall within the first seven frames.
+    // Every access below must fall within BIST, whose 5120 clk cycles last
+    // about eight SPI frames at 115 MHz. The seventh frame reads STATUS
+    // BIST_ACCESS_NS after bist_start, which bounds the clk period.
     write_register(A_COMMAND, 32'h1);
     started = spi_last_edge;
     write_register(A_COMMAND, 32'h1);
@@ -1834,7 +2037,7 @@ module neva_fep_tb;
 
     power_up();
     traffic_setup(3, 5);
-    limit = 5120 * clk_period;
+    limit = BIST_CYCLES * clk_period;
     for (int run = 1; run <= 5; run++) begin
       write_register(A_COMMAND, 32'h1);
       started = spi_last_edge;
@@ -2144,17 +2347,19 @@ module neva_fep_tb;
 
     power_up();
     frames = 3;
-    delays[0] = (seed % 2) ? 21 : 40;
-    delays[1] = (seed % 2) ? 63 : 52;
-    fep_model::stretch_add = 4;
-    fep_model::stretch_modulus = 5;
-    directed_frame(4, 5, 12, 12, 12, 12, 4);
 
-    // Guards of one period, about 35 ns on each side of a window. With the
-    // board's latency centered below, a tag moment 60 ns off lets a set
-    // sampled at another level into the window.
-    pixel_body(1, 12, 12, 1);
-    pixel_body(13, 12, 12, 1);
+    // tag delays above the nominal one, up to the largest of the field
+    delays[0] = tag_delay_nominal + ((seed % 2) ? 7 : 26);
+    delays[1] = (seed % 2) ? 63 : tag_delay_nominal + MARKS_TAG_REACH;
+    fep_model::stretch_add = pixel_stretch;
+    fep_model::stretch_modulus = STRETCH_MODULUS;
+    directed_frame(4, 5, window_periods, window_periods, window_periods, window_periods, single_window_periods);
+
+    // Guards of one period on each side of a window. With the board's
+    // latency centered below, a tag moment 60 ns off lets a set sampled at
+    // another level into the window.
+    pixel_body(1, window_periods, window_periods, 1);
+    pixel_body(13, window_periods, window_periods, 1);
     fep_model::seq_table[24] = step_entry(24, 1 << P_PIX, TAG_DISCARD, 1, 0, 0, 0, 1, 0, 0);
     fep_model::seq_table[25] = step_entry(25, 1 << P_ROW, TAG_DISCARD, 0, 1, 0, 0, 1, 1, 2);
     fep_model::seq_table[26] = step_entry(26, 1 << P_HOLD, TAG_DISCARD, 0, 0, 0, 0, 1, 0, 3);
@@ -2179,9 +2384,9 @@ module neva_fep_tb;
       work(DO_IMAGE, offset, 20000, 40000);
       load_settings();
       load_bias(frame_columns);
-      // TAG_DELAY_CYCLES gives each set the tag of the phases 39 ns before
-      // the board sampled it, so here the board follows them that much later.
-      board_delay = (tag_delay - TAG_DELAY_CYCLES) * clk_period + 39.0;
+      // The board follows the phases later by the tag delay above the
+      // nominal one and by board_lag, so that its latency is centered.
+      board_delay = (tag_delay - tag_delay_nominal) * clk_period + board_lag;
       for (int frame = 0; frame < frames; frame++) begin
         work(DO_FRAME, model_frame);
         model_frame = (model_frame + 1) % 4;
