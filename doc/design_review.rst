@@ -9,15 +9,19 @@ come from a read of the first signed-off layout's documents and records,
 before the release. They changed no RTL. E1 to E5 come from an independent
 review of the plan for release 1.1, made before that change was built, and
 F1 to F5 from an independent review of the plan for release 2.0, made
-before its RTL was changed (Neva-FEP specification, section Releases).
-Each F finding was checked against the project's files and the sign-off
-command's help before the plan was changed.
+before its RTL was changed (Neva-FEP specification, section Releases),
+and G1 to G3 from an independent review of the plan for the 140 MHz grade
+of release 2.1. Each F and G finding was checked against the project's
+files, the kit's SRAM Liberty and the sign-off command's help before the
+plan was changed.
 
 Bench runs are named by their ``+test`` value. Results of R1 to E5 are
 those of release 1.1: every bench run passes in Verilator and in the
 four-state simulator, and the layout results are from the sign-off runs
 of 1.1 (run record Sign-off runs, section Release 1.1). Results of F1 to
-F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout.
+F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout,
+and those of G1 to G3 from the bench derived from the clock period on the
+same RTL and layout.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +412,41 @@ F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout.
        with other data at D), and the copy with the test enable of
        ``u_pixel_gate`` tied high failed with 127 hold errors (run record
        Sign-off runs, section Release 2.0).
+   * - G1
+     - high
+     - The plan for 140 MHz moved the clock of each SRAM class early by
+       useful skew on "the 13 macro clock pins". Each port also has a BIST
+       clock pin, which the kit's Liberty does not time, so with the offset
+       on the functional pin alone BIST reads would arrive 0.3 to 0.5 ns
+       late at the read flops while timing and the zero-delay BIST
+       simulation pass.
+     - Planned for 2.1: both clock pins of a macro port take the same
+       offset, and the project's clock report compares their arrivals and
+       fails above 20 ps at both corners.
+     - Open: the layout of 2.1 is not built yet. The RTL and layout in
+       this repository are those of 2.0.
+   * - G2
+     - medium
+     - At a core period of 7.1429 ns four periods exceed the ``ccd_clk``
+       limit of 28.571 ns, and five flood pixels of 224 ``ccd_clk``
+       periods take 6,400.04 ns, 6.24996 Mpixel/s, which the bench's four
+       decimals print as 6.2500.
+     - The 140 MHz grade runs at 7.1427 ns in its design file and its
+       constraints, with limits of 7.143, 14.286 and 28.572 ns.
+     - ``design_140.json`` at 7.1427 ns (``make check-design-140``, in
+       CI); the bench at 7.1427 ns: all 12 runs pass, 6.2501 Mpixel/s
+       (224 periods in 6,399.86 ns), 48.00 clk a packet; sign-off's
+       ``sdc`` check of ``neva_fep140`` on the 2.0 layout passes. Its
+       ``goals`` check has not run yet.
+   * - G3
+     - medium
+     - The flood power goal of 63.8 mW was justified by a 1.x board's
+       supply. The goal sums core and pads, and at 140 MHz the event and
+       CCD pads alone draw about 32 mW against 26 mW, so the fast grade
+       draws about a fifth more I/O supply current than 1.x while the sum
+       still passes.
+     - The goal stays at 63.8 mW in all and bounds only the sum, and the
+       claim about 1.x boards is dropped. Planned for 2.1: the integration
+       notes give flood and BIST power per supply for each grade.
+     - Open: the power figures of the 140 MHz grade come from its first
+       full sign-off run, which has not been made.

@@ -946,6 +946,45 @@ first frame is complete and is numbered frame 0. If ``seq_run`` is set
 before the pipeline has left reset, the frame mark can pass unseen, and
 the first frame is then discarded.
 
+Programming for the clock period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step lengths count ``ccd_clk`` periods and ``TAG_DELAY`` counts clk
+cycles, so the host derives both from the core period of its grade. The
+board's latency from a phase change to the first affected sample sets
+``TAG_DELAY``: its middle of 123 ns is 14 cycles at 115 MHz and 17 at
+140 MHz. A window that must hold n sample sets lasts at least n x 80 ns,
+rounded up to whole ``ccd_clk`` periods. For the full pixel rate, the host
+takes 6,400 ns in whole periods (rounded down) for five pixels, uses a
+fifth of it as the pixel and the rest as ``STRETCH.add`` with modulus 5.
+The lanes need at least 36 periods (144 clk) a pixel, so this holds up to a
+core period of 8.888 ns.
+
+.. list-table:: Flood table of each grade
+   :header-rows: 1
+
+   * - Setting
+     - 115 MHz
+     - 140 MHz
+   * - ``TAG_DELAY``
+     - 14
+     - 17
+   * - pixel, ``STRETCH`` add and modulus
+     - 36 periods, 4 and 5
+     - 44 periods, 4 and 5
+   * - baseline and signal windows
+     - 12 periods each
+     - 15 periods each
+   * - guards around each window
+     - 2 periods
+     - 2 periods
+   * - transfer step
+     - 2 periods
+     - 4 periods
+   * - frame and row steps
+     - 4 periods
+     - 5 periods
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -972,6 +1011,32 @@ flight ends, is given in the Neva-FEP interface, section Resets.
 
 Releases
 --------
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is release 2.0 signed off at two speed grades on one layout:
+``neva_fep2`` with the core clock at 8.6955 ns (115 MHz) and every target
+of 1.x and 2.0, and ``neva_fep140`` at 7.1427 ns (140 MHz), where the event
+port carries 2.92 M events/s instead of 2.40 M. ``evt_clk`` and ``ccd_clk``
+follow the core clock (14.2854 and 28.5708 ns at 140 MHz). The ADC port,
+SPI, the pads and the pixel rate of 6.25 Mpixel/s do not change. The
+period is 7.1427 ns and not 7.1429 ns, so that four periods stay within
+the ``ccd_clk`` limit of 28.572 ns and five flood pixels of 224 ``ccd_clk``
+periods stay within 6,400 ns. Each grade has its own locked limits, its own
+configuration and its own design file (``design_140.json`` is
+``design.json`` with the core clock at 7.1427 ns), and the constraints of
+both come from one set of SDC files whose one variable is the core period
+(``CORE_PERIOD_NS``, the 115 MHz grade when unset). The 140 MHz grade
+bounds crossings and asynchronous inputs at 7.143 ns, and its flood power
+goal is at most 63.8 mW, core and pads together.
+
+The testbench takes every length that depends on the core clock from the
+period (Neva-FEP verification plan, section Timing derived from the clock
+period), and at 8.6955 ns drives the pins exactly as the bench of 2.0 with
+the read index check added. The bench is the first part of 2.1 and holds
+for both grades. So far the RTL and the layout are those of 2.0, and the
+140 MHz grade is not signed off.
 
 Release 2.0
 ~~~~~~~~~~~
