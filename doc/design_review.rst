@@ -338,7 +338,11 @@ same RTL and layout.
        RTL, fails on the mutant, and sign-off's mutant check on a patched
        copy catches 30 of 30 and 20 of 20. Since the check passes, no
        pending row stands for it (sign-off refuses a row under which
-       nothing fails).
+       nothing fails). The bench of 2.1 took the change, with its count
+       moved to 649 so that it also catches the mutant at 140 MHz, and
+       sign-off's mutant check of ``neva_fep2`` now catches 30 of 30 and
+       20 of 20, number 97 by ``flood36`` (run record Sign-off runs,
+       section Release 2.0 with the bench of 2.1).
    * - F2
      - high
      - Nothing compared 2.0 with 1.1, since ``equiv`` and ``rtl`` compare
@@ -391,7 +395,9 @@ same RTL and layout.
        and enable bank). On the 2.0 layout: clock network 7.08 mW against
        sign-off's 6.80 mW (+4.2%), and scan shift named the peak (29.82
        mW against 21.73 mW in the flood), drops at most 0.59% (run record
-       Power of release 2.0).
+       Power of release 2.0). With the SRAMs' bus pins counted, the run
+       of the 2.1 bench names shift the peak at 31.58 mW against 21.79 mW,
+       drops at most 0.62%.
    * - F5
      - medium
      - The plan asked every new gate to be open in shift and in capture,

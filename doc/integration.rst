@@ -102,7 +102,10 @@ Release 2.0 must draw at most 57.5 mW in the flood at the fast corner,
 pads included, against 63.85 mW for 1.1. The 28.3 mW of the pads are set
 by the board's loads and stay, so the core may draw at most 29.2 mW.
 Release 2.0 draws 47.88 mW in the flood, 19.57 mW of it in the core and
-28.31 mW in the pads (sign-off, recorded run). The core alone, from
+28.31 mW in the pads (sign-off, recorded run). Sign-off weighs the SRAMs'
+accesses as if their enables were independent; charged at their full
+energy, the SRAMs add about 1.8 mW, so a board should allow about 49.7 mW
+(run record Power of release 2.0, section SRAM power against sign-off). The core alone, from
 zero-delay simulations of the 2.0 final netlist at the fast corner, with
 drop and current density at 1.25 times each workload's power (run record
 Power of release 2.0):
@@ -115,20 +118,24 @@ Power of release 2.0):
      - Drop VDD / VSS at 1.25 x
      - Worst current density at 1.25 x
    * - flood, 115 MHz
-     - 21.7 mW (SRAMs 2.0 mW)
-     - 2.76 / 2.30 mV (0.21%)
+     - 21.8 mW (SRAMs 2.1 mW)
+     - 2.77 / 2.30 mV (0.21%)
      - 13.6% (Metal1, VDD)
    * - scan shift, 25 MHz (the peak of the two)
-     - 29.8 mW (SRAMs 0.19 mW)
-     - 1.97 / 1.67 mV (0.15%)
-     - 6.9% (Metal1, VDD)
+     - 31.6 mW (SRAMs 1.9 mW)
+     - 2.09 / 1.77 mV (0.16%)
+     - 7.0% (Metal1, VSS)
    * - memory BIST, 115 MHz
-     - 92.4 mW (SRAMs 75.0 mW)
-     - 7.73 / 5.83 mV (0.59%)
-     - 24.1% (Metal1, VDD)
+     - 98.7 mW (SRAMs 81.2 mW)
+     - 8.16 / 6.25 mV (0.62%)
+     - 25.8% (Metal1, VDD)
 
-A board that budgets its core supply for 1.x needs no change for 2.0: each
-workload draws less than in 1.1.
+These figures count the power of the SRAMs' address, data and byte-mask
+pins, which the 1.1 figures below leave out (about 1.8 mW in scan shift
+and 6.3 mW in BIST on the 2.0 layout). Counted the same way, 1.1 would
+draw about 32.7 mW in shift and 116.5 mW in BIST, estimated by adding the
+2.0 figures for those pins. A board that budgets its core supply for 1.x
+needs no change for 2.0: each workload draws less than in 1.1.
 
 For reference, the core of release 1.1 draws the following at the fast
 corner (1.32 V, -40 C), from zero-delay simulations of the final netlist,

@@ -356,13 +356,21 @@ between frames sampled both pins on the clk edge itself, and at 8.0 ns
 an edge fell in the same instant as the rise of ``spi_cs_n``. It now
 samples them just before the edge, as the event receiver does.
 
-At 8.6955 ns a pin-level trace of all 12 runs (every SPI, ADC, reset and
-``frame_sync`` change, every ``ccd_phase`` change, every event byte and
-``overflow``, with its time) is equal to that of the locked bench with
-the read index check, and so are the logs, ``FIGURE`` lines included.
-All 12 runs pass at 8.6955, 7.1427, 8.0 and 7.5 ns and at 16 more periods
-from 6.172 to 8.888 ns, and ``flood36`` passes at every 0.01 ns from 6.172
-to 8.882 ns.
+``make bench-compare`` shows it run by run. It binds a pad-level trace into
+the bench (``tests/bench_compare``): every SPI frame with its address and
+data, so every register write and sequencer table word, every packet with
+its CRC, the ADC stimulus and the ``ccd_phase`` changes as running CRCs,
+and the ``FIGURE`` lines. At 8.6955 ns all 12 runs of ``tb/`` are equal to
+those of the 2.0 bench with the read index check applied
+(``tests/bench_compare/ingress_read_reset.patch``), with and without their
+times. Against the 2.0 bench alone, 11 runs are equal and ``flood36`` is
+equal up to the 2.0 run's end at 779 us, after which the read index check
+follows (run record Sign-off runs, section Bench of release 2.1). A copy
+of the bench with one ADC sample flipped makes that run alone differ
+(``make bench-compare-fault``). All 12 runs pass at 8.6955, 7.1427, 8.0 and
+7.5 ns and at 16 more periods from 6.172 to 8.888 ns. ``flood36`` passed
+at every 0.01 ns from 6.172 to 8.882 ns with the first count of the read
+index check (652), and with 649 at the nine periods of the sweep below.
 
 .. list-table:: Flood figures
    :header-rows: 1

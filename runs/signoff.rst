@@ -554,6 +554,168 @@ report pass; utilization 50.9%; reset pass; scan flush and gated capture
 pass with the fault copy failing as it must; pad ring and ports equal to
 1.1's.
 
+Release 2.0 with the bench of 2.1
+---------------------------------
+
+The bench now derives its timing from the clock period (Neva-FEP
+verification plan, section Timing derived from the clock period) and ends
+``flood36`` with the read index check. The constraints take the core
+period as their one variable, and the RTL and the layout are those of
+release 2.0.
+
+The constraint change at commit afbc262 made the flow run again from
+synthesis (``make``, 8 threads, in the main build folder). It gave the same
+synthesis netlist (3c0b6166…), ``final.def`` (7a0b1023…) and ``final.v``
+(dd28e73c…) as release 2.0, and a GDS equal to the release run's record by
+record, time stamps aside. The constraints as sign-off reads them at
+8.6955 ns (``effective.sdc`` of every mode and corner) are equal to those
+of the recorded 2.0 run, and at 7.1427 ns they differ only in the clock
+period and the crossing bound of 7.143 ns. ``sdc``, ``constrained`` and
+``exceptions`` pass for ``neva_fep140`` on the 2.0 layout.
+
+``make bench-compare`` compares the pad-level trace of every run with the
+2.0 bench's at 8.6955 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference
+     - Runs equal
+     - Differences
+   * - 2.0 bench with ``ingress_read_reset.patch``
+     - 12 of 12, with and without times
+     - none
+   * - 2.0 bench as released
+     - 11 of 12
+     - ``flood36`` is equal up to the end of the 2.0 run at 779 us, where
+       the read index check follows
+   * - ``tb/`` with one ADC sample flipped (``make bench-compare-fault``)
+     - 11 of 12
+     - ``test=processing,seed=1`` at the changed sample, as planted
+
+The counts of the equal comparison are 15 SPI frames and 748 packets for
+``workload``, up to 207 SPI frames and 394 packets for ``resets``, and 69,512
+to 303,698 ADC samples a run. At 7.1427 ns all 12 runs pass
+(``make bench-verilator BENCH_PERIOD=7.1427``), with 6.2501 Mpixel/s and
+48.00 clk a packet in the workload run, and ``signoff run
+signoff/neva_fep140.toml --only lock,design,bench`` ends in ``SIGNOFF
+PARTIAL neva_fep140 (not signed off): 3 passed`` (bench 17 of 17, runs
+57 s).
+
+The read index check goes back into soft reset 649 ``adc_clk`` cycles after
+leaving it. In a sweep of counts 636 to 668 with the mutant of
+``rtl/ingress.sv:101`` planted by hand, ``flood36`` failed at these counts
+past 640 (the unchanged RTL passed at every count and period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period (ns)
+     - Counts that catch the mutant, past 640
+   * - 8.88
+     - 8 to 16
+   * - 8.6955
+     - 8 to 15
+   * - 8.3, 8.0
+     - 8 to 13, 8 to 14
+   * - 7.8
+     - 9 to 12
+   * - 7.5
+     - 8 to 10
+   * - 7.3
+     - 7 to 9
+   * - 7.1427
+     - 6 to 9
+   * - 6.8
+     - 8 to 11
+
+Nine past (649) is inside every window. The count first written for the
+check, 652, misses the mutant at 7.5 ns and below.
+
+Full sign-off of ``neva_fep2`` at commit 9c1b408 on that layout, from 11:51
+to 12:18 UTC, and the own checks after it to 12:25 (``make signoff-run``, exit 0)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 51 s
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  bench        17 of 17 items passed, 109 s
+    PASS  parasitics   3 of 3 items passed, 116 s
+    PASS  grid         11 of 11 items passed, 119 s
+    PASS  electrical   28 of 28 items passed, 121 s
+    PASS  corners      15 of 15 items passed, 129 s
+    PASS  slack        63 of 63 items passed, 129 s
+    PASS  crossings    13 of 13 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 175 s
+    PASS  constrained  26 of 26 items passed, 208 s
+    PASS  clocks       33 of 33 items passed, 209 s
+    PASS  sdc          34 of 34 items passed, 210 s
+    PASS  exceptions   3 of 3 items passed, 210 s
+    PASS  macros       11 of 11 items passed, 214 s
+    PASS  routing      6 of 6 items passed, 507 s
+    PASS  power        5 of 5 items passed, 876 s
+    PASS  rtl          7 of 7 items passed, 1013 s
+    PASS  ir           2 of 2 items passed, 1021 s
+    PASS  mutants      2 of 2 items passed, 1105 s
+    PASS  gatesim      24 of 24 items passed, 1159 s
+    PASS  lvs          25 of 25 items passed, 1160 s
+    PASS  drc          3 of 3 items passed, 1617 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS neva_fep2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed, so every figure is within 2% of the recorded 2.0 run,
+and none moved: setup +1.021 ns, hold +0.126 ns, power 47.88 mW, pixel rate
+6.2501 Mpixel/s, 48 clk a packet, and the flood window of 301,313 to
+637,533 ns. The mutant draw now catches every mutant, 30 of 30 and 20 of
+20; mutant 97 (``u_core.u_ingress.read_binary`` never reset) is caught by
+``test=flood36``. Coverage is 99.8% of lines and branches and the gate
+simulation passes 24 of 24. ``bench`` noted 62 s for the runs. ``rtl``
+again left 108 compare points of the lane multiplier to random cycles
+(section Compare points left to simulation).
+
+The own checks passed. The power grid check now counts the SRAMs' bus
+pins (run record Power of release 2.0, section Not done or weak), so its
+core power rose in every workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Release 2.0 run
+     - This run
+   * - flood core power (SRAMs)
+     - 21.73 mW (2.03)
+     - 21.79 mW (2.09)
+   * - scan shift core power, the peak (SRAMs)
+     - 29.82 mW (0.19)
+     - 31.58 mW (1.94)
+   * - BIST core power (SRAMs)
+     - 92.41 mW (75.0)
+     - 98.69 mW (81.24)
+   * - drop at 1.25 x, flood, shift, BIST
+     - 0.21%, 0.15%, 0.59%
+     - 0.21%, 0.16%, 0.62%
+   * - current density at 1.25 x, flood, shift, BIST
+     - 13.6%, 6.9%, 24.1%
+     - 13.6%, 7.0%, 25.8%
+   * - clock network against sign-off
+     - 7.08 against 6.80 mW (+4.2%)
+     - 7.08 against 6.80 mW (+4.2%)
+
+TM2.bR gave 0 violations, the clock report and the reset check passed,
+utilization is 50.9%, the scan flush and gated capture passed (138 of 162
+gates closed, 4,779 flops held) with the copy whose ``u_pixel_gate`` test
+enable is tied high failing (127 hold errors), and the pad ring and ports
+equal the 1.1 list.
+
 Compare points left to simulation
 ---------------------------------
 
