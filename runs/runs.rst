@@ -233,3 +233,14 @@ macros; utilization is over the core.
      - 0
      - 1,861,776 (50.9%)
      - Sign-off runs, section Release 2.0
+   * - sign-off of ``neva_fep2`` with the bench of 2.1, layout rebuilt
+       with the constraints of both grades
+     - 9c1b408
+     - SIGNOFF PASS
+     - +1.021
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 1,861,776 (50.9%)
+     - Sign-off runs, section Release 2.0 with the bench of 2.1
