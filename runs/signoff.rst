@@ -600,7 +600,8 @@ to 303,698 ADC samples a run. At 7.1427 ns all 12 runs pass
 48.00 clk a packet in the workload run, and ``signoff run
 signoff/neva_fep140.toml --only lock,design,bench`` ends in ``SIGNOFF
 PARTIAL neva_fep140 (not signed off): 3 passed`` (bench 17 of 17, runs
-57 s).
+57 s). ``make check-design-140`` passes, and its script fails when asked
+for a design file at 7.1429 ns.
 
 The read index check goes back into soft reset 649 ``adc_clk`` cycles after
 leaving it. In a sweep of counts 636 to 668 with the mutant of
