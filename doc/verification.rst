@@ -367,7 +367,8 @@ times. Against the 2.0 bench alone, 11 runs are equal and ``flood36`` is
 equal up to the 2.0 run's end at 779 us, after which the read index check
 follows (run record Sign-off runs, section Bench of release 2.1). A copy
 of the bench with one ADC sample flipped makes that run alone differ
-(``make bench-compare-fault``). All 12 runs pass at 8.6955, 7.1427, 8.0 and
+(``make bench-compare-fault``). All 12 runs pass at 8.6955 and 7.1427 ns
+in Verilator and in the four-state simulator, and in Verilator at 8.0 and
 7.5 ns and at 16 more periods from 6.172 to 8.888 ns. ``flood36`` passed
 at every 0.01 ns from 6.172 to 8.882 ns with the first count of the read
 index check (652), and with 649 at the nine periods of the sweep below.

@@ -597,7 +597,9 @@ The counts of the equal comparison are 15 SPI frames and 748 packets for
 ``workload``, up to 207 SPI frames and 394 packets for ``resets``, and 69,512
 to 303,698 ADC samples a run. At 7.1427 ns all 12 runs pass
 (``make bench-verilator BENCH_PERIOD=7.1427``), with 6.2501 Mpixel/s and
-48.00 clk a packet in the workload run, and ``signoff run
+48.00 clk a packet in the workload run. The four-state simulator passes all
+12 runs at both periods too (``make bench``, 4 to 15 s a run), and
+``signoff run
 signoff/neva_fep140.toml --only lock,design,bench`` ends in ``SIGNOFF
 PARTIAL neva_fep140 (not signed off): 3 passed`` (bench 17 of 17, runs
 57 s). ``make check-design-140`` passes, and its script fails when asked
