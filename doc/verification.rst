@@ -161,8 +161,8 @@ The two single-window pixels give every row of the directed table two
 invalid columns, one inside the image and one at its end. Every other pixel
 lasts at least 36 periods at 115 MHz, the shortest pixel the lanes are
 budgeted for. The single-window pixels are shorter, 34 periods (136 clk
-cycles) at 115 MHz and 42 periods (168 clk cycles) at 140 MHz. They carry one
-window each, so the lanes have less to do in them, and the runs pass.
+cycles) at 115 MHz and 42 periods (168 clk cycles) at 140 MHz. The runs
+pass with them, but no run shows a valid pixel shorter than 36 periods.
 
 In the marks run the last pixel-mark step, the row-mark step and the step
 that ends the frame last one period each. With ``CTRL.wait_sync`` at 0 the
