@@ -93,14 +93,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-# A new LANES alone must rebuild the netlist
+# A new LANES or flow period alone must rebuild the netlist
 $(SYNTH_DIR)/lanes: FORCE
 	@mkdir -p $(@D)
-	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+	@echo $(LANES) $(FLOW_PERIOD_NS) | cmp -s - $@ || echo $(LANES) $(FLOW_PERIOD_NS) > $@
 
 $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_DIR)/lanes
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(LANES) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	CORE_PERIOD_NS=$(FLOW_PERIOD_NS) gatesyn tools/synth.tcl $(LANES) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
@@ -111,7 +111,8 @@ FORCE:
 # stage is one more layout_stage line: number_name, script, what it reads.
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+              CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).odb: flow/$(2).tcl flow/settings.tcl $(3)
@@ -124,7 +125,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) flow/scan_swap.tcl flow/pads.tcl flow/macros.tcl))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_place,place,$(LAYOUT_DIR)/2_pdn.odb flow/scan_stitch.tcl flow/reset_tree.tcl flow/spare_cells.tcl $(LAYOUT_SDC)))
-$(eval $(call layout_stage,4_cts,cts,$(LAYOUT_DIR)/3_place.odb $(wildcard constraints/*.sdc)))
+$(eval $(call layout_stage,4_cts,cts,$(LAYOUT_DIR)/3_place.odb flow/sram_clocks.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_cts.odb))
 $(eval $(call layout_stage,6_eco,eco,$(LAYOUT_DIR)/5_route.odb))
 $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/6_eco.odb flow/picture.tcl))
