@@ -10,6 +10,10 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
+# Synthesis and layout close at the 140 MHz grade, and the 115 MHz grade signs
+# off the same layout (specification, section Releases)
+FLOW_PERIOD_NS := 7.1427
+
 .PHONY: all rtl bench synth floorplan place cts route eco finish gds views signoff ci clean scan-sim-final
 
 # Release 2.0 holds every SRAM enable low in scan shift in its RTL, as 1.1

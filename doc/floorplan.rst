@@ -409,6 +409,73 @@ each clock of the routed chip: buffers, gates, levels, wire length,
 capacitance, its C V\ :sup:`2` f power, and insertion and skew at the
 slow and fast corners.
 
+SRAM clock offsets
+------------------
+
+At 140 MHz the read data of an SRAM does not reach its capture register in
+one cycle. The access alone takes 6.4 to 6.9 ns at the slow corner, and
+there is no logic between the macro's output pins and the ``dout``
+registers beside it, so nothing in the data path can be made faster. The
+timing run of the 2.0 layout at 7.1429 ns (sign-off parasitics, slow
+corner) missed these paths by 0.50 ns for the FIFO's port B, 0.38 ns for
+the bias maps and 0.29 ns for the line buffers. The SRAM inputs, on the
+other hand, kept more than 0.6 ns. Release 2.1 therefore clocks each macro
+earlier than the registers around it by a planned offset per macro class
+(useful skew). The offset goes on the macro clock pins only. The registers
+that launch the SRAM inputs stay on the register tree, because an input
+launched from the advanced branch would lose most of its margin.
+
+The offsets are planned at the slow corner as the miss of the 2.0 run,
+plus about 0.05 ns for on-chip variation on the new branch (the branch
+leaves the tree one to three levels higher than the registers' leaves, so
+the 5% derates act on a longer uncommon part), plus 0.1 ns of margin for
+the difference between the flow's extraction and sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro class
+     - Macros
+     - 2.0 miss at 7.1429 ns
+     - Planned offset
+   * - event FIFO, both ports
+     - ``u_core.u_fifo.u_ram``
+     - 0.50 ns
+     - 0.65 ns
+   * - bias maps
+     - ``u_core.g_bias[*].u_bias.u_ram.u_ram``
+     - 0.38 ns
+     - 0.55 ns
+   * - line buffers
+     - ``u_core.g_lane[*].u_lane.g_channel[*].u_lb.u_ram``
+     - 0.29 ns
+     - 0.45 ns
+
+The offset is measured from the mean clock arrival at the macro's read
+data registers to the latest arrival at its clock pins. The FIFO's port A
+only writes, and takes the offset of port B, since its inputs keep over
+4 ns and one branch for both ports keeps the write and read clocks of the
+macro together.
+
+Each macro port has a functional and a BIST clock pin (``A_CLK`` and
+``A_BIST_CLK``, ``B_CLK`` and ``B_BIST_CLK``), and ``BIST_EN`` selects
+which one the array uses. The kit's timing model times read data only from
+the functional pin and gives ``BIST_EN`` no arc, so an offset on the
+functional pin alone would leave BIST reads late at 140 MHz while timing
+reports them met. Both pins of every port therefore hang on one buffer.
+
+The clock tree stage builds the branches (``flow/sram_clocks.tcl``). The
+macro clock pins come off the clock net before the tree is built, so that
+the tree balances the registers alone. Afterwards each macro gets one
+buffer at the driver of a net of the free-running tree, which drives all
+of its clock pins. The tree nets that arrive 0.08 to 0.6 ns ahead of the
+aim are ranked by a guess of the branch delay, and the six best are tried
+with two buffer sizes, each timed at the slow corner with placement
+estimates. The closest to the aim is kept and marked dont-touch, so that
+repair leaves it alone. The cost falls on the SRAM inputs, whose setup
+margin shrinks by the offset, and on hold out of the macros at the fast
+corner, where the offset is about 0.4 times the slow corner's.
+
 Spare cells
 -----------
 

@@ -7,7 +7,9 @@ read_timing_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_start [clock seconds]
 
-# trees
+# trees, with the SRAM clock pins off the nets until the register tree stands
+set sram_clock_step detach
+source [file dirname [info script]]/sram_clocks.tcl
 set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_buffer $cts_leaf_buffer \
@@ -15,6 +17,13 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew
 report_cts
+
+# SRAM clock branches, timed on the built tree
+set ::clock_tree_built 1
+read_timing_modes
+estimate_parasitics -placement
+set sram_clock_step attach
+source [file dirname [info script]]/sram_clocks.tcl
 
 # A register clock pin fed straight by a pad, a mux or other logic gets a
 # buffer, because the tree builder leaves nets of a few sinks unbuffered and

@@ -358,6 +358,21 @@ set cts_cluster_diameter 120
 # where the routed tree reads 69 ps.
 set cts_max_slew 0.15
 set cts_max_skew 0.15
+
+# SRAM clock offsets, slow corner, ns (floorplan document, section SRAM clock
+# offsets): how much earlier each macro class is clocked than the registers
+# that capture its read data
+set sram_clock_offset {fifo 0.65 bias 0.55 line 0.45}
+set sram_clock_classes {fifo u_core.u_fifo.* bias u_core.g_bias* line u_core.g_lane*}
+# Each branch is one of these buffers at the driver of a tree net. The nets
+# whose arrival lies 0.08 to 0.6 ns ahead of the aim are ranked by a guess of
+# the branch delay (0.18 ns and 0.2 ps per um to the macro), and the best
+# trials are timed.
+set sram_branch_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set sram_branch_trials 6
+array set sram_branch_window {low 0.08 high 0.6}
+set sram_branch_delay 0.18
+set sram_branch_delay_per_um 0.0002
 set setup_repair_margin 0.05
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, twice the
 # flow's hold optimism against sign-off (see the ECO margin below).
