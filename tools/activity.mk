@@ -5,7 +5,7 @@
 ACTIVITY_THREADS ?= 4
 ACTIVITY_TICK_FS := 10
 
-# $(call activity_sim,workload,netlist,scan chain list,output folder)
-activity_sim = python3 scripts/activity_run.py --workload $(1) --netlist $(2) --chains $(3) --out $(4) \
+# $(call activity_sim,workload,netlist,scan chain list,output folder,design file of the grade)
+activity_sim = python3 scripts/activity_run.py --workload $(1) --netlist $(2) --chains $(3) --out $(4) --design $(5) \
   --tick-fs $(ACTIVITY_TICK_FS) --dump '--activity @FILE@ --activity-from @FROM@' -- \
   poppy sim -nospecify $(BENCH_ARGS) --top @TOP@ -f @FILES@ --seed 1 --threads $(ACTIVITY_THREADS) $(BENCH_MODELS)
