@@ -174,6 +174,60 @@ about three times either of them in 1.1. The pads draw from their own
 supplies and are not in these figures (sign-off puts 28.3 mW in the pads
 during the flood).
 
+Release 2.1 adds a 140 MHz grade of the same chip (Neva-FEP specification,
+section Release 2.1). A 1.x board's supplies were sized for the 115 MHz
+grade. The fast grade draws more IOVDD current than a 1.x chip in the
+flood, because the forwarded clocks and the event data toggle at a rate set
+by the core clock into the board's 10 pF on each pad, and more core current
+in BIST. These notes make no claim that a 1.x board can supply the fast
+grade. Each supply's power and current at the fast corner (VDD 1.32 V,
+IOVDD 3.6 V) is given below. These are figures of the 2.0 layout, which
+the 2.1 layout will replace (run record Power of release 2.1, section Power
+by supply).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Core ``VDD``
+     - Pad ``IOVDD``
+     - Source
+   * - flood, 115 MHz
+     - 19.7 mW, 14.9 mA
+     - 28.2 mW, 7.8 mA
+     - sign-off
+   * - flood, 140 MHz
+     - 22.9 mW, 17.3 mA
+     - 33.6 mW, 9.3 mA
+     - sign-off
+   * - memory BIST, 115 MHz
+     - 98.8 mW, 74.8 mA
+     - 13.9 mW, 3.9 mA
+     - netlist simulation
+   * - memory BIST, 140 MHz
+     - 120.1 mW, 91.0 mA
+     - 17.0 mW, 4.7 mA
+     - netlist simulation
+
+The pads' switching on the board's loads is drawn from IOVDD, and their
+internal power was split between the supplies by the kit's Liberty, which
+puts 99.7% of an output pad's on IOVDD and all of an input pad's on VDD.
+Sign-off measures the flood only, so the BIST rows come from the netlist
+simulation of the power-grid check. In BIST the forwarded clocks
+``evt_clk`` and ``ccd_clk`` keep running, and they draw nearly all of the
+IOVDD power. A board should allow for two further margins. Charged at their
+full energy, the SRAMs add about 1.8 mW at 115 MHz and 2.0 mW at 140 MHz to
+the flood's VDD. The same simulation also gives the flood's pads about 9%
+more than sign-off does (36.6 against 33.6 mW of IOVDD at 140 MHz), because
+it counts the bond pads' own capacitance on top of the 10 pF.
+
+Against release 1.1, which drew 28.3 mW in its pads in the flood and
+110.2 mW in the core in BIST (about 116.5 mW with the SRAM bus pins
+counted), the 140 MHz grade draws 19% more IOVDD current in the flood and
+91.0 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
+1.25 times the 140 MHz BIST power, with a drop of 0.75% and at most 31.4%
+of the DC limit in any supply wire or via.
+
 Power-up and reset
 ------------------
 
@@ -553,9 +607,13 @@ Known limits
   glitch power is left out. Above the clock gates the clock pins take the
   clock definitions' activity, and below them the simulated one, which the
   check requires of every pin there. The check's SRAM power in the flood
-  of 1.1 (2.0 mW) is far above sign-off's macro power (0.24 mW), for a
-  reason not yet examined, and only its clock network is compared with
-  sign-off's.
+  (2.1 mW at 115 MHz) is far above sign-off's macro power (0.24 mW),
+  because sign-off weighs each access as if the SRAM enables were
+  independent (run record Power of release 2.0, section SRAM power against
+  sign-off). Only the check's clock network is compared with sign-off's.
+- The split of the pads' internal power between VDD and IOVDD is read from
+  the Liberty at one slew and load, and the BIST supply figures rest on the
+  project's own simulation. Neither was measured on a board.
 - The timing views model function mode only, with the board's driver and
   load from the constraints. The model writer leaves out path exceptions
   given with ``-through`` or ``-to``, so the views can be tighter than the

@@ -10,22 +10,42 @@ of the same run. Every instance power is multiplied by 1.25 before the
 analysis, so the voltages and currents are those at 1.25 times each
 workload's power. Each rail may then drop 2% of 1.32 V, and each supply
 wire and via may carry 70% of the technology LEF's ``DCCURRENTDENSITY
-AVERAGE`` (mA per um of width for wires, mA per cut for vias). The peak is
-the flood, or scan shift where it draws more. BIST is reported beside them
-and held to the same limits.
+AVERAGE`` (mA per um of width for wires, mA per cut for vias). Every
+workload is held to these limits, and the check names the one that draws
+the most as the peak.
+
+The check runs at each speed grade, 140 MHz first and then 115 MHz, in
+``build/power/140`` and ``build/power/115``. The flood and BIST run clk at
+the period of the grade's design file (``design_140.json`` or
+``design.json``), and scan shift runs at the 25 MHz of the shift
+constraints in both.
 
 .. code-block:: sh
 
-   make check-power-grid                          # layout in build/layout
+   make check-power-grid                          # layout in build/layout, both grades
+   make check-power-grid POWER_GRADES=140         # the fast grade alone
    make check-power-grid LAYOUT_DIR=build/other   # any routed layout
 
-The target never starts the layout flow. It checks that the layout's files
-are there, starts the three simulations when they are missing or older than
-the netlist, and then runs the grid analysis of the three workloads side by
-side. The simulations take about 70 s on four threads and the whole check
-about 3.5 minutes. It ends with a ``run:`` line naming the commit and the
-checksum of ``final.def``. The commands that run the simulator are kept
-with the other tool rules.
+The target never starts the layout flow. For each grade it checks that the
+layout's files are there, starts the three simulations when they are
+missing or older than the netlist or the grade's design file, and then runs
+the grid analysis of the three workloads side by side. The simulations of a
+grade take under 40 s on one thread each, side by side, and the whole check
+about 3.5 minutes a grade. Each grade ends with a ``run:`` line naming the
+grade, the commit and the checksum of ``final.def``. The commands that run
+the simulator are kept with the other tool rules.
+
+Nothing may fall back to the 115 MHz period. ``scripts/activity_run.py``
+measures the period of clk in each activity file from its toggle count and
+fails unless it is within 0.5% of the grade's (of the shift constraints' for
+scan shift), since a period given elsewhere on the simulator's command line
+would win over the grade's. The analysis then fails unless its
+constraints, which take ``CORE_PERIOD_NS`` from the grade, run clk at the
+simulated period. The flood compares its clock network only with a sign-off
+run of the same ``final.def`` and design file (``SIGNOFF_POWER_DIR_115``,
+``SIGNOFF_POWER_DIR_140``), and a grade's folder must be named by the clock
+of its design file in MHz. Each of these was seen to fail (run record Power
+of release 2.1, section Checks of the checks).
 
 How the activity is measured
 ----------------------------
@@ -43,7 +63,7 @@ The simulator writes a SAIF file over a window that each workload defines:
      - Window
    * - flood
      - main testbench, ``+test=workload``
-     - 115 MHz
+     - the grade's
      - ``flood_start_ns`` to ``flood_end_ns`` as the run prints them
    * - scan shift
      - ``tests/activity/scan_activity_tb.sv``, test mode, ``scan_en`` high
@@ -51,7 +71,7 @@ The simulator writes a SAIF file over a window that each workload defines:
      - the second pass of the longest chain, after one pass has filled every chain
    * - memory BIST
      - main testbench, ``+test=bist +seed=1``
-     - 115 MHz
+     - the grade's
      - the first span in which any SRAM has ``BIST_EN`` high, one whole March C- pass of all 13
 
 The bench prints its flood window only at the end of the run, so the flood
@@ -103,8 +123,18 @@ not reach, such as clock nets on which the constraints define no clock) is
 taken off that instance's power. The density
 script then checks that the solver's total equals what it was given.
 
+The pad cells' power is taken in the same session, with the simulated
+activity and the board's loads of the constraints, and written to
+``pads.tsv`` in the format of sign-off's ``instances.tsv``. It stays out of
+the grid model and goes into the table by supply (``make
+power-supplies``).
+
 Results
 -------
+
+The tables below are of the 1.0 layout at 115 MHz. The 2.0 layout's
+figures are in the run record Power of release 2.0, and those of both
+grades in the run record Power of release 2.1.
 
 Run for every table below: commit 3105be1 with the changes of this record
 in the tree, layout ``build/layout/final.def`` with sha256 19173c639471aa20

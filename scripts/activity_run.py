@@ -13,12 +13,17 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 8
+# The bench's 1 ps precision rounds the half period (4.34775 to 4.348 ns at
+# 115 MHz), so the simulated clock may sit a little off the grade's.
+PERIOD_TOLERANCE = 0.005
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--workload", required=True, choices=("flood", "shift", "bist"))
 parser.add_argument("--netlist", default="build/layout/final.v")
 parser.add_argument("--chains", default="build/layout/scan_chains.txt")
 parser.add_argument("--out", default="build/power/activity")
+parser.add_argument("--design", default="design.json",
+                    help="design file of the speed grade, whose core clock the flood and BIST runs take")
 parser.add_argument("--dump", required=True,
                     help="simulator options that write the activity, with @FILE@ and @FROM@ (in ticks)")
 parser.add_argument("--tick-fs", type=float, required=True, help="simulator time step in fs")
@@ -32,7 +37,12 @@ if not simulator:
 netlist = Path(args.netlist).resolve()
 if not netlist.is_file():
     sys.exit(f"activity_run: no netlist {netlist}")
-design = json.loads((ROOT / "design.json").read_text())
+design_file = (ROOT / args.design).resolve()
+if not design_file.is_file():
+    sys.exit(f"activity_run: no design file {design_file}")
+design = json.loads(design_file.read_text())
+if design["clocks"][0]["port"] != "clk":
+    sys.exit(f"activity_run: the first clock of {design_file} is not clk")
 out = Path(args.out).resolve() / args.workload
 out.mkdir(parents=True, exist_ok=True)
 monitor = ROOT / "tests/activity/sram_access.sv"
@@ -81,6 +91,19 @@ def saif_totals(saif, window, scope):
         sys.exit(f"activity_run: no instance {scope} in {saif}")
     toggles = [int(value) for value in re.findall(r"\(TC (\d+)\)", inside[1])]
     return len(toggles), sum(toggles)
+
+
+def clock_period(saif, top):
+    """Mean period of the bench's clk over the file, from its toggle count"""
+    text = saif.read_text()
+    unit = re.search(r"\(TIMESCALE\s+([0-9.]+)\s*(fs|ps|ns)\)", text)
+    scale = float(unit.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[unit.group(2)]
+    section = text.split(f"(INSTANCE {top}\n", 1)[-1].split("(INSTANCE", 1)[0]
+    match = re.search(r"^\(clk \(T0 (\d+)\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)\)", section, re.M)
+    if not match or int(match.group(3)) == 0:
+        sys.exit(f"activity_run: no toggling clk in {top} of {saif}")
+    span = (int(match.group(1)) + int(match.group(2))) * scale
+    return 2 * span / int(match.group(3))
 
 
 def sram_counts(text, scope_prefix):
@@ -186,6 +209,7 @@ if args.workload in ("flood", "bist"):
             sys.exit("activity_run: no SRAM took BIST_EN in the BIST run")
         window = (float(match.group(1)), float(match.group(2)))
     text, saif = run("window", top, bench, plusargs, window, stop=True)
+    expected_period = design["clocks"][0]["period_ns"]
     runs = {"window": (text, saif, plusargs)}
 else:
     # Shift at the tester clock, a random fill and the 0011 flush; the one that
@@ -196,6 +220,7 @@ else:
     period = float(re.search(r"^set shift_period ([0-9.]+)", sdc, re.M).group(1))
     longest = max(lengths)
     window = ((longest + 4) * period, (2 * longest + 4) * period)
+    expected_period = period
     files = [netlist, ROOT / "tests/activity/scan_activity_tb.sv", monitor]
     runs = {}
     for pattern in ("random", "flush"):
@@ -213,6 +238,15 @@ text, saif, plusargs = runs[chosen]
 for name, (nets, toggles) in totals.items():
     print(f"activity_run: {args.workload} {name}: {nets} nets, {toggles} toggles in "
           f"{window[0]:.1f} to {window[1]:.1f} ns{' (kept)' if name == chosen else ''}")
+
+# A period given elsewhere on the command line wins over the grade's, so the
+# clock is measured in the file rather than trusted.
+simulated_period = clock_period(saif, top)
+print(f"activity_run: {args.workload} clk {simulated_period:.4f} ns in the simulation, "
+      f"{expected_period} ns expected ({design_file.name if args.workload != 'shift' else 'shift.sdc'})")
+if abs(simulated_period - expected_period) > PERIOD_TOLERANCE * expected_period:
+    sys.exit(f"activity_run: the {args.workload} run clocked clk at {simulated_period:.4f} ns, "
+             f"not at {expected_period} ns")
 
 shutil.copyfile(saif, out / "nets.saif")
 pins, found = pin_saif(saif, netlist, scope, out / "activity.saif")
@@ -240,6 +274,9 @@ record = {
     "top": top,
     "scope": scope,
     "plusargs": plusargs,
+    "design": str(design_file.relative_to(ROOT)) if design_file.is_relative_to(ROOT) else str(design_file),
+    "period_ns": expected_period,
+    "clk_period_ns": round(simulated_period, 5),
     "from_ns": window[0],
     "to_ns": window[1],
     "nets": totals[chosen][0],

@@ -14,6 +14,8 @@ set sram_file [setting SRAM_POWER ""]
 set spef_file [setting SPEF_FILE $layout_dir/final_fast.spef]
 set annotated_min_pct [setting ANNOTATED_MIN_PCT 95]
 set signoff_dir [setting SIGNOFF_POWER_DIR ""]
+set design_file [setting DESIGN_FILE $root/design.json]
+set period_tolerance_pct 0.5
 
 # Every figure comes from a netlist simulation of the workload, so a missing
 # activity or SRAM table stops the check rather than falling back to a guess.
@@ -58,6 +60,31 @@ if {[catch {read_spef $spef_file} message]} {
 }
 set clock_period [get_property [get_clocks clk] period]
 set clock_mhz [expr {1000.0 / $clock_period}]
+
+# The clock definitions set the activity of the trees above the gates, so the
+# constraints must run clk at the period that the simulation ran it at.
+package require json
+set record_file [file join [file dirname $activity_file] activity.json]
+if {![file isfile $record_file]} {
+    puts "power_grid_check: no $record_file beside the activity"
+    exit 1
+}
+set channel [open $record_file]
+set record [json::json2dict [read $channel]]
+close $channel
+if {![dict exists $record clk_period_ns]} {
+    puts "power_grid_check: $record_file gives no simulated clk period, so the activity predates the period check"
+    exit 1
+}
+set simulated_period [dict get $record clk_period_ns]
+set period_off_pct [expr {100.0 * abs($clock_period - $simulated_period) / $simulated_period}]
+puts [format "period %s: clk %.4f ns in the simulation (%s), %.4f ns in the constraints" $workload \
+    $simulated_period [dict get $record design] $clock_period]
+if {$period_off_pct > $period_tolerance_pct} {
+    puts [format "power_grid_check: the constraints run clk at %.4f ns, the simulation at %.4f ns" \
+        $clock_period $simulated_period]
+    exit 1
+}
 
 # signal activity from the simulation
 if {[catch {read_saif -scope $activity_scope $activity_file} message]} {
@@ -183,6 +210,23 @@ foreach inst [get_cells *] {
 set total_power [expr {$cell_power + $sram_power}]
 report_power > $out_dir/power.rpt
 
+# Pad cells, with the board's loads of the constraints. They stay out of the
+# grid model, and go to the table of power by supply.
+set channel [open $out_dir/pads.tsv w]
+puts $channel "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set pad_power 0.0
+set pad_count 0
+foreach inst [get_cells *] {
+    if {![string match PAD* [[[sta::sta_to_db_inst $inst] getMaster] getType]]} continue
+    if {[$inst liberty_cell] eq "NULL"} continue
+    set powers [sta::instance_power $inst $scene]
+    puts $channel [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}$powers] \t]
+    set pad_power [expr {$pad_power + [lindex $powers 3]}]
+    incr pad_count
+}
+close $channel
+puts [format "pads %s: %.2f mW in %d pad cells, beside the core" $workload [expr {1e3 * $pad_power}] $pad_count]
+
 # Clock network as sign-off groups it: every core cell with a clock on an output,
 # the pads left out. Each cell's power holds the switching of the net it drives.
 array set clock_part {above 0.0 gates 0.0 below 0.0}
@@ -238,6 +282,12 @@ if {$workload ne "flood"} {
         puts "power_grid_check: sign-off's run in [file dirname $signoff_dir] was not of $def_file"
         exit 1
     }
+    # Both grades' design files differ in the core period alone, so this ties the run to the grade.
+    set design_sha [lindex [exec sha256sum $design_file] 0]
+    if {$design_sha ni [dict values $inputs]} {
+        puts "power_grid_check: sign-off's run in [file dirname $signoff_dir] was not of [file tail $design_file]"
+        exit 1
+    }
     set channel [open $signoff_dir/clocks.log]
     array set signoff_clocked {}
     while {[gets $channel line] >= 0} {
@@ -277,6 +327,8 @@ puts $channel [join [list $workload [format %.3f [expr {1e3 * $cell_power}]] [fo
     [format %.2f $annotated_pct]] \t]
 puts $channel "clock_network_mw\t[format %.3f [expr {1e3 * $clock_network}]]"
 if {$signoff_clock ne ""} { puts $channel "signoff_clock_mw\t[format %.3f [expr {1e3 * $signoff_clock}]]" }
+puts $channel "pads_mw\t[format %.3f [expr {1e3 * $pad_power}]]"
+puts $channel "clk_period_ns\t[format %.4f $clock_period]"
 close $channel
 
 # The grid solver adds the timing view's own power to the power it is given,
