@@ -91,8 +91,7 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # ---- sign-off ----
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
-# failed. `signoff` signs off release 1.1; `signoff-1.0` runs the 1.0
-# configuration on its own layout.
+# failed. `signoff` signs off the layout at both speed grades.
 OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final check-pins
 
 # The final netlist's flush, with one capture through the clock gates, and a
@@ -102,8 +101,10 @@ scan-sim-final:
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(SCAN_FINAL_DIR) SCAN_FLAGS=$(SCAN_FLAGS) SCAN_FAULT=SCE
 
 # SIGNOFF_FLAGS takes --record or --release for a run of record, one at a
-# time: a release run compares its figures with the recorded ones.
-SIGNOFF_FLAGS  ?=
+# time: a release run compares its figures with the recorded ones. Both speed
+# grades sign off the one layout, one run after the other.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS ?= $(SIGNOFF_CONFIG) $(GRADE_140_CONFIG)
 
 .PHONY: signoff-run
 signoff: gds views
@@ -111,7 +112,7 @@ signoff: gds views
 
 signoff-run:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
