@@ -61,6 +61,29 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def
 check-clocks:
 	LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 openroad -no_splash -threads 2 -exit scripts/clock_report.tcl
 
+# A copy of the routed chip with one macro's A_BIST_CLK moved to a nearby
+# leaf of the register tree. Its clock report, in function mode, must fail on
+# that port and on nothing that the chip's own report passes. Both reports
+# run side by side on one thread each.
+CLOCK_FAULT_DIR   ?= $(BUILD)/clock_report_fault
+CLOCK_FAULT_MACRO ?= u_core.g_bias[1].u_bias.u_ram.u_ram
+clock_fault_report = LAYOUT_DIR=$(1) REPORT_FILE=$(CLOCK_FAULT_DIR)/$(2).txt CLOCK_MODES=func THREADS=1 \
+  openroad -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/$(2).log 2>&1
+
+.PHONY: check-clocks-fault
+check-clocks-fault:
+	rm -rf $(CLOCK_FAULT_DIR)
+	mkdir -p $(CLOCK_FAULT_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) FAULT_DIR=$(CLOCK_FAULT_DIR)/layout FAULT_MACRO='$(CLOCK_FAULT_MACRO)' THREADS=2 \
+	  openroad -no_splash -threads 2 -exit tests/clock_report/move_bist_clock.tcl > $(CLOCK_FAULT_DIR)/move.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_FAULT_DIR)/move.log; exit 1; }
+	@grep '^move_bist_clock:' $(CLOCK_FAULT_DIR)/move.log
+	@$(call clock_fault_report,$(LAYOUT_DIR),chip) & chip=$$!; \
+	$(call clock_fault_report,$(CLOCK_FAULT_DIR)/layout,copy); copy=$$?; \
+	wait $$chip; chip=$$?; \
+	tclsh tests/clock_report/compare_failures.tcl $(CLOCK_FAULT_DIR)/chip.txt $$chip \
+	  $(CLOCK_FAULT_DIR)/copy.txt $$copy '$(CLOCK_FAULT_MACRO) A'
+
 check-utilization:
 	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 openroad -no_splash -threads 2 -exit scripts/utilization.tcl \
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
@@ -92,7 +115,7 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
 # failed. `signoff` signs off the layout at both speed grades.
-OWN_CHECKS := check-tm2 check-power-grid check-clocks check-utilization check-reset scan-sim-final check-pins
+OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-utilization check-reset scan-sim-final check-pins
 
 # The final netlist's flush, with one capture through the clock gates, and a
 # copy with one closed gate's test enable tied high, which must fail.

@@ -409,6 +409,31 @@ each clock of the routed chip: buffers, gates, levels, wire length,
 capacitance, its C V\ :sup:`2` f power, and insertion and skew at the
 slow and fast corners.
 
+Every macro port has a functional and a BIST clock pin, and both take
+``clk``. The kit's Liberty times read data from the functional pin alone
+and gives ``A_BIST_EN`` no arc, so a BIST clock pin on a later branch of
+the tree makes BIST reads late while timing reports them met. Release 2.1
+clocks the macros early by useful skew, and both pins of a port must then
+take the same offset. The clock report therefore lists the 14 macro ports
+(port A of the 12 single-port macros, ports A and B of the FIFO) with the
+rising arrival at both clock pins in function mode at the slow and fast
+corners, and fails a port whose two pins are more than 20 ps apart at
+either corner, or whose clock pin is missing, unconnected or without an
+arrival of ``clk``. Beside them it gives the built offset, the mean arrival
+at the ``dout`` registers that capture the port's read data minus the
+arrival at the functional pin. Port A of the FIFO only writes, so we take
+the registers that launch its inputs instead. The planned offsets of the
+flow settings (``sram_clock_offset``, keyed by ``fifo``, ``bias`` and
+``line``) are printed next to the built ones.
+
+In 2.0 the two pins of 11 of the 14 ports are on different leaves, and 13
+ports stay within 2 ps. The pins of
+``u_core.g_lane[0].u_lane.g_channel[1].u_lb.u_ram`` are 50.0 ps apart at
+the slow corner and 18.9 ps at the fast one, so the 2.0 layout fails the
+rule. Its built offsets are 0.010 to 0.059 ns at the slow corner, which is
+what placing the ``dout`` registers next to the macros gives without useful
+skew.
+
 SRAM clock offsets
 ------------------
 

@@ -795,10 +795,14 @@ Checks beside the bench
        slow and fast corners. It fails on a clock that is not propagated or
        has registers off its tree, and on a port register farther from the
        clock's mean arrival than the larger of 3% of the period and
-       0.5 ns.
-     - not seen to fail: a copy of the 2.0 ``final.def`` with the clock pin
-       of one register (``u_regs.event_count[13]``) cut still passed,
-       because the check does not look for a register with no clock
+       0.5 ns. It also fails on a macro port whose functional and BIST
+       clock pins are more than 20 ps apart at either corner, or whose
+       clock pin is missing, unconnected or without an arrival (Neva-FEP
+       floorplan, section Clock trees).
+     - a copy of the chip with one macro's BIST clock pin moved to another
+       leaf (``make check-clocks-fault``, below); not seen to fail on a
+       register with no clock, since a copy of the 2.0 ``final.def`` with
+       the clock pin of ``u_regs.event_count[13]`` cut still passed
    * - ``make check-antenna-strict``
      - The kit's antenna deck made stricter at run time by
        ``scripts/antenna_strict.py`` (four edits, each of which must match
@@ -818,6 +822,19 @@ already simulated, no figure moved, and the check's clock network read
 4.0% above sign-off's (run record Power of release 1.1 by group, unit and
 enable bank). Its result on the 2.0 layout, where far more of the clock
 lies below the gates, is in the run record Power of release 2.0.
+
+``make check-clocks-fault`` moves ``A_BIST_CLK`` of
+``u_core.g_bias[1].u_bias.u_ram.u_ram`` to the leaf of the register tree
+within 250 um whose registers are clocked farthest from its ``A_CLK``,
+estimates the parasitics of the two nets whose pins changed, keeps the
+extraction of all others, and passes only when the copy's report fails on
+that port and on nothing the chip's own report passes. On the 2.0 layout
+the pins of the copy are 77.0 ps apart at the slow corner and 41.1 ps at
+the fast one. On the 2.1 layout the moved pin is left on the late branch:
+its new leaf clocks the registers at 2.341 ns against 1.693 ns at the
+macro's ``A_CLK``, and the copy's pins are 675.8 ps apart at the slow
+corner and 265.7 ps at the fast one, while the chip's own report has no
+failure. The target is one of the own checks of every sign-off run.
 
 Figures
 -------

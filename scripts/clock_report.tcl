@@ -1,5 +1,5 @@
 # Clock insertion, skew and slew of the routed chip by mode and corner, and
-# the clock networks and reset trees of function mode (openroad -exit)
+# the clock networks, reset trees and SRAM clock pins of function mode (openroad -exit)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 set def_file [setting DEF_FILE $layout_dir/final.def]
@@ -14,8 +14,19 @@ set clock_names {clk adc_clk spi_sck evt_clk ccd_clk}
 set port_fraction 0.03
 set port_floor 0.5
 
+# The kit's Liberty times read data from the functional clock pin alone, so a
+# BIST clock pin that arrives later than its functional pin makes BIST reads
+# late while timing reports them met. Both pins of a port must stay within
+# 20 ps of each other at both corners.
+set sram_pin_limit 0.020
+set sram_macros 13
+
 proc sum {values} { tcl::mathop::+ 0.0 {*}$values }
 proc known {object} { expr {$object ne "" && $object ne "NULL"} }
+proc figure {value pattern} {
+    if {$value eq "-"} { return - }
+    regsub {^-(0\.0*)$} [format $pattern $value] {\1}
+}
 
 # Cells and nets of a clock's network, from its source to the register and
 # macro clock pins, through every cell whose output carries the clock as the
@@ -105,6 +116,84 @@ proc routed_lengths {nets file} {
 proc register_clock_pins {pin} {
     if {[llength [get_ports -quiet [get_full_name $pin]]]} { return {} }
     get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"
+}
+
+# macro class by instance name, as the floorplan groups them
+proc sram_class {name} {
+    if {[regexp {u_fifo} $name]} { return fifo }
+    if {[regexp {g_bias} $name]} { return bias }
+    if {[regexp {u_lb} $name]} { return line }
+    return -
+}
+
+# net and rising arrival of one macro clock pin, or what is wrong with it
+proc sram_clock_pin {inst name} {
+    set pin [get_pins -quiet $inst/$name]
+    if {![llength $pin]} { return [list missing - -] }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![known $net]} { return [list unconnected - -] }
+    set net_name [get_full_name $net]
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction==output"]] &&
+        ![llength [get_ports -quiet -of_objects $net]]} {
+        return [list undriven $net_name -]
+    }
+    if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+        return [list "not on clk" $net_name -]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return [list "no arrival" $net_name -] }
+    return [list ok $net_name $arrival]
+}
+
+# Clock pins of the registers that capture a port's read data. A port that
+# only writes has none, so those that launch its inputs stand in.
+proc sram_port_registers {inst port} {
+    set pins {}
+    set read [get_pins -quiet $inst/${port}_DOUT*]
+    if {[llength $read]} {
+        foreach path [find_timing_paths -through $read -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set clock [get_property $path endpoint_clock]
+            if {![known $clock] || [get_name $clock] ne "clk"} continue
+            foreach pin [register_clock_pins [get_property $path endpoint]] { dict set pins [get_full_name $pin] $pin }
+        }
+    }
+    if {[dict size $pins]} { return [list capture [dict values $pins]] }
+
+    set inputs {}
+    foreach name {ADDR* DIN* MEN WEN REN} { lappend inputs {*}[get_pins -quiet $inst/${port}_$name] }
+    if {[llength $inputs]} {
+        foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+            set clock [get_property $path startpoint_clock]
+            if {![known $clock] || [get_name $clock] ne "clk"} continue
+            foreach pin [register_clock_pins [get_property $path startpoint]] { dict set pins [get_full_name $pin] $pin }
+        }
+    }
+    return [list launch [dict values $pins]]
+}
+
+# One row for each port of each macro: both clock pins and the registers
+proc sram_rows {mode corner} {
+    set rows {}
+    foreach inst [lsort [lmap cell [get_cells *] { get_full_name $cell }]] {
+        set master [get_property [get_cells $inst] ref_name]
+        if {$master ni $::sram_masters} continue
+        set ports A
+        if {[string match *_2P_* $master]} { set ports {A B} }
+        foreach port $ports {
+            set functional [sram_clock_pin $inst ${port}_CLK]
+            set bist [sram_clock_pin $inst ${port}_BIST_CLK]
+            lassign [sram_port_registers $inst $port] basis pins
+            set mean -
+            if {[llength $pins]} {
+                set mean [expr {[sum [lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+            }
+            lappend rows [list $mode $corner $inst sram $port [sram_class $inst] {*}$functional {*}$bist \
+                              $basis [llength $pins] $mean]
+        }
+    }
+    return $rows
 }
 
 # One session for one mode at one corner, so that pin arrivals belong to that corner alone
@@ -248,6 +337,7 @@ proc measure {mode corner sdc spef rows_file} {
         foreach row [reset_tree_rows] {
             lappend rows [list $mode $corner [lindex $row 0] reset {*}[lrange $row 1 end]]
         }
+        lappend rows {*}[sram_rows $mode $corner]
     }
 
     set stream [open $rows_file w]
@@ -291,11 +381,13 @@ foreach mode $modes {
 set skews {}
 set networks {}
 set resets {}
+set srams {}
 foreach row $rows {
     switch -- [lindex $row 3] {
         sta_skew { dict set skews [join [lrange $row 0 2] /] [lindex $row 4] }
         network { dict set networks [lindex $row 1]/[lindex $row 2] [lrange $row 4 end] }
         reset { dict set resets [lindex $row 1]/[lindex $row 2] [lrange $row 4 end] }
+        sram { dict set srams [list [lindex $row 2] [lindex $row 4]] [lindex $row 1] [lrange $row 5 end] }
     }
 }
 set lines {}
@@ -305,7 +397,7 @@ lappend lines [format "%-6s %-5s %-8s %8s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7
     "" "" "" ns "" "" ns ns ns ns ns ns ns ps]
 foreach row $rows {
     lassign $row mode corner name period propagated count unbuffered ports minimum maximum mean slew deviation limit
-    if {$period in {sta_skew network reset}} continue
+    if {$period in {sta_skew network reset sram}} continue
     set key $mode/$corner/$name
     if {$period eq "absent"} {
         lappend lines [format "%-6s %-5s %-8s %8s" $mode $corner $name "not in this mode"]
@@ -341,7 +433,7 @@ lappend lines "port: largest distance of a port register from the mean; limit: 3
 set arrivals {}
 foreach row $rows {
     lassign $row mode corner name period propagated count unbuffered ports minimum maximum mean
-    if {$mode eq "func" && $period ni {absent sta_skew network reset} && $count} {
+    if {$mode eq "func" && $period ni {absent sta_skew network reset sram} && $count} {
         dict set arrivals $corner/$name [list $mean $maximum [expr {$maximum - $minimum}]]
     }
 }
@@ -404,6 +496,78 @@ if {[dict size $resets]} {
     lappend lines "Buffers and levels between the synchronizer's output and the reset pins; first and last: the"
     lappend lines "rising arrival at the reset pins after that at the synchronizer's output, at the slow corner."
 }
+
+# functional and BIST clock pins of the macros, function mode
+if {[info exists sram_clock_offset]} { set planned_offsets $sram_clock_offset } else { set planned_offsets {} }
+lappend lines ""
+lappend lines [format "%-47s %-4s %-5s %-4s  %-30s  %-30s %7s %5s" "" "" "" "" \
+    "--------------- slow -----------" "--------------- fast -----------" "" ""]
+lappend lines [format "%-47s %-4s %-5s %-4s  %7s %7s %6s %7s  %7s %7s %6s %7s %7s %5s  %s" \
+    macro port class nets func bist diff offset func bist diff offset planned regs verdict]
+lappend lines [format "%-47s %-4s %-5s %-4s  %7s %7s %6s %7s  %7s %7s %6s %7s %7s %5s" \
+    "" "" "" "" ns ns ps ns ns ns ps ns ns ""]
+set instances {}
+dict for {key measured} $srams {
+    lassign $key inst port
+    dict set instances $inst 1
+    set problems {}
+    set columns {}
+    set class [lindex [dict values $measured] 0 0]
+    set nets -
+    set regs -
+    foreach corner {slow fast} {
+        if {![dict exists $measured $corner]} {
+            lappend problems "not measured at $corner"
+            lappend columns - - - -
+            continue
+        }
+        lassign [dict get $measured $corner] class functional_status functional_net functional \
+            bist_status bist_net bist basis count mean
+        set pin_problems {}
+        if {$functional_status ne "ok"} { lappend pin_problems "${port}_CLK $functional_status" }
+        if {$bist_status ne "ok"} { lappend pin_problems "${port}_BIST_CLK $bist_status" }
+        if {[llength $pin_problems]} { lappend problems "[join $pin_problems {, }] at $corner" }
+        if {$functional_net ne "-" && $bist_net ne "-"} {
+            set nets [expr {$functional_net eq $bist_net ? "one" : "two"}]
+        }
+        set diff -
+        if {$functional ne "-" && $bist ne "-"} {
+            set diff [expr {$bist - $functional}]
+            if {abs($diff) > $sram_pin_limit} {
+                lappend problems [format "functional and BIST clock %.1f ps apart at %s" [expr {1000 * abs($diff)}] $corner]
+            }
+        }
+        set offset -
+        if {!$count} {
+            lappend problems "no $basis registers at $corner"
+        } elseif {$functional ne "-"} {
+            set offset [expr {$mean - $functional}]
+        }
+        set regs [expr {$basis eq "launch" ? "$count*" : $count}]
+        if {$diff ne "-"} { set diff [expr {1000 * $diff}] }
+        lappend columns [figure $functional %.3f] [figure $bist %.3f] [figure $diff %.1f] [figure $offset %.3f]
+    }
+    set planned -
+    if {[dict exists $planned_offsets $class]} { set planned [figure [dict get $planned_offsets $class] %.3f] }
+    if {[llength $problems]} { lappend failures "sram $inst $port: [join $problems {, }]" }
+    lappend lines [format "%-47s %-4s %-5s %-4s  %7s %7s %6s %7s  %7s %7s %6s %7s %7s %5s  %s" \
+        $inst $port $class $nets {*}$columns $planned $regs \
+        [expr {[llength $problems] ? "FAIL [join $problems {, }]" : "pass"}]]
+}
+if {"func" ni $modes} {
+    lappend failures "sram: function mode not measured"
+} elseif {[dict size $instances] != $sram_macros} {
+    lappend failures "sram: found [dict size $instances] of $sram_macros macros"
+}
+lappend lines ""
+lappend lines "Function mode. func, bist: rising arrival at the port's functional and BIST clock pins from the"
+lappend lines [format "clock's source; diff: BIST minus functional, at most %.0f ps at either corner; nets: whether" \
+    [expr {1000 * $sram_pin_limit}]]
+lappend lines "both pins hang on one clock net. offset: mean arrival at the registers that capture the port's"
+lappend lines "read data minus arrival at its functional pin, so positive when the macro is clocked early; for"
+lappend lines "a port that only writes (regs marked *) the registers that launch its inputs stand in. planned:"
+lappend lines "sram_clock_offset of the flow settings for the macro's class."
+
 foreach failure $failures { lappend lines "FAIL $failure" }
 
 set stream [open $report_file w]
