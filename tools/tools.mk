@@ -174,29 +174,34 @@ equivalence: $(EQ_NETLIST)
 	  $(EQ_DIR)/in/stages/*.v
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 
-# ---- equivalence with release 1.1 ----
-# The RTL against the folded 1.1 RTL of reference/1.1, registers paired by
-# name, scan_en and test_mode held at 0, and each clock gate read as the
-# enable of its bank. The checker takes no word-level candidate, so each
-# release also goes in as flat generic gates from the first bit-level stage
-# of synthesis, and three jobs make the chain:
-#   release_1_1  1.1 reference against 1.1 gates
-#   release_2_0  reference of the RTL against its gates
-#   releases     1.1 gates against the gates of the RTL
+# ---- equivalence with earlier releases ----
+# The RTL against the RTL of an earlier release, which reference/RELEASE/rtl
+# holds, registers paired by name, scan_en and test_mode held at 0, and each
+# clock gate read as the enable of its bank. The checker takes no word-level
+# candidate, so each side also goes in as flat generic gates from the first
+# bit-level stage of synthesis, and three jobs make the chain:
+#   release_X_Y  reference of the release against its gates
+#   rtl          reference of the RTL against its gates
+#   releases     gates of the release against the gates of the RTL
 # The releases are compared gate against gate because the reference still
 # reads the low product bits of the lane multiplier in its word-level sum,
 # where the gates have dropped the read. Against a reference, a real
 # difference then ends without an answer (exit 2) instead of exit 1.
 # Every job must exit 0, and no answer fails like a difference.
-EQ_1_1_DIR    ?= $(BUILD)/eqcheck_1_1
-EQ_1_1_RTL    ?= $(RTL)
-EQ_1_1_WALL   ?= 120
-EQ_1_1_GOLDEN := $(sort $(wildcard reference/1.1/rtl/*.sv))
-EQ_1_1_JOBS   := release_1_1 release_2_0 releases
+#
+# `make equivalence-1.1` and `make equivalence-2.0` run the jobs on the RTL.
+# Each -fault twin runs them on a copy of the RTL with the deliberate bug of
+# its patch in tests/equivalence, and passes only when both sides still equal
+# their own references and the releases differ (exit 1).
+EQ_RELEASES     := 1.1 2.0
+EQ_FAULT_1.1    := tests/equivalence/overscan_gate_frame_update.patch
+EQ_FAULT_2.0    := tests/equivalence/overscan_round_log2_zero.patch
+EQ_RELEASE_WALL ?= 120
+release_name     = $(subst .,_,$(1))
 
 # Reference and gates of the sources $(2) in folder $(1), with the input pads
 # that job file $(3) holds made wires
-define equivalence_1_1_side
+define equivalence_side
 	mkdir -p $(1)
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
 	  --findings $(1)/findings.txt -o $(1)/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
@@ -205,11 +210,12 @@ define equivalence_1_1_side
 	python3 tools/eqcheck/hold_pads.py $(3) $(1)/ref.v $(1)/flat.gates.v
 endef
 
-# Job $(2) in folder $(1) with golden $(3), candidate $(4) and boxes $(5). The
-# checker's exit code is left in $(1)/$(2)/exit.
-define equivalence_1_1_job
+# Job $(2) in folder $(1) with golden $(3), candidate $(4) and boxes $(5), and
+# the job file of the folder above. The checker's exit code is left in
+# $(1)/$(2)/exit.
+define equivalence_job
 	mkdir -p $(1)/$(2)/in
-	cp $(1)/job.yaml $(1)/$(2)/job.yaml
+	cp $(1)/../job.yaml $(1)/$(2)/job.yaml
 	cp $(3) $(1)/$(2)/in/golden.v
 	cp $(4) $(1)/$(2)/in/candidate.v
 	cp $(5) $(1)/$(2)/in/boxes
@@ -218,40 +224,47 @@ define equivalence_1_1_job
 	  || { echo "no verdict"; tail -n 20 $(1)/$(2)/eqcheck.out; }
 endef
 
-# All three jobs in folder $(1), with the sources $(2) as the candidate
-define equivalence_1_1
+# All three jobs in folder $(1) against release $(2), with the sources $(3)
+# as the candidate
+define equivalence_release
 	rm -rf $(1)
 	mkdir -p $(1)
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_1_1_WALL)|' \
-	  -e 's|@LIBS@|$(shell echo $(EQ_LIBS) | sed 's/ /, /g')|' tools/eqcheck/release_1_1.yaml > $(1)/job.yaml
-	$(call equivalence_1_1_side,$(1)/1.1,$(EQ_1_1_GOLDEN),$(1)/job.yaml)
-	$(call equivalence_1_1_side,$(1)/2.0,$(2),$(1)/job.yaml)
-	$(call equivalence_1_1_job,$(1),release_1_1,$(1)/1.1/ref.v,$(1)/1.1/flat.gates.v,$(1)/1.1/ref.v.boxes)
-	$(call equivalence_1_1_job,$(1),release_2_0,$(1)/2.0/ref.v,$(1)/2.0/flat.gates.v,$(1)/2.0/ref.v.boxes)
-	$(call equivalence_1_1_job,$(1),releases,$(1)/1.1/flat.gates.v,$(1)/2.0/flat.gates.v,$(1)/1.1/ref.v.boxes)
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_RELEASE_WALL)|' \
+	  -e 's|@LIBS@|$(shell echo $(EQ_LIBS) | sed 's/ /, /g')|' tools/eqcheck/release.yaml > $(1)/job.yaml
+	$(call equivalence_side,$(1)/$(2),$(sort $(wildcard reference/$(2)/rtl/*.sv)),$(1)/job.yaml)
+	$(call equivalence_side,$(1)/rtl,$(3),$(1)/job.yaml)
+	$(call equivalence_job,$(1)/jobs,release_$(call release_name,$(2)),$(1)/$(2)/ref.v,$(1)/$(2)/flat.gates.v,$(1)/$(2)/ref.v.boxes)
+	$(call equivalence_job,$(1)/jobs,rtl,$(1)/rtl/ref.v,$(1)/rtl/flat.gates.v,$(1)/rtl/ref.v.boxes)
+	$(call equivalence_job,$(1)/jobs,releases,$(1)/$(2)/flat.gates.v,$(1)/rtl/flat.gates.v,$(1)/$(2)/ref.v.boxes)
 endef
 
-.PHONY: equivalence-1.1 equivalence-1.1-fault
-equivalence-1.1:
-	$(call equivalence_1_1,$(EQ_1_1_DIR),$(EQ_1_1_RTL))
-	@for job in $(EQ_1_1_JOBS); do test "$$(cat $(EQ_1_1_DIR)/$$job/exit)" = 0 || exit 1; done
+# Exit code of job $(2) of the run in folder $(1)
+equivalence_exit = $$(cat $(1)/jobs/$(2)/exit 2>/dev/null || echo none)
 
-# The same jobs on a copy of the RTL with the deliberate bug of
-# tests/equivalence. Each copy must still equal its own reference, and the
-# releases must differ (exit 1).
-EQ_1_1_FAULT_DIR ?= $(BUILD)/eqcheck_1_1_fault
+# Both targets of release $(1), whose name is $(2) in folders and jobs
+define equivalence_targets
+.PHONY: equivalence-$(1) equivalence-$(1)-fault
+equivalence-$(1):
+	@test -n "$(wildcard reference/$(1)/rtl/*.sv)" || { echo "reference/$(1)/rtl holds no RTL"; exit 1; }
+	$$(call equivalence_release,$(BUILD)/eqcheck_$(2),$(1),$(RTL))
+	@for job in release_$(2) rtl releases; do \
+	  test "$$(call equivalence_exit,$(BUILD)/eqcheck_$(2),$$$$job)" = 0 || exit 1; done
 
-equivalence-1.1-fault:
-	rm -rf $(EQ_1_1_FAULT_DIR)
-	mkdir -p $(EQ_1_1_FAULT_DIR)
-	cp -r rtl $(EQ_1_1_FAULT_DIR)/rtl
-	patch -d $(EQ_1_1_FAULT_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < tests/equivalence/overscan_gate_frame_update.patch
-	$(call equivalence_1_1,$(EQ_1_1_FAULT_DIR)/jobs,$(patsubst rtl/%,$(EQ_1_1_FAULT_DIR)/rtl/%,$(RTL)))
-	@test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/release_1_1/exit)" = 0 \
-	  && test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/release_2_0/exit)" = 0 \
-	  && test "$$(cat $(EQ_1_1_FAULT_DIR)/jobs/releases/exit)" = 1 \
+equivalence-$(1)-fault:
+	@test -n "$(wildcard reference/$(1)/rtl/*.sv)" || { echo "reference/$(1)/rtl holds no RTL"; exit 1; }
+	rm -rf $(BUILD)/eqcheck_$(2)_fault
+	mkdir -p $(BUILD)/eqcheck_$(2)_fault
+	cp -r rtl $(BUILD)/eqcheck_$(2)_fault/rtl
+	patch -d $(BUILD)/eqcheck_$(2)_fault -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < $(EQ_FAULT_$(1))
+	$$(call equivalence_release,$(BUILD)/eqcheck_$(2)_fault/run,$(1),$(patsubst rtl/%,$(BUILD)/eqcheck_$(2)_fault/rtl/%,$(RTL)))
+	@test "$$(call equivalence_exit,$(BUILD)/eqcheck_$(2)_fault/run,release_$(2))" = 0 \
+	  && test "$$(call equivalence_exit,$(BUILD)/eqcheck_$(2)_fault/run,rtl)" = 0 \
+	  && test "$$(call equivalence_exit,$(BUILD)/eqcheck_$(2)_fault/run,releases)" = 1 \
 	  || { echo "the deliberate bug was not seen as a difference between the releases"; exit 1; }
+endef
+
+$(foreach release,$(EQ_RELEASES),$(eval $(call equivalence_targets,$(release),$(call release_name,$(release)))))
 
 # Netlist simulations for activity and the lane bench
 include tools/activity.mk tools/lane_bench.mk
