@@ -141,10 +141,10 @@ signoff-run:
 
 # ---- continuous integration ----
 # Function checks of both speed grades, the lane bench on the RTL,
-# equivalence of the RTL with release 1.1 and its fault run, the flow
-# through placement with the scan flush and gated capture of its netlist,
-# equivalence of the placed netlist, the early sign-off of its constraints
-# and the floorplan targets.
+# equivalence of the RTL with releases 1.1 and 2.0 and their fault runs,
+# the flow through placement with the scan flush and gated capture of its
+# netlist, equivalence of the placed netlist, the early sign-off of its
+# constraints and the floorplan targets.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The 140 MHz grade signs off the same layout: its design file is design.json
@@ -161,6 +161,7 @@ ci: check-design-140
 	signoff run $(GRADE_140_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)140_function
 	$(MAKE) lane-bench
 	$(MAKE) equivalence-1.1 equivalence-1.1-fault
+	$(MAKE) equivalence-2.0 equivalence-2.0-fault
 	$(MAKE) place check-floorplan
 	$(MAKE) scan-sim SCAN_FLAGS=$(SCAN_FLAGS) SCAN_FAULT=SCE
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_place.v

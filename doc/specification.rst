@@ -1035,8 +1035,17 @@ The testbench takes every length that depends on the core clock from the
 period (Neva-FEP verification plan, section Timing derived from the clock
 period), and at 8.6955 ns drives the pins exactly as the bench of 2.0 with
 the read index check added. The bench is the first part of 2.1 and holds
-for both grades. So far the RTL and the layout are those of 2.0, and the
-140 MHz grade is not signed off.
+for both grades.
+
+The RTL of 2.1 differs from 2.0 in the form of three lane expressions, so
+that less logic lies in their paths at 140 MHz. The overscan column is
+found from the column's offset from ``start`` and a mask of the window,
+the overscan sum selects after its adder, and the overscan mean is shifted
+before the rounding bit is added. Every register, its width and its
+next-state function stay as in 2.0, so no latency changes, and the
+equivalence run against 2.0 proves it (Neva-FEP verification plan,
+section Equivalence with release 2.0). So far the layout is that of 2.0,
+and the 140 MHz grade is not signed off.
 
 Release 2.0
 ~~~~~~~~~~~

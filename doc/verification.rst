@@ -730,12 +730,12 @@ synthesis, and three jobs make the chain:
    * - ``release_1_1``
      - 1.1 RTL reference
      - 1.1 generic gates
-   * - ``release_2_0``
-     - 2.0 RTL reference
-     - 2.0 generic gates
+   * - ``rtl``
+     - RTL reference
+     - generic gates of the RTL
    * - ``releases``
      - 1.1 generic gates
-     - 2.0 generic gates
+     - generic gates of the RTL
 
 The releases are compared gate against gate because the reference still
 reads the low product bits of the lane multiplier in its word-level sum,
@@ -758,6 +758,18 @@ back to the references. A fault in that translation that both jobs
 missed would reach the comparison unseen. Data gating would fail this
 run, because holding an operand register changes a paired register, and
 release 2.0 has none (Neva-FEP specification, section Clock gating).
+
+Equivalence with release 2.0
+----------------------------
+
+Release 2.1 rewrites three lane expressions for the 140 MHz grade and
+keeps every register, and ``make equivalence-2.0`` runs the same three jobs
+against the 2.0 RTL in ``reference/2.0/rtl``, which
+``scripts/reference_2_0.sh`` writes from commit d01d133. All three end
+equal, with 7,212 registers paired between the releases, in about 13 s.
+``make equivalence-2.0-fault`` runs them on a copy without the guard that
+keeps the rounding of the overscan mean off for ``log2_length`` = 0, and the
+releases differ in ``overscan_level``, as they must. CI runs both targets.
 
 Checks beside the bench
 -----------------------

@@ -139,9 +139,15 @@ module lane #(
     logic [1:0] pixel_frame;
     logic       center_allowed;
     logic       overscan_column;
-    logic [9:0] overscan_end;
+    logic [9:0] overscan_offset;
+    logic       overscan_reached;
+    logic [8:0] overscan_window;
 
-    assign overscan_end = {1'b0, overscan_start} + (10'd1 << overscan_log2);
+    // Overscan window tested on the column's offset from its start, so that no
+    // sum comes before the compare
+    assign overscan_offset  = {1'b0, mark_column} - {1'b0, overscan_start};
+    assign overscan_reached = !overscan_offset[9];
+    assign overscan_window  = 9'h1ff << overscan_log2;
 
     // Pixel mark clock, also for the bias columns and the finished banks
     logic pixel_clock;
@@ -166,8 +172,8 @@ module lane #(
             center_column   <= mark_column - 9'd1;
             center_row      <= mark_row - 10'd1;
             pixel_frame     <= mark_frame;
-            center_allowed  <= mark_row >= 10'd2 && mark_column >= 9'd2 && !(overscan_enable && mark_column >= overscan_start);
-            overscan_column <= overscan_enable && mark_column >= overscan_start && {1'b0, mark_column} < overscan_end;
+            center_allowed  <= mark_row >= 10'd2 && mark_column >= 9'd2 && !(overscan_enable && overscan_reached);
+            overscan_column <= overscan_enable && overscan_reached && (overscan_offset[8:0] & overscan_window) == 9'd0;
         end
     end
 
@@ -370,7 +376,8 @@ module lane #(
         logic [23:0] overscan_sum;
         logic [8:0]  overscan_seen;
         logic [16:0] overscan_level;
-        logic [23:0] overscan_half;
+        logic [16:0] overscan_shifted;
+        logic        overscan_round;
         logic [16:0] overscan_rounded;
         logic [47:0] west;
         logic [47:0] center;
@@ -457,9 +464,13 @@ module lane #(
             assign bank_bias[j] = bias_hold[0][16 * (LANE_INDEX % 2) +: 16];
         end
 
-        // Overscan mean of the previous row
-        assign overscan_half    = (24'd1 << overscan_log2) >> 1;
-        assign overscan_rounded = 17'($signed(overscan_sum + overscan_half) >>> overscan_log2);
+        // Overscan mean of the previous row, rounded half up: shifted first,
+        // then the bit below the cut added. The shift is at most 7 and only 17
+        // bits are kept, so the sign fill of the 24-bit sum never reaches them
+        // and a logical shift gives the same bits.
+        assign overscan_shifted = 17'(overscan_sum >> overscan_log2);
+        assign overscan_round   = overscan_log2 != 3'd0 && overscan_sum[overscan_log2 - 3'd1];
+        assign overscan_rounded = overscan_shifted + {16'd0, overscan_round};
 
         assign overscan_load = frame_update | row_update | (stage_channel_hit[j][5] & overscan_column);
 
@@ -478,7 +489,8 @@ module lane #(
                 overscan_sum  <= '0;
                 overscan_seen <= '0;
             end else begin
-                overscan_sum  <= overscan_sum + (correct_counts_valid ? {{7{difference[16]}}, difference} : 24'd0);
+                // The count check of the channel comes late, so it selects after the add
+                overscan_sum  <= correct_counts_valid ? overscan_sum + {{7{difference[16]}}, difference} : overscan_sum;
                 overscan_seen <= overscan_seen + 9'd1;
             end
         end

@@ -1,0 +1,17 @@
+// Generated from commit d01d133 by scripts/reference_2_0.sh, not to be edited
+// Latch-based clock gate, one kit cell
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GCLK (gated_clk),
+        .GATE (enable),
+        .CLK  (clk),
+        .SCE  (test_enable)
+    );
+
+endmodule
