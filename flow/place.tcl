@@ -19,6 +19,37 @@ if {$timing_driven} {
 
 source [file dirname [info script]]/reset_tree.tcl
 
+# Registers of one clock gate pulled within a radius of their median, so that
+# the gated branch stays short
+if {$register_group_radius > 0} {
+    set radius [ord::microns_to_dbu $register_group_radius]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+        set registers {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend registers [$iterm getInst]
+        }
+        if {[llength $registers] < 2} continue
+        set xs [lsort -integer [lmap register $registers { lindex [$register getLocation] 0 }]]
+        set ys [lsort -integer [lmap register $registers { lindex [$register getLocation] 1 }]]
+        set middle [expr {[llength $registers] / 2}]
+        set center_x [lindex $xs $middle]
+        set center_y [lindex $ys $middle]
+        foreach register $registers {
+            lassign [$register getLocation] x y
+            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+            if {$distance <= $radius} continue
+            set scale [expr {double($radius) / $distance}]
+            $register setLocation [expr {round($center_x + ($x - $center_x) * $scale)}] \
+                [expr {round($center_y + ($y - $center_y) * $scale)}]
+            incr moved
+        }
+    }
+    puts "register groups: $moved registers pulled within $register_group_radius um of their gate's median"
+}
+
 # Clock gates to the centres of their registers. Placement left them about
 # 220 um from there (median, 370 um at most), each with a long first wire in
 # the branch of the tree behind it. Legalizing moves most of them a few um.

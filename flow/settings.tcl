@@ -126,6 +126,11 @@ set place_density 0.60
 set timing_driven [setting TIMING_DRIVEN 1]
 set setup_slack_margin 0.0
 set scan_chains 8
+# Radius, um, within which placement pulls the registers of each clock gate
+# after global placement; 0 is off. At 150 um the 2.1 tree had 12% less wire
+# and 11% fewer buffers, but the flood drew no less power and setup lost
+# 0.07 ns, so it stays off (run record Layout of release 2.1).
+set register_group_radius [setting REGISTER_GROUP_RADIUS 0]
 set scan_band 120
 
 # reset trees: the outputs of the reset synchronizers and the pipeline reset
