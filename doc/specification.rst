@@ -223,28 +223,39 @@ Clocks
 
    * - Clock
      - Source
-     - func, bist
+     - func, bist at 115 MHz
+     - func, bist at 140 MHz
      - shift
    * - ``clk``
      - pad ``clk``, north
-     - 8.696 ns (115 MHz)
+     - 8.6955 ns
+     - 7.1427 ns
      - 40 ns (25 MHz)
    * - ``adc_clk``
      - pad ``adc_clk``, south, asynchronous
+     - 10 ns
      - 10 ns
      - clk through ``clock_mux``
    * - ``spi_sck``
      - pad ``spi_sck``, west, asynchronous
      - 100 ns
+     - 100 ns
      - clk through ``clock_mux``
    * - ``evt_clk``
      - clk / 2 in ``clock_divider``, forwarded on pad ``evt_clk``
      - 17.391 ns
+     - 14.2854 ns
      - clk through ``clock_mux``
    * - ``ccd_clk``
      - clk / 4 in ``clock_divider``, forwarded on pad ``ccd_clk``
-     - 34.783 ns
+     - 34.782 ns
+     - 28.5708 ns
      - clk through ``clock_mux``
+
+The two speed grades share one layout and one set of constraints, whose
+one variable is the core period (section Release 2.1). The limits are
+8.696 and 7.143 ns for ``clk``, 17.391 and 14.286 ns for ``evt_clk`` and
+34.783 and 28.572 ns for ``ccd_clk``.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock.
 Setup and hold are signed off at the slow corner (slow_1p08V_125C) and
