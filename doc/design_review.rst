@@ -20,8 +20,8 @@ those of release 1.1: every bench run passes in Verilator and in the
 four-state simulator, and the layout results are from the sign-off runs
 of 1.1 (run record Sign-off runs, section Release 1.1). Results of F1 to
 F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout,
-and those of G1 to G3 from the bench derived from the clock period on the
-same RTL and layout.
+and those of G1 to G3 from the 2.1 RTL and layout and its recorded
+sign-off runs at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -426,11 +426,22 @@ same RTL and layout.
        on the functional pin alone BIST reads would arrive 0.3 to 0.5 ns
        late at the read flops while timing and the zero-delay BIST
        simulation pass.
-     - Planned for 2.1: both clock pins of a macro port take the same
-       offset, and the project's clock report compares their arrivals and
-       fails above 20 ps at both corners.
-     - Open: the layout of 2.1 is not built yet. The RTL and layout in
-       this repository are those of 2.0.
+     - Both clock pins of every macro port, and both ports of the FIFO,
+       hang on one buffer of the macro's own branch, which clocks it early
+       by its class's offset (Neva-FEP floorplan, section SRAM clock
+       offsets). The project's clock report compares the functional and
+       BIST arrivals of every port at the slow and fast corners and fails
+       above 20 ps.
+     - Clock report of the 2.1 layout: all 14 ports 0.0 ps apart at both
+       corners (at most 0.1 ps), offsets 0.537 to 0.743 ns at the slow
+       corner. ``make check-clocks-fault``, with the ``A_BIST_CLK`` of
+       ``u_core.g_bias[1].u_bias.u_ram.u_ram`` left on a leaf of the
+       register tree, fails that port alone at 681.0 ps (slow) and
+       274.0 ps (fast). Sign-off's ``bist`` mode times ``mbist`` into the
+       BIST pins against the early clock: +1.112 ns setup at 140 MHz.
+       BIST and ``bist_faults`` pass on the final netlist at both grades
+       (``gatesim`` of ``neva_fep2`` and ``neva_fep140``, run record
+       Sign-off runs, section Release 2.1, recorded runs).
    * - G2
      - medium
      - At a core period of 7.1429 ns four periods exceed the ``ccd_clk``
@@ -442,8 +453,9 @@ same RTL and layout.
      - ``design_140.json`` at 7.1427 ns (``make check-design-140``, in
        CI); the bench at 7.1427 ns: all 12 runs pass, 6.2501 Mpixel/s
        (224 periods in 6,399.86 ns), 48.00 clk a packet; sign-off's
-       ``sdc`` check of ``neva_fep140`` on the 2.0 layout passes. Its
-       ``goals`` check has not run yet.
+       ``sdc`` and ``goals`` checks of ``neva_fep140`` pass on the 2.1
+       layout (6.2501 Mpixel/s, run record Sign-off runs, section Release
+       2.1, recorded runs).
    * - G3
      - medium
      - The flood power goal of 63.8 mW was justified by a 1.x board's
@@ -452,7 +464,10 @@ same RTL and layout.
        draws about a fifth more I/O supply current than 1.x while the sum
        still passes.
      - The goal stays at 63.8 mW in all and bounds only the sum, and the
-       claim about 1.x boards is dropped. Planned for 2.1: the integration
-       notes give flood and BIST power per supply for each grade.
-     - Open: the power figures of the 140 MHz grade come from its first
-       full sign-off run, which has not been made.
+       claim about 1.x boards is dropped. The integration notes give
+       flood and BIST power per supply for each grade and say that the
+       fast grade draws more IOVDD current than a 1.x board was sized for.
+     - Sign-off ``power`` and ``goals`` of both levels on the 2.1 layout:
+       48.17 mW at 115 MHz and 56.84 mW at 140 MHz; the own grid
+       check at 1.25 times the peak of each grade (BIST), run record Power
+       of release 2.1; integration notes, section Supplies and pads.

@@ -5,18 +5,24 @@ Neva-FEP is delivered as a finished chip on IHP SG13G2, a single flat
 level ``neva_fep`` of 3,400 x 2,090 um with its pad ring, seal ring and
 metal fill. It runs on a 115 MHz core clock (``clk``), takes samples from
 a 100 MHz ADC port, drives the CCD clock phases and sends events on a
-forwarded-clock byte port. A host configures it over SPI. These notes are
+forwarded-clock byte port. Release 2.1 also runs it at 140 MHz, on the same
+die. A host configures it over SPI. These notes are
 for the team that bonds it into a package and puts it on the camera's
 front-end board, and for the team that tests it. What the chip does at its
 pads and registers is in the Neva-FEP interface, and why it is built that
 way is in the Neva-FEP specification.
 
-The notes describe release 2.0, the low-power respin of release 1.1. It is
-a drop-in replacement for a 1.x chip. The die, pad cells, pad order, bond
-pad positions, registers and board timing are those of 1.x, so the package,
-the board and the host software stay as they are. ``ID`` reads 0x4E460001
-in every release and does not tell them apart. Only the core differs, and
-with it the power and the behaviour of the SRAMs in scan test.
+The notes describe release 2.1, the low-power respin of release 1.1
+(release 2.0) signed off at two speed grades on one layout. At 115 MHz it
+is a drop-in replacement for a 1.x chip. The die, pad cells, pad order,
+bond pad positions, registers and board timing are those of 1.x, so the
+package, the board and the host software stay as they are. At 140 MHz the
+board's event receiver takes a 70 MHz forwarded clock, its CCD drivers a
+35 MHz one, and the host programs the sequencer table and the tag delay
+for the shorter period (Neva-FEP specification, section Programming for
+the clock period). ``ID`` reads 0x4E460001 in every release and grade and
+does not tell them apart. Only the core differs from 1.x, and with it the
+power and the behaviour of the SRAMs in scan test.
 
 Supplies and pads
 -----------------
@@ -98,17 +104,19 @@ five pairs. We sized the grid for a peak of 100 mW at 1.32 V, about 76 mA
 a rail (Neva-FEP specification, section Power grid). Release 2.0 keeps
 that grid.
 
-Release 2.0 must draw at most 57.5 mW in the flood at the fast corner,
-pads included, against 63.85 mW for 1.1. The 28.3 mW of the pads are set
-by the board's loads and stay, so the core may draw at most 29.2 mW.
-Release 2.0 draws 47.88 mW in the flood, 19.57 mW of it in the core and
-28.31 mW in the pads (sign-off, recorded run). Sign-off weighs the SRAMs'
-accesses as if their enables were independent; charged at their full
-energy, the SRAMs add about 1.8 mW, so a board should allow about 49.7 mW
-(run record Power of release 2.0, section SRAM power against sign-off). The core alone, from
-zero-delay simulations of the 2.0 final netlist at the fast corner, with
-drop and current density at 1.25 times each workload's power (run record
-Power of release 2.0):
+At 115 MHz the chip must draw at most 57.5 mW in the flood at the fast
+corner, pads included, against 63.85 mW for 1.1. The 28.3 mW of the pads
+are set by the board's loads and stay, so the core may draw at most
+29.2 mW. Release 2.1 draws 48.17 mW in the flood at 115 MHz, 19.85 mW of it
+in the core and 28.32 mW in the pads, and 56.84 mW at 140 MHz (23.14 and
+33.70 mW), against a goal of 63.8 mW for that grade (sign-off, recorded
+runs). Sign-off weighs the SRAMs' accesses as if their enables were
+independent; charged at their full energy, the SRAMs add about 1.8 mW, so
+a board should allow about 50 mW at 115 MHz (run record Power of release
+2.0, section SRAM power against sign-off). The core alone, from zero-delay
+simulations of the 2.1 final netlist at the fast corner, with drop and
+current density at 1.25 times each workload's power (run record Power of
+release 2.1):
 
 .. list-table::
    :header-rows: 1
@@ -118,24 +126,33 @@ Power of release 2.0):
      - Drop VDD / VSS at 1.25 x
      - Worst current density at 1.25 x
    * - flood, 115 MHz
-     - 21.8 mW (SRAMs 2.1 mW)
-     - 2.77 / 2.30 mV (0.21%)
-     - 13.6% (Metal1, VDD)
-   * - scan shift, 25 MHz (the peak of the two)
-     - 31.6 mW (SRAMs 1.9 mW)
-     - 2.09 / 1.77 mV (0.16%)
-     - 7.0% (Metal1, VSS)
+     - 22.1 mW (SRAMs 2.1 mW)
+     - 3.67 / 2.51 mV (0.28%)
+     - 22.0% (Metal1, VDD)
+   * - flood, 140 MHz
+     - 25.7 mW (SRAMs 2.3 mW)
+     - 4.37 / 2.98 mV (0.33%)
+     - 26.7% (Metal1, VDD)
+   * - scan shift, 25 MHz
+     - 31.5 mW (SRAMs 2.0 mW)
+     - 2.27 / 1.78 mV (0.17%)
+     - 9.7% (Metal1, VDD)
    * - memory BIST, 115 MHz
-     - 98.7 mW (SRAMs 81.2 mW)
-     - 8.16 / 6.25 mV (0.62%)
-     - 25.8% (Metal1, VDD)
+     - 99.1 mW (SRAMs 81.2 mW)
+     - 8.77 / 6.39 mV (0.66%)
+     - 26.4% (Metal1, VDD)
+   * - memory BIST, 140 MHz (the peak)
+     - 120.5 mW (SRAMs 98.9 mW)
+     - 10.67 / 7.78 mV (0.81%)
+     - 32.1% (Metal1, VDD)
 
 These figures count the power of the SRAMs' address, data and byte-mask
 pins, which the 1.1 figures below leave out (about 1.8 mW in scan shift
 and 6.3 mW in BIST on the 2.0 layout). Counted the same way, 1.1 would
 draw about 32.7 mW in shift and 116.5 mW in BIST, estimated by adding the
 2.0 figures for those pins. A board that budgets its core supply for 1.x
-needs no change for 2.0: each workload draws less than in 1.1.
+needs no change for the 115 MHz grade: each workload draws less than in
+1.1. The 140 MHz grade draws more in BIST (below).
 
 For reference, the core of release 1.1 draws the following at the fast
 corner (1.32 V, -40 C), from zero-delay simulations of the final netlist,
@@ -181,9 +198,8 @@ flood, because the forwarded clocks and the event data toggle at a rate set
 by the core clock into the board's 10 pF on each pad, and more core current
 in BIST. These notes make no claim that a 1.x board can supply the fast
 grade. Each supply's power and current at the fast corner (VDD 1.32 V,
-IOVDD 3.6 V) is given below. These are figures of the 2.0 layout, which
-the 2.1 layout will replace (run record Power of release 2.1, section Power
-by supply).
+IOVDD 3.6 V) is given below, for the 2.1 layout (run record Power of
+release 2.1, section Power by supply).
 
 .. list-table::
    :header-rows: 1
@@ -193,19 +209,19 @@ by supply).
      - Pad ``IOVDD``
      - Source
    * - flood, 115 MHz
-     - 19.7 mW, 14.9 mA
+     - 20.0 mW, 15.1 mA
      - 28.2 mW, 7.8 mA
      - sign-off
    * - flood, 140 MHz
-     - 22.9 mW, 17.3 mA
+     - 23.3 mW, 17.6 mA
      - 33.6 mW, 9.3 mA
      - sign-off
    * - memory BIST, 115 MHz
-     - 98.8 mW, 74.8 mA
+     - 99.2 mW, 75.2 mA
      - 13.9 mW, 3.9 mA
      - netlist simulation
    * - memory BIST, 140 MHz
-     - 120.1 mW, 91.0 mA
+     - 120.6 mW, 91.4 mA
      - 17.0 mW, 4.7 mA
      - netlist simulation
 
@@ -224,8 +240,8 @@ it counts the bond pads' own capacitance on top of the 10 pF.
 Against release 1.1, which drew 28.3 mW in its pads in the flood and
 110.2 mW in the core in BIST (about 116.5 mW with the SRAM bus pins
 counted), the 140 MHz grade draws 19% more IOVDD current in the flood and
-91.0 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
-1.25 times the 140 MHz BIST power, with a drop of 0.75% and at most 31.4%
+91.4 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
+1.25 times the 140 MHz BIST power, with a drop of 0.81% and at most 32.1%
 of the DC limit in any supply wire or via.
 
 Power-up and reset

@@ -1055,8 +1055,17 @@ the overscan sum selects after its adder, and the overscan mean is shifted
 before the rounding bit is added. Every register, its width and its
 next-state function stay as in 2.0, so no latency changes, and the
 equivalence run against 2.0 proves it (Neva-FEP verification plan,
-section Equivalence with release 2.0). So far the layout is that of 2.0,
-and the 140 MHz grade is not signed off.
+section Equivalence with release 2.0).
+
+Synthesis and layout close at 7.1427 ns, and the 115 MHz grade signs off
+the same layout. Each SRAM macro is clocked early by a planned offset for
+its class, 0.65 ns for the FIFO, 0.55 ns for the bias maps and 0.45 ns for
+the line buffers, because its read data reaches the capture register with
+no logic in between (Neva-FEP floorplan, section SRAM clock offsets). Both
+clock pins of a port, functional and BIST, take the same offset. The
+latencies in clk cycles are those of 2.0 at both grades, and the host
+programs the sequencer table and the tag delay for its grade (section
+Programming for the clock period).
 
 Release 2.0
 ~~~~~~~~~~~

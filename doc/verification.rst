@@ -843,10 +843,10 @@ extraction of all others, and passes only when the copy's report fails on
 that port and on nothing the chip's own report passes. On the 2.0 layout
 the pins of the copy are 77.0 ps apart at the slow corner and 41.1 ps at
 the fast one. On the 2.1 layout the moved pin is left on the late branch:
-its new leaf clocks the registers at 2.341 ns against 1.693 ns at the
-macro's ``A_CLK``, and the copy's pins are 675.8 ps apart at the slow
-corner and 265.7 ps at the fast one, while the chip's own report has no
-failure. The target is one of the own checks of every sign-off run.
+its new leaf, 249 um away, clocks the registers at 2.294 ns against
+1.651 ns at the macro's ``A_CLK``, and the copy's pins are 681.0 ps apart
+at the slow corner and 274.0 ps at the fast one, while the chip's own
+report has no failure (the recorded runs of commit d95673e). The target is one of the own checks of every sign-off run.
 
 Figures
 -------

@@ -56,8 +56,15 @@ Runs to the end
      - 863 and density
      - 0
      - 852 Pad.fR markers where a bond pad meets its I/O cell
+   * - release 2.1 layout (commit 00c8719 and later, ``final.def`` sha256
+       5c69589a…, GDS 2e4b013a…)
+     - 3
+     - 4,224 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
 
-All four runs read the GDS against the database first (0 shapes missing, 0
+All five runs read the GDS against the database first (0 shapes missing, 0
 cells differ). The Pad.fR markers lie inside the kit's pad and bond pad
 cells, which sign-off notes and does not count. The front-end part of the
 extra rules (wells, active, poly, implants and their fill) ran for 53
@@ -98,3 +105,7 @@ The stricter antenna deck (``make check-antenna-strict``, the kit's deck
 with the edits of ``scripts/antenna_strict.py``, 4 threads) ran on the same
 2.0 GDS from 07:57 to 08:30 UTC and found 0 markers in all 31 rule
 categories.
+
+The 2.1 run used the same command on 3 cores, from 14:06 to 15:16 UTC, on
+the GDS of the main build that the recorded 2.1 runs of commit d95673e
+signed off, with those runs and a rebuild of release 2.0 beside it.

@@ -244,3 +244,53 @@ macros; utilization is over the core.
      - 0
      - 1,861,776 (50.9%)
      - Sign-off runs, section Release 2.0 with the bench of 2.1
+   * - 2.0 RTL synthesized and laid out at 7.1427 ns, no skew
+     - b16a26b
+     - routed (flow only)
+     - -0.513 (SRAM reads alone)
+     - -75.17
+     - +0.125
+     - 
+     - 
+     - 1,863,025 (51%)
+     - Layout of release 2.1
+   * - SRAM clock branches at 7.1427 ns, 2.0 RTL
+     - 124d152
+     - routed, sign-off slack of both grades
+     - +0.194 (sign-off +0.215 at 140 MHz, +1.768 at 115 MHz)
+     - 0
+     - +0.142 (sign-off +0.129)
+     - 
+     - 
+     - 1,859,782 (51%)
+     - Layout of release 2.1, section SRAM clock branches
+   * - the same with each gate's registers grouped within 150 um (not kept)
+     - 00c8719
+     - routed, sign-off slack and power at 140 MHz
+     - +0.154 (sign-off +0.143)
+     - 0
+     - +0.139 (sign-off +0.124)
+     - 
+     - 
+     - 1,861,452 (51%)
+     - Layout of release 2.1, section Registers of a clock gate grouped
+   * - 2.1 RTL (three lane expressions rewritten), SRAM clock branches
+     - 00c8719
+     - routed, GDS
+     - +0.213 (sign-off +0.183 at 140 MHz)
+     - 0
+     - +0.144 (sign-off +0.121)
+     - 2 edges
+     - 0
+     - 1,856,388 (50.8%)
+     - Layout of release 2.1
+   * - sign-off of ``neva_fep2`` and ``neva_fep140`` (recorded)
+     - d95673e
+     - SIGNOFF PASS, both
+     - +1.736 and +0.183
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 1,856,388 (50.8%)
+     - Sign-off runs, section Release 2.1, recorded runs

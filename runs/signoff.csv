@@ -33,20 +33,37 @@ neva_fep-eco,setup_slack_ns,1.08167
 neva_fep-eco,synth_cells,31452
 neva_fep-eco,timed_endpoints,75619
 neva_fep-eco,wire_length_um,3.06202e+06
+neva_fep140,bench_event_cycles,48
+neva_fep140,bench_flood_end_ns,637533
+neva_fep140,bench_flood_start_ns,301313
+neva_fep140,bench_pixel_rate_mpix,6.2501
+neva_fep140,cell_area_um2,749099
+neva_fep140,core_area_um2,3.65686e+06
+neva_fep140,die_area_um2,7.106e+06
+neva_fep140,excepted_endpoints,29834
+neva_fep140,exceptions,30
+neva_fep140,hold_slack_ns,0.120965
+neva_fep140,max_delays_ns,7.143
+neva_fep140,period_ns,7.1427
+neva_fep140,power_mw,56.8438
+neva_fep140,setup_slack_ns,0.18328
+neva_fep140,synth_cells,26244
+neva_fep140,timed_endpoints,75836
+neva_fep140,wire_length_um,2.80846e+06
 neva_fep2,bench_event_cycles,48
 neva_fep2,bench_flood_end_ns,637533
 neva_fep2,bench_flood_start_ns,301313
 neva_fep2,bench_pixel_rate_mpix,6.2501
-neva_fep2,cell_area_um2,754520
+neva_fep2,cell_area_um2,749099
 neva_fep2,core_area_um2,3.65686e+06
 neva_fep2,die_area_um2,7.106e+06
 neva_fep2,excepted_endpoints,29834
 neva_fep2,exceptions,30
-neva_fep2,hold_slack_ns,0.126334
+neva_fep2,hold_slack_ns,0.120965
 neva_fep2,max_delays_ns,8.696
 neva_fep2,period_ns,8.6955
-neva_fep2,power_mw,47.8753
-neva_fep2,setup_slack_ns,1.02082
-neva_fep2,synth_cells,26471
+neva_fep2,power_mw,48.1669
+neva_fep2,setup_slack_ns,1.73608
+neva_fep2,synth_cells,26244
 neva_fep2,timed_endpoints,75836
-neva_fep2,wire_length_um,2.84295e+06
+neva_fep2,wire_length_um,2.80846e+06

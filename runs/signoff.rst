@@ -719,6 +719,152 @@ gates closed, 4,779 flops held) with the copy whose ``u_pixel_gate`` test
 enable is tied high failing (127 hold errors), and the pad ring and ports
 equal the 1.1 list.
 
+Release 2.1, recorded runs
+--------------------------
+
+The layout of commit 00c8719 (RTL of 17c4437, ``final.def`` 5c69589a…) was
+signed off at both grades by ``make signoff-run SIGNOFF_FLAGS=--record`` at
+commit d95673e, from 14:05 to 15:06 UTC (``neva_fep2`` 31 minutes,
+``neva_fep140`` 30 minutes), while the kit's extra DRC rules and a rebuild
+of release 2.0 shared the machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS neva_fep2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS neva_fep140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``neva_fep2`` (115 MHz)
+     - ``neva_fep140`` (140 MHz)
+     - 2.0 recorded
+   * - setup slack, slow corner
+     - +1.736 ns
+     - +0.183 ns
+     - +1.021 ns
+   * - hold slack, fast corner
+     - +0.121 ns
+     - +0.121 ns
+     - +0.126 ns
+   * - flood power, fast corner
+     - 48.17 mW (goal 57.5)
+     - 56.84 mW (goal 63.8)
+     - 47.88 mW
+   * - of it in the pads
+     - 28.32 mW
+     - 33.70 mW
+     - 28.31 mW
+   * - of it in the clock network
+     - 7.03 mW
+     - 8.41 mW
+     - 6.80 mW
+   * - static drop VDD / VSS, flood
+     - 0.21 / 0.15%
+     - 0.25 / 0.18%
+     - 0.16%
+   * - pixel rate, clk a packet
+     - 6.2501 Mpixel/s, 48
+     - 6.2501 Mpixel/s, 48
+     - 6.2501 Mpixel/s, 48
+   * - synthesis cells, cell area
+     - 26,244, 749,099 um2
+     - 26,244, 749,099 um2
+     - 26,471, 754,520 um2
+   * - coverage, lines and branches
+     - 99.83%, 99.78%
+     - 99.83%, 99.78%
+     - 99.8%, 99.8%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - netlist simulation
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+
+One ``neva_fep2`` figure moved beyond the record's 2% and is recorded anew:
+setup slack, from +1.021 to +1.736 ns. The layout now closes at 7.1427 ns,
+so at 115 MHz every path has the 1.55 ns of the shorter period to spare,
+and the SRAM read data, which bound 2.0, gain the offsets of the macro
+clocks. The other figures moved less than 2%: power by +0.6% (the clock
+network, 0.23 mW more, built for the faster clock), cells by -0.9% and cell
+area by -0.7% (the netlist synthesized at the faster clock, 141 cells fewer
+from the lane expressions), routed wire by -1.2%, hold by 5 ps. The rows of
+``neva_fep140`` are new.
+
+Mutant 96 of the control draw (``rtl/ingress.sv:101``, ``read_binary``
+never reset) is caught by ``test=flood36`` at both periods, so the rewritten
+lanes did not move the read index check out of its catching window. Mutant
+106 (``center_allowed`` never reset) is proved equivalent in both runs. The
+draw hit all three rewritten lane expressions, and each mutant was caught.
+In both runs three mutants of the full draw and two of the control draw
+ended as hung runs, which count as caught. The bench runs took 56 s
+(115 MHz) and 59 s (140 MHz), over the 40 s that sign-off asks for, and it
+notes this and passes. ``rtl`` leaves 109 compare points of the lane
+multiplier to 20,000 random cycles (108 in 2.0); ``make equivalence`` proves
+the synthesis and the final netlist equal to the RTL with nothing open.
+
+Timing by path class, from each run's ``timing/`` folder
+(``scripts/timing_classes.py``), worst slack in ns; hold is the same at both
+grades, since it does not depend on the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, 115 MHz
+     - Setup, 140 MHz
+     - Hold, fast corner
+   * - SRAM read, FIFO port B (offset 0.741 ns)
+     - +1.805
+     - +0.253
+     - +1.946
+   * - SRAM read, bias maps (offsets 0.589 to 0.697 ns)
+     - +1.842
+     - +0.289
+     - +1.904
+   * - SRAM read, line buffers (offsets 0.537 to 0.632 ns)
+     - +1.736
+     - +0.183
+     - +1.946
+   * - ``mbist`` into the SRAM BIST pins
+     - +2.665
+     - +1.112
+     - +0.154
+   * - SRAM inputs, functional pins
+     - +3.988
+     - +2.435
+     - +0.128
+   * - lane arithmetic
+     - +1.915
+     - +0.362
+     - +0.161
+   * - CDS accumulate loop
+     - +2.120
+     - +0.567
+     - +0.236
+   * - output ports
+     - +2.748
+     - +1.195
+     - +0.388
+   * - from input ports
+     - +1.895
+     - +1.895
+     - +0.506
+   * - all other paths
+     - +2.089
+     - +0.536
+     - +0.137
+
+The ``bist`` mode reads the same as ``func`` in every class. By macro, the
+worst read slack at 140 MHz is +0.183 ns (lane 1 channel 1) to +0.453 ns
+(bias map 3). The functional and BIST clock arrivals of every port agree to
+0.1 ps at both corners (own clock report, run record Layout of release
+2.1).
+
 Compare points left to simulation
 ---------------------------------
 
