@@ -109,3 +109,9 @@ categories.
 The 2.1 run used the same command on 3 cores, from 14:06 to 15:16 UTC, on
 the GDS of the main build that the recorded 2.1 runs of commit d95673e
 signed off, with those runs and a rebuild of release 2.0 beside it.
+
+The stricter antenna deck (``make check-antenna-strict``, 4 threads) ran
+on the same 2.1 GDS from 15:07 to 15:46 UTC and found 0 markers in all 31
+rule categories. The release run's fresh clone of commit 405a8c6 built the
+same ``final.def`` and a GDS equal to the checked one record by record,
+time stamps aside (``scripts/gds_compare.py``).

@@ -1,7 +1,7 @@
 Earlier releases rebuilt
 ========================
 
-Releases 1.0 and 1.1 stay buildable from their release commits. ``make
+Releases 1.0, 1.1 and 2.0 stay buildable from their release commits. ``make
 release-build VERSION=1.1`` exports commit 172f076 with ``git archive`` into
 ``build/release-1.1/src``, runs ``make`` there with a build folder of its
 own, and compares every ``final.def`` that ``make/releases.txt`` lists for
@@ -39,5 +39,23 @@ Release 2.0, commit b508794
 
 Listed in ``make/releases.txt`` with the ``final.def`` sha256 of its
 release run, a fresh clone built with ``make`` (run record Sign-off runs,
-section Release 2.0). ``make release-build VERSION=2.0`` itself was not
+section Release 2.0). ``make release-build VERSION=2.0`` ran with the target
+of commit d95673e (``RELEASE_THREADS`` at its default of 8) from 14:05 to
+14:30 UTC, while the recorded 2.1 sign-off ran beside it:
+
+.. code-block:: text
+
+   make start 2026-12-26 14:05:33
+   make end 2026-12-26 14:29:37
+   release 2.0 commit b508794: layout/final.def 7a0b1023c5000a9adf33118c09d59c574ef86532d50dbc51caf76327d2386a68 equal
+
+The 2.0 layout is rebuilt byte for byte from its release commit, with its
+own flow and the tools installed today.
+
+Release 2.1, commit 405a8c6
+---------------------------
+
+Listed in ``make/releases.txt`` with the ``final.def`` sha256 of its
+release run, a fresh clone built with ``make`` (run record Sign-off runs,
+section Release 2.1). ``make release-build VERSION=2.1`` itself was not
 run.

@@ -294,3 +294,13 @@ macros; utilization is over the core.
      - 0
      - 1,856,388 (50.8%)
      - Sign-off runs, section Release 2.1, recorded runs
+   * - Release 2.1, fresh clone
+     - 405a8c6
+     - SIGNOFF PASS (release), both
+     - +1.736 and +0.183
+     - 0
+     - +0.121
+     - 2 edges
+     - 0
+     - 1,856,388 (50.8%)
+     - Sign-off runs, section Release 2.1

@@ -865,6 +865,36 @@ worst read slack at 140 MHz is +0.183 ns (lane 1 channel 1) to +0.453 ns
 0.1 ps at both corners (own clock report, run record Layout of release
 2.1).
 
+Release 2.1
+-----------
+
+Commit 405a8c6, in a fresh clone beside the locked limits, with an empty
+build folder and 8 threads. ``make`` ran from 15:26:59 to 15:45:12 UTC (18
+minutes) and gave the same ``final.def`` (5c69589a…) and ``final.v``
+(e4eb68be…) as the recorded runs, and a GDS equal to their GDS record by
+record, time stamps aside (``scripts/gds_compare.py``). ``make signoff
+SIGNOFF_FLAGS=--release`` then ran from 15:45 to 16:54 UTC: the sign-off
+command on ``neva_fep2`` (28 minutes) and ``neva_fep140`` (29 minutes), one
+after the other, and every own check, and exited 0:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=48.167 period_ns=8.6955 setup_slack_ns=1.7361 hold_slack_ns=0.12097 ...
+   SIGNOFF PASS neva_fep2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=56.844 period_ns=7.1427 setup_slack_ns=0.18328 hold_slack_ns=0.12097 ...
+   SIGNOFF PASS neva_fep140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the recorded runs' (``record`` 19 of 19 at each grade),
+and mutants, coverage and the netlist simulation gave the same results.
+The own checks passed as after the recorded runs: TopMetal2 spacing 0
+violations; the grid check's peak is BIST at both grades (120.497 and
+99.087 mW); every SRAM port's clock pins agree, and the copy with one BIST
+clock pin on the late branch fails that port alone; utilization 50.8%; the
+reset from X, the scan flush with gated capture (and its fault copy, which
+fails as it must) and the pad ring against 1.1 pass.
+
 Compare points left to simulation
 ---------------------------------
 
