@@ -795,12 +795,18 @@ Checks beside the bench
      - a layout with one pad moved by one I/O site
    * - ``make check-power-grid``
      - Drop and current density of the flood, scan shift and BIST at 1.25
-       times their power, with each pin below a clock gate carrying
-       simulated activity, and the check's clock network for the flood
-       within 8% of sign-off's. The peak is named only after that
-       comparison, and the check fails when it cannot compare.
+       times their power, at each speed grade (flood and BIST at the
+       grade's period, shift at 25 MHz), with each pin below a clock gate
+       carrying simulated activity, and the check's clock network for the
+       flood within 8% of the grade's sign-off. The peak is named only
+       after that comparison, and the check fails when it cannot compare,
+       or when a simulation, the constraints or the sign-off run are not
+       of the grade's period.
      - a copy of sign-off's power with every clock cell scaled by 0.8
-       (30% off)
+       (30% off); a simulation at the other grade's period, the
+       constraints without ``CORE_PERIOD_NS``, a design file of the wrong
+       grade and the other grade's sign-off folder (run record Power of
+       release 2.1, section Checks of the checks)
    * - ``make check-clocks``
      - For each clock of the routed chip, buffers, gates, levels, wire,
        capacitance, C V\ :sup:`2` f power, and insertion and skew at the
