@@ -10,6 +10,9 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
+# Release that the hand-off views name
+RELEASE := 2.1.1
+
 # Synthesis and layout close at the 140 MHz grade, and the 115 MHz grade signs
 # off the same layout (specification, section Releases)
 FLOW_PERIOD_NS := 7.1427
@@ -115,7 +118,8 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
 # failed. `signoff` signs off the layout at both speed grades.
-OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-utilization check-reset scan-sim-final check-pins
+OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-utilization check-reset scan-sim-final check-pins \
+              check-views check-views-fault
 
 # The final netlist's flush, with one capture through the clock gates, and a
 # copy with one closed gate's test enable tied high, which must fail.
@@ -139,6 +143,23 @@ signoff-run:
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
+# ---- documents ----
+# No @NAME@ placeholder may stay in the README, doc/ or runs/. The fault twin
+# checks a copy of the README with one added and passes only when it fails.
+PLACEHOLDER_FAULT_DIR ?= $(BUILD)/placeholders_fault
+
+.PHONY: check-placeholders check-placeholders-fault
+check-placeholders:
+	python3 scripts/check_placeholders.py
+
+check-placeholders-fault:
+	rm -rf $(PLACEHOLDER_FAULT_DIR)
+	mkdir -p $(PLACEHOLDER_FAULT_DIR)
+	sed '0,/^Status$$/s//Status @FLOOD140@/' README.rst > $(PLACEHOLDER_FAULT_DIR)/README.rst
+	@python3 scripts/check_placeholders.py $(PLACEHOLDER_FAULT_DIR)/README.rst; status=$$?; \
+	if [ $$status = 1 ]; then echo "check-placeholders-fault: the copy with @FLOOD140@ fails, as it must"; \
+	else echo "check-placeholders-fault: the copy with @FLOOD140@ was not caught"; exit 1; fi
+
 # ---- continuous integration ----
 # Function checks of both speed grades, the lane bench on the RTL,
 # equivalence of the RTL with releases 1.1 and 2.0 and their fault runs,
@@ -156,7 +177,7 @@ GRADE_140_PERIOD := 7.1427
 check-design-140:
 	python3 scripts/design_grade.py --period $(GRADE_140_PERIOD) --out design_140.json --check
 
-ci: check-design-140
+ci: check-design-140 check-placeholders check-placeholders-fault
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 	signoff run $(GRADE_140_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)140_function
 	$(MAKE) lane-bench

@@ -3,7 +3,8 @@ source [file dirname [info script]]/settings.tcl
 
 # A timing view is written in a session that loads its own corner alone,
 # because with both corners loaded the fast view takes the slow corner's
-# clock-to-output and hides hold misses at the next level.
+# clock-to-output and hides hold misses at the next level. The hand-off
+# views run this branch once a level and corner, with the level's SDC.
 set view_corner [setting VIEW_CORNER ""]
 if {$view_corner ne ""} {
     # The extraction has one model, so the typical view reads the slow
@@ -15,8 +16,8 @@ if {$view_corner ne ""} {
     set ::clock_tree_built 1
     read_constraints
     read_spef -corner $view_corner $layout_dir/final_$view_spef($view_corner).spef
-    write_timing_model -corner $view_corner -library_name ${top}_$view_corner \
-        $layout_dir/final_$view_corner.lib
+    write_timing_model -corner $view_corner -library_name [setting VIEW_LIBRARY ${top}_$view_corner] \
+        [setting VIEW_FILE $layout_dir/final_$view_corner.lib]
 } else {
     read_db $layout_dir/6_eco.odb
     read_libraries
@@ -55,13 +56,6 @@ if {$view_corner ne ""} {
     report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
     report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
     report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
-
-    # timing views, one session a corner
-    foreach corner {slow typ fast} {
-        exec env VIEW_CORNER=$corner [info nameofexecutable] -no_splash -exit [info script] \
-            > $layout_dir/final_$corner.lib.log 2>@1
-        puts "wrote $layout_dir/final_$corner.lib"
-    }
 
     # picture, drawn from the DEF without the window
     exec env QT_QPA_PLATFORM=offscreen DEF_FILE=$layout_dir/final.def IMAGE_FILE=$layout_dir/final.png \

@@ -1,12 +1,21 @@
 # ---- hand-off views ----
 # Every view is copied, written or checked from the signed-off layout in
-# LAYOUT_DIR. The timing views' rule runs the router and is in tools/.
+# LAYOUT_DIR. Layout, abstract, netlist, parasitics, pad list and scan
+# description serve both speed grades. Constraints and timing models are
+# written for each level at its core period, from its design file, and named
+# by the level. The timing views' and the views check's rules run the router
+# and are in tools/.
 VIEWS_DIR    ?= $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift bist
+VIEW_LEVELS  := $(TOP)2 $(TOP)140
+VIEW_DESIGN_$(TOP)2   := design.json
+VIEW_DESIGN_$(TOP)140 := design_140.json
+view_period   = $(shell python3 -c "import json;print(json.load(open('$(VIEW_DESIGN_$(1))'))['clocks'][0]['period_ns'])")
 VIEW_FILES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pads.csv $(TOP)_scan.txt \
-                $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-                $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+                $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
+                $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(level)_$(mode).sdc) \
+                  $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib))
 PAD_LEFS     := $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
 
 include tools/views.mk
@@ -24,11 +33,6 @@ $(VIEWS_DIR):
 $(VIEWS_DIR)/$(TOP).%: $(LAYOUT_DIR)/final.% | $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final_%.lib | $(VIEWS_DIR)
-	cp $< $@
-
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/final_$(corner).lib)
-
 # The kit's extraction rules hold one model, so every corner's SPEF is the
 # same extraction and the typical one is a copy of the slow one.
 $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final_%.spef | $(VIEWS_DIR)
@@ -37,22 +41,20 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final_%.spef | $(VIEWS_DIR)
 $(VIEWS_DIR)/$(TOP)_typ.spef: $(LAYOUT_DIR)/final_slow.spef | $(VIEWS_DIR)
 	cp $< $@
 
-# Each mode's constraints as sign-off reads them, from the project's root with
-# the clock trees built, and every file they source written in its place.
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) | $(VIEWS_DIR)
-	@printf '# $(TOP) $* mode, with propagated clocks\nset ::clock_tree_built 1\n\n' > $@.tmp
-	awk 'function put(file,    line, status, name) { \
-	    while ((status = (getline line < file)) > 0) { \
-	      if (line ~ /^source \[file join \[file dirname \[info script\]\] [a-z_]+\.sdc\]$$/) { \
-	        name = line; sub(/.* /, "", name); sub(/\]$$/, "", name); put("constraints/" name) \
-	      } else print line \
-	    } \
-	    if (status < 0) { print "views: cannot read " file > "/dev/stderr"; exit 1 } \
-	    close(file) \
-	  } \
-	  BEGIN { put(ARGV[1]); exit }' $< >> $@.tmp
-	@! grep -n '^[[:space:]]*source ' $@.tmp || { echo "views: $@ still sources a file"; exit 1; }
-	mv $@.tmp $@
+# Each level's constraints of a mode as plain SDC: the project's constraints
+# run at the level's core period with the clock trees built, every value
+# written as a number. A new period in the level's design file or a new
+# release name writes them again.
+$(VIEWS_DIR)/release: FORCE | $(VIEWS_DIR)
+	@echo $(RELEASE) $(foreach level,$(VIEW_LEVELS),$(level)=$(call view_period,$(level))) | cmp -s - $@ \
+	  || echo $(RELEASE) $(foreach level,$(VIEW_LEVELS),$(level)=$(call view_period,$(level))) > $@
+
+define level_constraints
+$(VIEWS_DIR)/$(1)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/grade_sdc.tcl $(VIEW_DESIGN_$(1)) \
+                         $(VIEWS_DIR)/release | $(VIEWS_DIR)
+	tclsh scripts/grade_sdc.tcl $$* $$(call view_period,$(1)) $(1) $(RELEASE) $$@
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call level_constraints,$(level))))
 
 # pad list and scan description, each held to the documents
 $(VIEWS_DIR)/$(TOP)_pads.csv: $(LAYOUT_DIR)/final.def scripts/pad_list.py doc/floorplan.rst doc/interface.rst | $(VIEWS_DIR)

@@ -165,12 +165,16 @@ on the 2.0 RTL with the SRAM branches, against the same flow without it:
      - 56.48 mW
      - 56.87 mW
      - 56.90 mW
-     - @FLOOD140@
+     - 56.84 mW
    * - sign-off setup slack, 140 MHz
      - -0.482 ns
      - +0.215 ns
      - +0.143 ns
      - +0.183 ns
+
+The sign-off figures of the 2.1 release column are those of the recorded
+run of commit d95673e (run record Sign-off runs, section Release 2.1,
+recorded runs).
 
 Grouping took 12% of the wire and 11% of the buffers off the tree, but the
 registers moved away from the logic around them, the tree grew one level
