@@ -139,6 +139,11 @@ route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 
+# ---- own layout checks ----
+# check-floorplan, check-clocks, check-clocks-fault, check-utilization and the
+# grid check run their scripts in this, each rule adding -threads and -exit.
+ROUTER := laypnr -no_splash
+
 # ---- equivalence ----
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. The job turns the
