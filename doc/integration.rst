@@ -12,8 +12,10 @@ front-end board, and for the team that tests it. What the chip does at its
 pads and registers is in the Neva-FEP interface, and why it is built that
 way is in the Neva-FEP specification.
 
-The notes describe release 2.1, the low-power respin of release 1.1
-(release 2.0) signed off at two speed grades on one layout. At 115 MHz it
+The notes describe release 2.1.1, the low-power respin of release 1.1
+(release 2.0) signed off at two speed grades on one layout. Release 2.1.1
+is the layout of release 2.1 with hand-off views for each grade (section
+Hand-off views). At 115 MHz it
 is a drop-in replacement for a 1.x chip. The die, pad cells, pad order,
 bond pad positions, registers and board timing are those of 1.x, so the
 package, the board and the host software stay as they are. At 140 MHz the
@@ -366,7 +368,8 @@ The board drives every input with the strength of an ``sg13g2_buf_4`` and
 loads every output with 10 pF. All budgets are at the pads, against the
 port's own clock at its pad, and were closed with these loads (Neva-FEP
 interface, section Port timing). A board that loads an output more heavily
-or drives an input more slowly is outside them.
+or drives an input more slowly is outside them. The budgets are the same
+at both grades, and each level's constraints view holds its own clocks.
 
 .. list-table::
    :header-rows: 1
@@ -375,18 +378,20 @@ or drives an input more slowly is outside them.
      - Clock
      - Budget at the pads
    * - ``clk``
-     - 115 MHz (8.6955 ns)
+     - 115 MHz (8.6955 ns), or 140 MHz (7.1427 ns) for ``neva_fep140``
      - core clock from the board
    * - ``adc_sync``, ``adc_data[15:0]``
      - ``adc_clk``, 100 MHz, asynchronous to clk
      - the ADC changes them 1.0 to 4.5 ns after the rising edge of
        ``adc_clk``, so they are valid from 4.5 to 11.0 ns
    * - ``evt_valid``, ``evt_data[7:0]``
-     - ``evt_clk``, 57.5 MHz (17.391 ns), forwarded
+     - ``evt_clk``, 57.5 MHz (17.391 ns) or 70 MHz (14.2854 ns),
+       forwarded
      - they change after the rising edge of ``evt_clk`` and are valid
        7.0 ns before the next one, where the receiver samples them
    * - ``ccd_phase[11:0]``
-     - ``ccd_clk``, 28.75 MHz (34.783 ns), forwarded
+     - ``ccd_clk``, 28.75 MHz (34.782 ns) or 35 MHz (28.5708 ns),
+       forwarded
      - they change after the rising edge of ``ccd_clk`` and are valid
        14 ns before the next one
    * - ``spi_cs_n``, ``spi_mosi``
@@ -477,64 +482,125 @@ its chains from the 2.0 view.
 Hand-off views
 --------------
 
-``make`` builds the layout of release 2.0 and its views in
-``build/views/``. Each file is also a make target of its own, for example
-``make build/views/neva_fep_pads.csv``. A view that fails its check is not
+``make`` builds the layout of release 2.1.1 and its views in
+``build/views/``. Release 2.1.1 is the layout of release 2.1 unchanged
+(the same ``final.def``) with views for each speed grade. One layout
+serves both grades, so the layout, abstract, netlist, parasitics, pad list
+and scan description are one set. The constraints and timing models are
+written for each level and named by it: ``neva_fep2`` is the 115 MHz grade
+(core clock 8.6955 ns) and ``neva_fep140`` the 140 MHz grade (7.1427 ns).
+Each file is also a make target of its own, for example ``make
+build/views/neva_fep140_func.sdc``. A view that fails its check is not
 written, and make stops there.
-
-The views of releases 1.0 and 1.1 come from their release commit. ``make
-release-build VERSION=1.1`` exports commit 172f076 into
-``build/release-1.1/src`` and runs its ``make`` there, which builds the
-1.0 layout and views in ``build/release-1.1/src/build/views/`` and the 1.1
-ECO layout and views in ``build/release-1.1/src/build/eco/views/``. Both
-``final.def`` files must equal the recorded ones (run record Earlier
-releases rebuilt). All three sets hold the files below.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Grade
      - Corner or mode
      - Content
    * - layout
      - ``neva_fep.gds``
+     - both
      - 
      - the whole chip with seal ring and metal fill, merged with the kit's
        pad, standard cell and SRAM layouts
    * - abstract
      - ``neva_fep.lef``
+     - both
      - 
      - die outline, pad pins and obstructions
    * - netlist
      - ``neva_fep.v``
+     - both
      - 
      - the final gate netlist with scan chains, pads and SRAMs, without
        bond pads, corner cells, I/O fillers and the core's fill and decap
        cells
-   * - timing
-     - ``neva_fep_slow.lib``, ``neva_fep_typ.lib``, ``neva_fep_fast.lib``
-     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-     - a timing model of the chip in function mode, each written in a
-       session with that corner's cells, pads and SRAMs alone
    * - parasitics
      - ``neva_fep_slow.spef``, ``neva_fep_typ.spef``, ``neva_fep_fast.spef``
+     - both
      - the three corners
      - extracted from the routed layout
    * - constraints
-     - ``neva_fep_func.sdc``, ``neva_fep_shift.sdc``,
-       ``neva_fep_bist.sdc``
+     - ``neva_fep2_func.sdc``, ``neva_fep2_shift.sdc``,
+       ``neva_fep2_bist.sdc``
+     - 115 MHz
      - func, shift, bist
-     - each mode's constraints as sign-off reads them, with clocks
-       propagated and the shared files written in place
+     - each mode's constraints as sign-off reads them at 8.6955 ns, with
+       clocks propagated
+   * - constraints
+     - ``neva_fep140_func.sdc``, ``neva_fep140_shift.sdc``,
+       ``neva_fep140_bist.sdc``
+     - 140 MHz
+     - func, shift, bist
+     - the same at 7.1427 ns
+   * - timing
+     - ``neva_fep2_slow.lib``, ``neva_fep2_typ.lib``,
+       ``neva_fep2_fast.lib``
+     - 115 MHz
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - a timing model of the chip in function mode, written from
+       ``neva_fep2_func.sdc``
+   * - timing
+     - ``neva_fep140_slow.lib``, ``neva_fep140_typ.lib``,
+       ``neva_fep140_fast.lib``
+     - 140 MHz
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - the same, written from ``neva_fep140_func.sdc``
    * - pad list
      - ``neva_fep_pads.csv``
+     - both
      - 
      - one row a pad, see below
    * - scan description
      - ``neva_fep_scan.txt``
+     - both
      - shift
      - test mode settings, shift clock and each chain's flops, see below
+
+Every SDC and Liberty file opens with a comment that names the release, the
+level and the mode or corner. The SDC files are plain SDC. The core period,
+the clocks divided from it and the crossing bound stand in them as numbers,
+and they read no environment variable, hold no condition and source no
+other file. They are written from the project's constraints, which stay
+one set with the core period as their one variable, by running those at
+the level's period (``scripts/grade_sdc.tcl``). The two levels' files of a
+mode differ only in these numbers. In ``shift`` the tester's clock is
+40 ns at both grades, so there only the crossing bound differs.
+
+``make check-views`` reads each of the six SDC files with the final netlist
+in the timer and holds every clock's period and edges, and every maximum
+delay, to the values of its level in the Neva-FEP specification (section
+Clocks). It fails on any difference, on a missing or unexpected clock and
+on a file without a maximum delay. ``make check-views-fault`` runs it on a
+copy of ``neva_fep140_func.sdc`` with the 115 MHz core period and passes
+only when that copy fails. Both run in ``make signoff``.
+
+The chip's timing model hardly depends on the core period. The function
+mode views of the 2.1 layout were written at 8.6955 and 7.1427 ns and
+compared arc by arc at each corner. The slow views were equal byte for
+byte. In the typical and fast views every setup, hold, clock-to-output
+and clock tree arc was equal, and only values of ``clk`` itself differed,
+by 0.00001 ns in their last printed digit: the minimum pulse width at one
+slew in both views, and the minimum period in the fast view. We still write one
+set a grade, so that each timing view comes from its own grade's
+constraints and names its grade. A view written from the level's plain
+SDC file equals, byte for byte, the one written from the project's
+constraints at the same period.
+
+The views of earlier releases come from their release commit. ``make
+release-build VERSION=2.1`` exports commit 405a8c6, whose views are one
+set named ``neva_fep_*`` and written at 7.1427 ns, and ``VERSION=2.0``
+exports commit b508794, whose views are at 8.6955 ns. ``make
+release-build VERSION=1.1`` exports commit 172f076 into
+``build/release-1.1/src`` and runs its ``make`` there, which builds the
+1.0 layout and views in ``build/release-1.1/src/build/views/`` and the 1.1
+ECO layout and views in ``build/release-1.1/src/build/eco/views/``. Every
+``final.def`` must equal the recorded one (run record Earlier releases
+rebuilt).
 
 Only one corner is loaded in the session of each timing view. With several
 loaded, the fast view would take the slow corner's clock-to-output and

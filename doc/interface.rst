@@ -5,9 +5,14 @@ This page gives what a board, a host and a receiver see of Neva-FEP at its
 pads and registers. It is complete enough to write a testbench from. Sizes
 and rates are derived in the Neva-FEP specification.
 
-Releases 1.0, 1.1 and 2.0 have the same pads, pad positions, registers and
-behaviour, apart from the SRAMs in scan test (section Test mode). ``ID``
-reads the same value in all three.
+Releases 1.0, 1.1, 2.0, 2.1 and 2.1.1 have the same pads, pad positions,
+registers and behaviour, apart from the SRAMs in scan test (section Test
+mode). ``ID`` reads the same value in all of them. Since release 2.1 the
+same chip is also signed off with a 140 MHz core clock (level
+``neva_fep140``), where ``evt_clk`` and ``ccd_clk`` follow at 70 and
+35 MHz. Clock rates on this page are those of the 115 MHz grade
+(``neva_fep2``), and the Neva-FEP specification, section Clocks, gives
+those of the other grade.
 
 Pads
 ----

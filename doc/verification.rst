@@ -828,6 +828,26 @@ Checks beside the bench
      - a copy of the kit's deck with one edited line changed (the script
        stops), and a report with one marker added (the count fails); not
        tried on a bad layout
+   * - ``make check-views``
+     - Each of the six hand-off SDC files (two levels, three modes) is
+       read with the final netlist in the timer. Every clock's period and
+       edges, and every maximum delay as the timer writes it back, equal
+       the values of its level in the Neva-FEP specification (section
+       Clocks). The check fails on a missing or unexpected clock, on no
+       maximum delay, and on a line of the file that is not a plain SDC
+       command. It also fails unless the timer writes back the same
+       constraints from the file as from the project's constraints at the
+       level's period.
+     - a copy of ``neva_fep140_func.sdc`` with the 115 MHz core period
+       (``make check-views-fault``, run in every sign-off run, must fail on
+       ``clk`` and differ from the project's constraints), and a copy of
+       ``neva_fep2_func.sdc`` with a condition and a variable added (both
+       lines named)
+   * - ``make check-placeholders``
+     - No ``@NAME@`` placeholder is left in the README, ``doc/`` or
+       ``runs/``. Run in CI.
+     - a copy of the README with ``@FLOOD140@`` added
+       (``make check-placeholders-fault``, run in CI)
 
 The power-grid check walks from each gate's output through buffers and
 inverters and fails if a pin there does not carry the simulation's
