@@ -56,13 +56,13 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 check-floorplan: $(LAYOUT_DIR)/3_place.def
-	LAYOUT_DIR=$(LAYOUT_DIR) DEF_FILE=$< openroad -no_splash -exit scripts/check_floorplan.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) DEF_FILE=$< $(ROUTER) -exit scripts/check_floorplan.tcl
 
 # Clock trees and utilization of the routed chip, read from final.def and its
 # views as they are. Like the grid check they never start the flow.
 .PHONY: check-clocks check-utilization
 check-clocks:
-	LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 openroad -no_splash -threads 2 -exit scripts/clock_report.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 $(ROUTER) -threads 2 -exit scripts/clock_report.tcl
 
 # A copy of the routed chip with one macro's A_BIST_CLK moved to a nearby
 # leaf of the register tree. Its clock report, in function mode, must fail on
@@ -71,14 +71,14 @@ check-clocks:
 CLOCK_FAULT_DIR   ?= $(BUILD)/clock_report_fault
 CLOCK_FAULT_MACRO ?= u_core.g_bias[1].u_bias.u_ram.u_ram
 clock_fault_report = LAYOUT_DIR=$(1) REPORT_FILE=$(CLOCK_FAULT_DIR)/$(2).txt CLOCK_MODES=func THREADS=1 \
-  openroad -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/$(2).log 2>&1
+  $(ROUTER) -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/$(2).log 2>&1
 
 .PHONY: check-clocks-fault
 check-clocks-fault:
 	rm -rf $(CLOCK_FAULT_DIR)
 	mkdir -p $(CLOCK_FAULT_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) FAULT_DIR=$(CLOCK_FAULT_DIR)/layout FAULT_MACRO='$(CLOCK_FAULT_MACRO)' THREADS=2 \
-	  openroad -no_splash -threads 2 -exit tests/clock_report/move_bist_clock.tcl > $(CLOCK_FAULT_DIR)/move.log 2>&1 \
+	  $(ROUTER) -threads 2 -exit tests/clock_report/move_bist_clock.tcl > $(CLOCK_FAULT_DIR)/move.log 2>&1 \
 	  || { tail -n 20 $(CLOCK_FAULT_DIR)/move.log; exit 1; }
 	@grep '^move_bist_clock:' $(CLOCK_FAULT_DIR)/move.log
 	@$(call clock_fault_report,$(LAYOUT_DIR),chip) & chip=$$!; \
@@ -88,7 +88,7 @@ check-clocks-fault:
 	  $(CLOCK_FAULT_DIR)/copy.txt $$copy '$(CLOCK_FAULT_MACRO) A'
 
 check-utilization:
-	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 openroad -no_splash -threads 2 -exit scripts/utilization.tcl \
+	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 $(ROUTER) -threads 2 -exit scripts/utilization.tcl \
 	  > $(LAYOUT_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(core|cells|macros|left out|utilization)' $(LAYOUT_DIR)/utilization.log; exit $$status
 

@@ -86,7 +86,7 @@ power-grid-grade:
 	  WORKLOAD=$$workload DEF_FILE=$(POWER_DEF) SPEF_FILE=$(POWER_SPEF) OUT_DIR=$(POWER_GRADE_DIR)/$$workload \
 	    POWER_SCALE=$(POWER_SCALE) THREADS=1 ACTIVITY_FILE=$(ACTIVITY_DIR)/$$workload/activity.saif \
 	    ACTIVITY_SCOPE=$$scope SRAM_POWER=$(ACTIVITY_DIR)/$$workload/sram_power.tsv \
-	    openroad -no_splash -threads 1 -exit scripts/power_grid_check.tcl > $(POWER_GRADE_DIR)/$$workload/check.log 2>&1 & \
+	    $(POWER_GRID_TOOL) -threads 1 -exit scripts/power_grid_check.tcl > $(POWER_GRADE_DIR)/$$workload/check.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \

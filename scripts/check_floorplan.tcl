@@ -1,4 +1,4 @@
-# Holds a placed DEF and the flow settings to the floorplan and scan targets (openroad -exit)
+# Holds a placed DEF and the flow settings to the floorplan and scan targets (router, -exit)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 set def_file [setting DEF_FILE $layout_dir/3_place.def]

@@ -1,5 +1,5 @@
 # Clock insertion, skew and slew of the routed chip by mode and corner, and
-# the clock networks, reset trees and SRAM clock pins of function mode (openroad -exit)
+# the clock networks, reset trees and SRAM clock pins of function mode (router, -exit)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 set def_file [setting DEF_FILE $layout_dir/final.def]

@@ -1,4 +1,4 @@
-# Static IR drop of VDD and VSS for one workload at the fast corner (openroad -exit)
+# Static IR drop of VDD and VSS for one workload at the fast corner, one session with -exit
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 

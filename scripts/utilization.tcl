@@ -1,4 +1,4 @@
-# Core utilization of the routed chip in the 1.x core, at most 54% (openroad -exit)
+# Core utilization of the routed chip in the 1.x core, at most 54% (router, -exit)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 set def_file [setting DEF_FILE $layout_dir/final.def]

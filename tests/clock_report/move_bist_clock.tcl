@@ -1,4 +1,4 @@
-# Copy of the routed chip with one macro's BIST clock pin on a nearby leaf of the register tree (openroad -exit)
+# Copy of the routed chip with one macro's BIST clock pin on a nearby leaf of the register tree (router, -exit)
 set root [file normalize [file dirname [info script]]/../..]
 source $root/flow/settings.tcl
 set macro [setting FAULT_MACRO {u_core.g_bias[1].u_bias.u_ram.u_ram}]
@@ -108,16 +108,42 @@ proc scaled {line scale} {
     return [format "%s%g" $head [expr {$value * $scale}]]
 }
 
-# D_NET blocks of the named nets, with capacitance and resistance in the units of the target
+# A line with every index of the name map written out as its name
+proc named {line names} {
+    if {![dict size $names]} { return $line }
+    set fields {}
+    foreach field [regexp -all -inline {\S+} $line] {
+        if {[regexp {^\*(\d+)(:\S*)?$} $field -> index pin] && [dict exists $names $index]} {
+            set field [dict get $names $index]$pin
+        }
+        lappend fields $field
+    }
+    return [join $fields " "]
+}
+
+# D_NET blocks of the named nets, with capacitance and resistance in the units of the target.
+# A writer that names nets and pins by its own name map has the blocks written
+# out in full names, since the layout's SPEF numbers them differently.
 proc estimated_blocks {file nets units} {
     set stream [open $file]
     set own [spef_units [read $stream 2000]]
     seek $stream 0
     set c_scale [expr {[dict get $own C] / [dict get $units C]}]
     set r_scale [expr {[dict get $own R] / [dict get $units R]}]
+    set names {}
+    set part ""
     set blocks {}
     set net ""
     while {[gets $stream line] >= 0} {
+        if {$net eq ""} {
+            regexp {^\*[A-Z_]+} $line part
+            if {$part eq "*NAME_MAP" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+                dict set names $index $name
+                continue
+            }
+            if {![string match {\*D_NET *} $line]} continue
+        }
+        set line [named $line $names]
         if {[regexp {^\*D_NET (\S+) } $line -> name] && [plain $name] in $nets} {
             set net [plain $name]
             set section *D_NET
