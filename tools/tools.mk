@@ -140,9 +140,13 @@ eco: $(LAYOUT_DIR)/6_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 
 # ---- own layout checks ----
-# check-floorplan, check-clocks, check-clocks-fault, check-utilization and the
-# grid check run their scripts in this, each rule adding -threads and -exit.
-ROUTER := laypnr -no_splash
+# The Makefile's own checks of the layout, the level timing views and the views
+# check run their scripts in the router, each rule adding -threads and -exit.
+# The grid check stays in OpenROAD, because the router's Tcl finds no tcllib and
+# its power engine counts the registers' clock pin power apart from sign-off
+# (Log excerpts, section Own checks in the router).
+ROUTER          := laypnr -no_splash
+POWER_GRID_TOOL := openroad -no_splash
 
 # ---- equivalence ----
 # The checker refuses paths through a link and inputs in its own folder, so it
