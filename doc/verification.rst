@@ -844,10 +844,10 @@ Checks beside the bench
        ``neva_fep2_func.sdc`` with a condition and a variable added (both
        lines named)
    * - ``make check-placeholders``
-     - No ``@NAME@`` placeholder is left in the README, ``doc/`` or
-       ``runs/``. Run in CI.
-     - a copy of the README with ``@FLOOD140@`` added
-       (``make check-placeholders-fault``, run in CI)
+     - No placeholder, a name in capitals between two at signs, is left in
+       the README, ``doc/`` or ``runs/``. Run in CI.
+     - a copy of the README with the placeholder ``FLOOD140`` added
+       between its at signs (``make check-placeholders-fault``, run in CI)
 
 The power-grid check walks from each gate's output through buffers and
 inverters and fails if a pin there does not carry the simulation's

@@ -1,12 +1,13 @@
 Earlier releases rebuilt
 ========================
 
-Releases 1.0, 1.1 and 2.0 stay buildable from their release commits. ``make
-release-build VERSION=1.1`` exports commit 172f076 with ``git archive`` into
-``build/release-1.1/src``, runs ``make`` there with a build folder of its
-own, and compares every ``final.def`` that ``make/releases.txt`` lists for
-the release with its recorded sha256. Release 1.1 builds the 1.0 layout
-first as the base of its ECO, so one run checks both. ``RELEASE_SIGNOFF=1``
+Releases 1.0, 1.1, 2.0 and 2.1 stay buildable from their release commits.
+``make release-build VERSION=1.1`` exports commit 172f076 with ``git
+archive`` into ``build/release-1.1/src``, runs ``make`` there with a build
+folder of its own, and compares every ``final.def`` that
+``make/releases.txt`` lists for the release with its recorded sha256.
+Release 1.1 builds the 1.0 layout first as the base of its ECO, so one run
+checks both. ``RELEASE_SIGNOFF=1``
 also runs the release's own ``make signoff`` there. The target is not part
 of CI, since it takes about 40 minutes.
 
@@ -57,5 +58,15 @@ Release 2.1, commit 405a8c6
 
 Listed in ``make/releases.txt`` with the ``final.def`` sha256 of its
 release run, a fresh clone built with ``make`` (run record Sign-off runs,
-section Release 2.1). ``make release-build VERSION=2.1`` itself was not
-run.
+section Release 2.1). ``make release-build VERSION=2.1`` ran with the
+target of commit 65c0b95 (``RELEASE_THREADS`` at its default of 8) from
+19:35 to 19:59 UTC, while the views and own checks of 2.1.1 ran beside it:
+
+.. code-block:: text
+
+   make start 2026-12-26 19:35:14
+   make end 2026-12-26 19:58:47
+   release 2.1 commit 405a8c6: layout/final.def 5c69589aa1b2bcc3f6c91cb5d7f0f8ee3dc575cdbfabb862af1abf753eb40a53 equal
+
+Release 2.1.1 has the same ``final.def``, so 2.1 and 2.1.1 differ only in
+their hand-off views and checks.
