@@ -482,16 +482,17 @@ its chains from the 2.0 view.
 Hand-off views
 --------------
 
-``make`` builds the layout of release 2.1.1 and its views in
-``build/views/``. Release 2.1.1 is the layout of release 2.1 unchanged
-(the same ``final.def``) with views for each speed grade. One layout
+``make`` builds the layout of release 2.1.1 (commit 9c1e2a3) and its
+views in ``build/views/``. Release 2.1.1 is the layout of release 2.1
+unchanged (the same ``final.def``) with views for each speed grade. One layout
 serves both grades, so the layout, abstract, netlist, parasitics, pad list
 and scan description are one set. The constraints and timing models are
 written for each level and named by it: ``neva_fep2`` is the 115 MHz grade
 (core clock 8.6955 ns) and ``neva_fep140`` the 140 MHz grade (7.1427 ns).
 Each file is also a make target of its own, for example ``make
 build/views/neva_fep140_func.sdc``. A view that fails its check is not
-written, and make stops there.
+written, and make stops there. ``build/views/release`` is make's record of
+the release name and the levels' periods, not a view.
 
 .. list-table::
    :header-rows: 1
@@ -562,14 +563,15 @@ written, and make stops there.
      - test mode settings, shift clock and each chain's flops, see below
 
 Every SDC and Liberty file opens with a comment that names the release, the
-level and the mode or corner. The SDC files are plain SDC. The core period,
-the clocks divided from it and the crossing bound stand in them as numbers,
-and they read no environment variable, hold no condition and source no
-other file. They are written from the project's constraints, which stay
-one set with the core period as their one variable, by running those at
-the level's period (``scripts/grade_sdc.tcl``). The two levels' files of a
-mode differ only in these numbers. In ``shift`` the tester's clock is
-40 ns at both grades, so there only the crossing bound differs.
+level and the mode or corner. The SDC files are plain SDC. The core period
+and the crossing bound stand in them as numbers, the divided and forwarded
+clocks follow from ``clk`` by their ratios, and the files read no
+environment variable, hold no condition and source no other file. They are
+written from the project's constraints, which stay one set with the core
+period as their one variable, by running those at the level's period
+(``scripts/grade_sdc.tcl``). The two levels' files of a mode differ only
+in these numbers. In ``shift`` the tester's clock is 40 ns at both grades,
+so there only the crossing bound differs.
 
 ``make check-views`` reads each of the six SDC files with the final netlist
 in the timer and holds every clock's period and edges, and every maximum

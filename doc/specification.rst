@@ -259,11 +259,11 @@ one variable is the core period (section Release 2.1). The limits are
 8.696 and 7.143 ns for ``clk``, 17.391 and 14.286 ns for ``evt_clk`` and
 34.783 and 28.572 ns for ``ccd_clk``.
 
-The hand-off constraints are written for each level with these values as
-numbers, and each file must define exactly the clocks below for its mode,
-with the period and the rising and falling edges given here in ns. Every
-maximum delay in them is the crossing bound of the level (section
-Clock-domain crossings).
+The hand-off constraints are written for each level with its core period
+and crossing bound as numbers, and each file must define exactly the
+clocks below for its mode, with the period and the rising and falling
+edges given here in ns. Every maximum delay in them is the crossing bound
+of the level (section Clock-domain crossings).
 
 .. list-table:: Clocks of the hand-off constraints by level
    :header-rows: 1

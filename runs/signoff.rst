@@ -895,6 +895,56 @@ clock pin on the late branch fails that port alone; utilization 50.8%; the
 reset from X, the scan flush with gated capture (and its fault copy, which
 fails as it must) and the pad ring against 1.1 pass.
 
+Release 2.1.1
+-------------
+
+Commit 9c1e2a3, in a fresh clone beside the locked limits, with an empty
+build folder and 8 threads. ``make`` ran from 20:15:57 to 20:33:17 UTC (17
+minutes) and gave the ``final.def`` (5c69589a…) and ``final.v``
+(e4eb68be…) of release 2.1 and the recorded runs, and the hand-off views of
+both levels, each SDC and Liberty file naming release 2.1.1, its level and
+its mode or corner. ``make signoff SIGNOFF_FLAGS=--release`` then ran from
+20:33 to 21:44 UTC: the sign-off command on ``neva_fep2`` (33 minutes) and
+``neva_fep140`` (29 minutes), one after the other, and every own check, and
+exited 0:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=48.167 period_ns=8.6955 setup_slack_ns=1.7361 hold_slack_ns=0.12097 ...
+   SIGNOFF PASS neva_fep2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=56.844 period_ns=7.1427 setup_slack_ns=0.18328 hold_slack_ns=0.12097 ...
+   SIGNOFF PASS neva_fep140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the recorded runs' (``record`` 19 of 19 at each
+grade). The own checks passed, with the clock report, its fault copy and
+the utilization check now run in the router: TopMetal2 spacing 0
+violations; the grid check's peak is BIST at both grades (120.497 and
+99.087 mW); every SRAM port's clock pins agree, and the copy with one BIST
+clock pin on the late branch fails that port alone (681.0 and 274.0 ps);
+utilization 50.8%; the reset from X, the scan flush with gated capture
+(and its fault copy, which fails as it must) and the pad ring against 1.1
+pass. The views check passed for all six SDC files, each read by the
+router as the project's constraints at its level's period, and its fault
+copy with the 115 MHz period failed on ``clk`` as it must:
+
+.. code-block:: text
+
+   views neva_fep2 func: pass
+   views neva_fep2 shift: pass
+   views neva_fep2 bist: pass
+   views neva_fep140 func: pass
+   views neva_fep140 shift: pass
+   views neva_fep140 bist: pass
+   views neva_fep140 func: FAIL
+   check-views-fault: the router reads other constraints from the copy than from the project's
+   check-views-fault: the copy with the 115 MHz core period fails, as it must
+
+The six SDC and six Liberty files of the release clone equal, byte for
+byte, those built in the development checkout before the release commit
+(run record Hand-off views of release 2.1.1).
+
 Compare points left to simulation
 ---------------------------------
 

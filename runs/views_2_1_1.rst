@@ -47,6 +47,10 @@ that reads ``$crossing_bound`` failed on both lines. A copy of the check's
 own report checked against the other level failed on the five clocks and
 on all 11 maximum delays.
 
+The release run of commit 9c1e2a3 gave the same six passes and the same
+fault result from a fresh clone (run record Sign-off runs, section Release
+2.1.1).
+
 Timing models
 -------------
 
