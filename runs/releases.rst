@@ -1,7 +1,8 @@
 Earlier releases rebuilt
 ========================
 
-Releases 1.0, 1.1, 2.0 and 2.1 stay buildable from their release commits.
+Releases 1.0, 1.1, 2.0, 2.1 and 2.1.1 stay buildable from their release
+commits.
 ``make release-build VERSION=1.1`` exports commit 172f076 with ``git
 archive`` into ``build/release-1.1/src``, runs ``make`` there with a build
 folder of its own, and compares every ``final.def`` that
@@ -70,3 +71,17 @@ target of commit 65c0b95 (``RELEASE_THREADS`` at its default of 8) from
 
 Release 2.1.1 has the same ``final.def``, so 2.1 and 2.1.1 differ only in
 their hand-off views and checks.
+
+Release 2.1.1, commit 9c1e2a3
+-----------------------------
+
+Listed in ``make/releases.txt`` with the ``final.def`` of 2.1 (run record
+Sign-off runs, section Release 2.1.1). ``make release-build
+VERSION=2.1.1`` ran with the target of commit 6abaadf (8 threads) from
+21:47 to 22:08 UTC, while CI ran beside it:
+
+.. code-block:: text
+
+   make start 2026-12-26 21:47:24
+   make end 2026-12-26 22:08:21
+   release 2.1.1 commit 9c1e2a3: layout/final.def 5c69589aa1b2bcc3f6c91cb5d7f0f8ee3dc575cdbfabb862af1abf753eb40a53 equal
