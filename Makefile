@@ -70,10 +70,10 @@ check-clocks:
 # run side by side on one thread each.
 CLOCK_FAULT_DIR   ?= $(BUILD)/clock_report_fault
 CLOCK_FAULT_MACRO ?= u_core.g_bias[1].u_bias.u_ram.u_ram
-clock_fault_report = LAYOUT_DIR=$(1) REPORT_FILE=$(CLOCK_FAULT_DIR)/$(2).txt CLOCK_MODES=func THREADS=1 \
-  $(ROUTER) -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/$(2).log 2>&1
+clock_fault_report = LAYOUT_DIR=$(1) REPORT_FILE=$(2).txt CLOCK_MODES='$(3)' THREADS=1 \
+  $(ROUTER) -threads 1 -exit scripts/clock_report.tcl > $(2).log 2>&1
 
-.PHONY: check-clocks-fault
+.PHONY: check-clocks-fault check-clocks-cut-fault
 check-clocks-fault:
 	rm -rf $(CLOCK_FAULT_DIR)
 	mkdir -p $(CLOCK_FAULT_DIR)
@@ -81,11 +81,35 @@ check-clocks-fault:
 	  $(ROUTER) -threads 2 -exit tests/clock_report/move_bist_clock.tcl > $(CLOCK_FAULT_DIR)/move.log 2>&1 \
 	  || { tail -n 20 $(CLOCK_FAULT_DIR)/move.log; exit 1; }
 	@grep '^move_bist_clock:' $(CLOCK_FAULT_DIR)/move.log
-	@$(call clock_fault_report,$(LAYOUT_DIR),chip) & chip=$$!; \
-	$(call clock_fault_report,$(CLOCK_FAULT_DIR)/layout,copy); copy=$$?; \
+	@$(call clock_fault_report,$(LAYOUT_DIR),$(CLOCK_FAULT_DIR)/chip,func) & chip=$$!; \
+	$(call clock_fault_report,$(CLOCK_FAULT_DIR)/layout,$(CLOCK_FAULT_DIR)/copy,func); copy=$$?; \
 	wait $$chip; chip=$$?; \
-	tclsh tests/clock_report/compare_failures.tcl $(CLOCK_FAULT_DIR)/chip.txt $$chip \
-	  $(CLOCK_FAULT_DIR)/copy.txt $$copy '$(CLOCK_FAULT_MACRO) A'
+	tclsh tests/clock_report/compare_failures.tcl check-clocks-fault 'the moved BIST clock pin fails its port alone' \
+	  $(CLOCK_FAULT_DIR)/chip.txt $$chip $(CLOCK_FAULT_DIR)/copy.txt $$copy \
+	  'sram $(CLOCK_FAULT_MACRO) A' '*BIST clock * apart*'
+
+# A copy with one leaf register's CLK cut from its net, the routed wire left
+# in place. Its clock report must fail on that pin in every mode and on
+# nothing that the chip's own report passes. The name's dollar is doubled
+# for make.
+CLOCK_CUT_DIR      ?= $(BUILD)/clock_report_cut_fault
+CLOCK_CUT_REGISTER ?= u_core.u_regs.drop_count[12]$$_DFF_PN0_
+CLOCK_CUT_MODES    := func shift bist
+clock_cut_pattern   = 1 reached by no clock: $(subst [,\[,$(subst ],\],$(CLOCK_CUT_REGISTER)))/CLK floating
+
+check-clocks-cut-fault:
+	rm -rf $(CLOCK_CUT_DIR)
+	mkdir -p $(CLOCK_CUT_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) FAULT_DIR=$(CLOCK_CUT_DIR)/layout FAULT_REGISTER='$(CLOCK_CUT_REGISTER)' THREADS=1 \
+	  $(ROUTER) -threads 1 -exit tests/clock_report/cut_register_clock.tcl > $(CLOCK_CUT_DIR)/cut.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_CUT_DIR)/cut.log; exit 1; }
+	@grep '^cut_register_clock:' $(CLOCK_CUT_DIR)/cut.log
+	@$(call clock_fault_report,$(LAYOUT_DIR),$(CLOCK_CUT_DIR)/chip,$(CLOCK_CUT_MODES)) & chip=$$!; \
+	$(call clock_fault_report,$(CLOCK_CUT_DIR)/layout,$(CLOCK_CUT_DIR)/copy,$(CLOCK_CUT_MODES)); copy=$$?; \
+	wait $$chip; chip=$$?; \
+	tclsh tests/clock_report/compare_failures.tcl check-clocks-cut-fault 'the cut clock pin fails in every mode alone' \
+	  $(CLOCK_CUT_DIR)/chip.txt $$chip $(CLOCK_CUT_DIR)/copy.txt $$copy \
+	  $(foreach mode,$(CLOCK_CUT_MODES),'$(mode) clock pins' '$(clock_cut_pattern)')
 
 check-utilization:
 	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=2 $(ROUTER) -threads 2 -exit scripts/utilization.tcl \
@@ -118,7 +142,7 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # The sign-off command, then the project's own checks of what it does not
 # measure, each on the routed chip. Every one runs; the target fails if any
 # failed. `signoff` signs off the layout at both speed grades.
-OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-utilization check-reset scan-sim-final check-pins \
+OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-clocks-cut-fault check-utilization check-reset scan-sim-final check-pins \
               check-views check-views-fault
 
 # The final netlist's flush, with one capture through the clock gates, and a

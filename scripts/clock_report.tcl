@@ -1,5 +1,5 @@
-# Clock insertion, skew and slew of the routed chip by mode and corner, and
-# the clock networks, reset trees and SRAM clock pins of function mode (router, -exit)
+# Clock insertion, skew, slew and clock pins of the routed chip by mode and corner,
+# and the clock networks, reset trees and SRAM clock pins of function mode (router, -exit)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 set def_file [setting DEF_FILE $layout_dir/final.def]
@@ -116,6 +116,28 @@ proc routed_lengths {nets file} {
 proc register_clock_pins {pin} {
     if {[llength [get_ports -quiet [get_full_name $pin]]]} { return {} }
     get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"
+}
+
+# clocked, or what keeps every clock of the mode from a clock pin
+proc clock_pin_state {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![known $net]} { return floating }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $drivers] && ![llength [get_ports -quiet -of_objects $net -filter "direction==input"]]} {
+        return undriven
+    }
+    if {![llength [get_property $pin clocks]]} {
+        foreach driver $drivers {
+            switch -glob [get_property [get_cells -of_objects $driver] ref_name] {
+                sg13g2_tielo* { return "tied low" }
+                sg13g2_tiehi* { return "tied high" }
+            }
+        }
+        return unclocked
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return "no arrival" }
+    return clocked
 }
 
 # macro class by instance name, as the floorplan groups them
@@ -292,6 +314,27 @@ proc measure {mode corner sdc spef rows_file} {
                           [tcl::mathfunc::max {*}$slews] $deviation $limit]
     }
 
+    # Clock pins of every register, latch, clock gate and macro. The spare
+    # flops are placed with their clock pin on the low tie of their cluster,
+    # so they are counted apart and pass only while they stay on it.
+    set sequential_pins {}
+    foreach pin [all_registers -clock_pins] { dict set sequential_pins [get_full_name $pin] $pin }
+    foreach pin [get_pins -quiet -hierarchical -filter "is_clock==1"] { dict set sequential_pins [get_full_name $pin] $pin }
+    set clocked 0
+    set spares 0
+    set failing {}
+    dict for {name pin} $sequential_pins {
+        set state [clock_pin_state $pin]
+        if {$state eq "clocked"} {
+            incr clocked
+        } elseif {$state eq "tied low" && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            incr spares
+        } else {
+            lappend failing [list $name $state]
+        }
+    }
+    lappend rows [list $mode $corner - clock_pins [dict size $sequential_pins] $clocked $spares $failing]
+
     # setup skew as the timer reports it, uncertainty and pessimism removal included
     with_output_to_variable text "report_clock_skew -scenes $corner"
     foreach line [split $text \n] {
@@ -382,8 +425,10 @@ set skews {}
 set networks {}
 set resets {}
 set srams {}
+set clock_pins {}
 foreach row $rows {
     switch -- [lindex $row 3] {
+        clock_pins { dict set clock_pins [lindex $row 0]/[lindex $row 1] [lrange $row 4 end] }
         sta_skew { dict set skews [join [lrange $row 0 2] /] [lindex $row 4] }
         network { dict set networks [lindex $row 1]/[lindex $row 2] [lrange $row 4 end] }
         reset { dict set resets [lindex $row 1]/[lindex $row 2] [lrange $row 4 end] }
@@ -397,7 +442,7 @@ lappend lines [format "%-6s %-5s %-8s %8s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7
     "" "" "" ns "" "" ns ns ns ns ns ns ns ps]
 foreach row $rows {
     lassign $row mode corner name period propagated count unbuffered ports minimum maximum mean slew deviation limit
-    if {$period in {sta_skew network reset sram}} continue
+    if {$period in {sta_skew network reset sram clock_pins}} continue
     set key $mode/$corner/$name
     if {$period eq "absent"} {
         lappend lines [format "%-6s %-5s %-8s %8s" $mode $corner $name "not in this mode"]
@@ -429,11 +474,53 @@ lappend lines "min, max, mean: rising arrival at the register and macro clock pi
 lappend lines "spread: max minus min; sta: setup skew from report_clock_skew; slew: largest at a clock pin"
 lappend lines "port: largest distance of a port register from the mean; limit: 3% of the period or 0.5 ns, the larger"
 
+# clock pins of every mode, failing pins by mode with their state at each corner
+lappend lines ""
+lappend lines [format "%-6s %-5s %7s %7s %7s %7s  %s" mode corner pins clocked spare failing verdict]
+foreach mode $modes {
+    set states {}
+    foreach corner $corners {
+        if {![dict exists $clock_pins $mode/$corner]} {
+            lappend lines [format "%-6s %-5s %7s" $mode $corner "not measured"]
+            lappend failures "$mode clock pins: not measured at $corner"
+            continue
+        }
+        lassign [dict get $clock_pins $mode/$corner] total clocked spares failing
+        set verdict pass
+        if {!$total} {
+            set verdict "FAIL no clock pins"
+            lappend failures "$mode clock pins: none found at $corner"
+        } elseif {[llength $failing]} {
+            set verdict "FAIL [llength $failing] reached by no clock"
+        }
+        lappend lines [format "%-6s %-5s %7d %7d %7d %7d  %s" $mode $corner $total $clocked $spares [llength $failing] $verdict]
+        foreach item $failing { dict set states [lindex $item 0] $corner [lindex $item 1] }
+    }
+    if {![dict size $states]} continue
+    set named {}
+    foreach pin [lsort -dictionary [dict keys $states]] {
+        set by_corner [dict get $states $pin]
+        if {[dict size $by_corner] == [llength $corners] && [llength [lsort -unique [dict values $by_corner]]] == 1} {
+            lappend named "$pin [lindex [dict values $by_corner] 0]"
+        } else {
+            lappend named "$pin [join [lmap {corner state} $by_corner { string cat $state " at " $corner }] { and }]"
+        }
+    }
+    set shown [lrange $named 0 9]
+    if {[llength $named] > 10} { lappend shown "and [expr {[llength $named] - 10}] more" }
+    lappend failures "$mode clock pins: [llength $named] reached by no clock: [join $shown {, }]"
+}
+lappend lines ""
+lappend lines "pins: clock pins of every register, latch, clock gate and macro; clocked: reached by one of the"
+lappend lines "mode's clocks through the tree, with an arrival; spare: flops of the spare clusters, whose clock"
+lappend lines "pin is tied low by the tie cell of their cluster. A failing pin is floating (on no net), undriven,"
+lappend lines "tied, unclocked (no clock of the mode reaches it) or has no arrival."
+
 # clock networks of function mode
 set arrivals {}
 foreach row $rows {
     lassign $row mode corner name period propagated count unbuffered ports minimum maximum mean
-    if {$mode eq "func" && $period ni {absent sta_skew network reset sram} && $count} {
+    if {$mode eq "func" && $period ni {absent sta_skew network reset sram clock_pins} && $count} {
         dict set arrivals $corner/$name [list $mean $maximum [expr {$maximum - $minimum}]]
     }
 }

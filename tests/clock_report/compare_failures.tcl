@@ -1,10 +1,9 @@
-# Clock report of the faulted copy against that of the chip itself (tclsh)
-if {[llength $argv] != 5} {
-    puts "usage: compare_failures.tcl LAYOUT_REPORT STATUS COPY_REPORT STATUS 'MACRO PORT'"
+# Clock report of a faulted copy against that of the chip itself (tclsh)
+if {[llength $argv] < 8 || [llength $argv] % 2 != 0} {
+    puts "usage: compare_failures.tcl TARGET SUMMARY CHIP_REPORT STATUS COPY_REPORT STATUS SUBJECT PATTERN ..."
     exit 2
 }
-lassign $argv layout_report layout_status copy_report copy_status port
-set subject "sram $port"
+set expected [lassign $argv target summary layout_report layout_status copy_report copy_status]
 
 # failures of one report by subject, checked against the report's exit status
 proc failures {report status} {
@@ -28,14 +27,16 @@ proc failures {report status} {
 set layout [failures $layout_report $layout_status]
 set copy [failures $copy_report $copy_status]
 set problems {}
-if {[dict exists $layout $subject]} { lappend problems "the chip itself already fails on $port" }
-if {![dict exists $copy $subject]} {
-    lappend problems "the copy passes $port"
-} elseif {![string match "*BIST clock * apart*" [dict get $copy $subject]]} {
-    lappend problems "the copy fails $port for another reason: [dict get $copy $subject]"
+dict for {subject pattern} $expected {
+    if {[dict exists $layout $subject]} { lappend problems "the chip itself already fails on $subject" }
+    if {![dict exists $copy $subject]} {
+        lappend problems "the copy passes $subject"
+    } elseif {![string match $pattern [dict get $copy $subject]]} {
+        lappend problems "the copy fails $subject for another reason: [dict get $copy $subject]"
+    }
 }
 foreach name [lsort [dict keys $copy]] {
-    if {$name ne $subject && ![dict exists $layout $name]} {
+    if {![dict exists $expected $name] && ![dict exists $layout $name]} {
         lappend problems "the copy also fails $name: [dict get $copy $name]"
     }
 }
@@ -44,7 +45,9 @@ foreach name [lsort [dict keys $layout]] {
 }
 
 puts "chip: [dict size $layout] failures, copy: [dict size $copy]"
-if {[dict exists $copy $subject]} { puts "copy: FAIL $subject: [dict get $copy $subject]" }
+foreach subject [dict keys $expected] {
+    if {[dict exists $copy $subject]} { puts "copy: FAIL $subject: [dict get $copy $subject]" }
+}
 foreach problem $problems { puts "compare_failures: $problem" }
-puts "check-clocks-fault: [expr {[llength $problems] ? "FAIL" : "pass, the moved BIST clock pin fails its port alone"}]"
+puts "$target: [expr {[llength $problems] ? "FAIL" : "pass, $summary"}]"
 exit [expr {[llength $problems] ? 1 : 0}]
