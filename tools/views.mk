@@ -9,11 +9,20 @@ $(VIEWS_DIR)/$(1)_%.lib: $(VIEWS_DIR)/$(1)_func.sdc $(LAYOUT_DIR)/final.odb flow
 	  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=4 $(ROUTER) -threads 4 -exit flow/final.tcl > $(LAYOUT_DIR)/$(1)_$$*.lib.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/$(1)_$$*.lib.log; exit 1; }
 	{ printf '/* Neva-FEP release $(RELEASE), level $(1), corner %s, function mode.\n' '$$*'; \
-	  printf '   Written by the final stage from $(1)_func.sdc; not to be edited. */\n'; cat $$@.model; } > $$@.tmp
+	  printf '   Written by the router from final.odb, the extracted SPEF and $(1)_func.sdc; not to be edited. */\n'; \
+	  cat $$@.model; } > $$@.tmp
 	rm -f $$@.model
 	mv $$@.tmp $$@
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_timing_view,$(level))))
+
+# Delays of one corner as the router writes them, from the layout, the
+# extraction and the project's constraints at the flow period, before the
+# edit for the SRAM models
+$(LAYOUT_DIR)/final_%.sdf: $(LAYOUT_DIR)/final.odb tools/delay_view.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	VIEW_CORNER=$* VIEW_FILE=$@ SDC_FILES=constraints/func.sdc CORE_PERIOD_NS=$(FLOW_PERIOD_NS) LAYOUT_DIR=$(LAYOUT_DIR) \
+	  THREADS=4 $(ROUTER) -threads 4 -exit tools/delay_view.tcl > $(LAYOUT_DIR)/final_$*.sdf.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/final_$*.sdf.log; exit 1; }
 
 # Views check: each level's SDC files read with the final netlist in the
 # router, their clocks and maximum delays held to the specification, and the
@@ -65,3 +74,4 @@ check-views-fault: $(VIEWS_DIR)/$(TOP)140_func.sdc
 	else \
 	  echo "check-views-fault: the copy with the 115 MHz core period was not caught"; exit 1; \
 	fi
+.SECONDARY: $(foreach corner,$(VIEW_DELAY_CORNERS),$(LAYOUT_DIR)/final_$(corner).sdf)
