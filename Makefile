@@ -11,7 +11,7 @@ RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('desig
 SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
 # Release that the hand-off views name
-RELEASE := 2.1.1
+RELEASE := 2.1.2
 
 # Synthesis and layout close at the 140 MHz grade, and the 115 MHz grade signs
 # off the same layout (specification, section Releases)
@@ -27,7 +27,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)2.toml
 all: gds views
 
 include tools/tools.mk
-include make/power.mk make/views.mk make/release.mk make/bench.mk
+include make/power.mk make/views.mk make/release.mk make/bench.mk tools/timed.mk tools/sram_models.mk
 
 # ---- GDS ----
 BONDPAD_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -143,7 +143,8 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # measure, each on the routed chip. Every one runs; the target fails if any
 # failed. `signoff` signs off the layout at both speed grades.
 OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-clocks-cut-fault check-utilization check-reset scan-sim-final check-pins \
-              check-views check-views-fault
+              check-views check-views-fault check-annotation check-annotation-fault sram-models sram-models-fault bist-kit-models \
+              timed-bist timed-function timed-bist-fault timed-ingress-fault
 
 # The final netlist's flush, with one capture through the clock gates, and a
 # copy with one closed gate's test enable tied high, which must fail.
@@ -201,7 +202,7 @@ GRADE_140_PERIOD := 7.1427
 check-design-140:
 	python3 scripts/design_grade.py --period $(GRADE_140_PERIOD) --out design_140.json --check
 
-ci: check-design-140 check-placeholders check-placeholders-fault
+ci: check-design-140 check-placeholders check-placeholders-fault sram-models sram-models-fault
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 	signoff run $(GRADE_140_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)140_function
 	$(MAKE) lane-bench

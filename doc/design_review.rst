@@ -10,8 +10,9 @@ before the release. They changed no RTL. E1 to E5 come from an independent
 review of the plan for release 1.1, made before that change was built, and
 F1 to F5 from an independent review of the plan for release 2.0, made
 before its RTL was changed (Neva-FEP specification, section Releases),
-and G1 to G3 from an independent review of the plan for the 140 MHz grade
-of release 2.1. Each F and G finding was checked against the project's
+G1 to G3 from an independent review of the plan for the 140 MHz grade
+of release 2.1, and H1 to H5 from an independent review of the plan for
+the timed simulations of release 2.1.2. Each F and G finding was checked against the project's
 files, the kit's SRAM Liberty and the sign-off command's help before the
 plan was changed.
 
@@ -21,7 +22,8 @@ four-state simulator, and the layout results are from the sign-off runs
 of 1.1 (run record Sign-off runs, section Release 1.1). Results of F1 to
 F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout,
 and those of G1 to G3 from the 2.1 RTL and layout and its recorded
-sign-off runs at both grades.
+sign-off runs at both grades. Results of H1 to H5 are from the timed runs
+of the 2.1 layout (run record Timed simulations of release 2.1.2).
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +473,81 @@ sign-off runs at both grades.
        48.17 mW at 115 MHz and 56.84 mW at 140 MHz; the own grid
        check at 1.25 times the peak of each grade (BIST), run record Power
        of release 2.1; integration notes, section Supplies and pads.
+   * - H1
+     - high
+     - The kit's SRAM Liberty times ``A_DOUT`` and ``B_DOUT`` from
+       ``A_CLK`` and ``B_CLK`` only, and its model also has a read path
+       from ``A_BIST_CLK`` and ``B_BIST_CLK`` at a default of 1.0 ns. An
+       SDF written from the Liberty leaves that path at 1.0 ns. Both clock
+       pins of a port are on one net, so every macro would read out in
+       1.0 ns instead of 6.4 to 6.9 ns, in function mode too, and the SRAM
+       read class would never be simulated while the annotation passes.
+     - ``scripts/sdf_edit.py`` adds to each macro port a read path from
+       its BIST clock pin with the values of its functional pin, and the
+       annotation check fails on any path or check of a kit model at its
+       default and on any SRAM entry that differs from the model's specify
+       block.
+     - ``make check-annotation`` on the three SDF files: 64 paths and 610
+       checks a single-port macro, 128 and 1,220 the FIFO, all applied.
+       ``make check-annotation-fault`` (one read path row left out) fails
+       with 12 path rows at their default. ``make timed-bist-fault`` at
+       6.22 ns fails at 109 read data capture flops and nowhere else.
+   * - H2
+     - high
+     - ``u_ingress`` loads ``out_sample``, ``out_channel`` and ``out_tag``
+       from the FIFO head every clk cycle. With the FIFO empty the head is
+       the entry that adc_clk is writing, so these 21 flops sample
+       changing data, and under a rule that exempts only synchronizers
+       every run with ADC traffic would fail.
+     - Capture flops of a data crossing may be exempt, each with an
+       assertion in the run that the value is unused in that cycle: the
+       run's monitor requires ``out_sample_valid`` low after every sample
+       of changing data.
+     - The timed ``bist`` and ``workload`` runs pass with the monitor on
+       (8 samples of changing data in the 115 MHz ``bist`` run at the slow
+       corner). ``make timed-ingress-fault``, with ``out_sample_valid``
+       forced high after the first such sample, fails the monitor.
+   * - H3
+     - high
+     - Both flops of every ``reset_sync`` take the asynchronous reset and
+       have recovery and removal checks, and the plan exempted only the
+       first. The soft reset releases ``u_adc_reset`` asynchronously to
+       adc_clk, and ``rst_n`` can be released at any phase, so the second
+       flop can violate and its domain would fail.
+     - Recovery and removal are exempt on both flops of every
+       ``reset_sync``; their data checks stay on.
+     - ``make reset-timed``: the release of ``rst_n`` and of the soft
+       reset swept over a clk and an adc_clk period in 50 ps steps, at
+       both grades and corners (run record Timed simulations of release
+       2.1.2, section Reset release).
+   * - H4
+     - medium
+     - With the kit's SRAM models the scan flush fails, because the kit's
+       core reads X until its first read and shift never reads, so capture
+       loads X into the ``dout`` flops. The scan bench's count of SRAM
+       enable edges skips only the time step in which ``scan_en`` rises,
+       and with delays the gated enables fall 1 to 3 ns later.
+     - The scan row keeps the bench's SRAM stand-ins, and SRAM timing in
+       shift is stated as not covered. The bench waits out the largest
+       annotated delay from ``scan_en`` to the SRAM enable pins before it
+       counts.
+     - ``make scan-timed``: flush and gated capture at both corners and
+       both capture periods, with its fault copy failing (run record Timed
+       simulations of release 2.1.2, section Scan).
+   * - H5
+     - medium
+     - The Liberty conditions the ``A_BM`` and ``A_BIST_BM`` checks on
+       ``A_RW_ACCESS`` where the model uses ``A_W_ACCESS``, and gives one
+       condition to both ends of a check where the model conditions the
+       clock end only. An SDF writer that copies the Liberty's condition
+       to both ends leaves every conditioned check of the 13 macros
+       unmatched.
+     - The edit script writes each condition on the clock end as the
+       model has it, by the table of rewrites in the run record; the
+       kit's files are never copied or edited.
+     - This router writes no condition into the SRAM checks, so the
+       simulator applies them all either way, and the annotation check's
+       comparison with the specify block is what holds the conditions: a
+       trial SDF without the ``DIN``/``BM`` condition row failed it on the
+       12 single-port macros while the simulator applied all 132,591
+       checks.

@@ -482,11 +482,12 @@ its chains from the 2.0 view.
 Hand-off views
 --------------
 
-``make`` builds the layout of release 2.1.1 (commit 9c1e2a3) and its
-views in ``build/views/``. Release 2.1.1 is the layout of release 2.1
-unchanged (the same ``final.def``) with views for each speed grade. One layout
-serves both grades, so the layout, abstract, netlist, parasitics, pad list
-and scan description are one set. The constraints and timing models are
+``make`` builds the layout of release 2.1.2 and its views in
+``build/views/``. Release 2.1.2 is the layout of release 2.1 unchanged
+(the same ``final.def``) with views for each speed grade and delay views
+for timed simulation. One layout serves both grades, so the layout,
+abstract, netlist, parasitics, delays, pad list and scan description are
+one set. The constraints and timing models are
 written for each level and named by it: ``neva_fep2`` is the 115 MHz grade
 (core clock 8.6955 ns) and ``neva_fep140`` the 140 MHz grade (7.1427 ns).
 Each file is also a make target of its own, for example ``make
@@ -525,6 +526,12 @@ the release name and the levels' periods, not a view.
      - both
      - the three corners
      - extracted from the routed layout
+   * - delays
+     - ``neva_fep_slow.sdf``, ``neva_fep_typ.sdf``, ``neva_fep_fast.sdf``
+     - both
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - cell, pad, SRAM and interconnect delays and timing checks, edited
+       for the kit's SRAM simulation models, see below
    * - constraints
      - ``neva_fep2_func.sdc``, ``neva_fep2_shift.sdc``,
        ``neva_fep2_bist.sdc``
@@ -580,6 +587,20 @@ Clocks). It fails on any difference, on a missing or unexpected clock and
 on a file without a maximum delay. ``make check-views-fault`` runs it on a
 copy of ``neva_fep140_func.sdc`` with the 115 MHz core period and passes
 only when that copy fails. Both run in ``make signoff``.
+
+The SDF files are written by the timer from the final netlist, the
+corner's extraction and Liberty, and the project's constraints, which add
+the board's driving cell on the inputs and its 10 pF on the outputs. They
+hold every arc of every cell, including the reset and test mux arcs that
+the constraints leave unused. Each is then edited for the kit's SRAM
+models, whose specify blocks time ``DOUT`` from the BIST clock pin as well
+and condition their checks differently from the Liberty (run record Timed
+simulations of release 2.1.2, section SDF rewrites). Each opens with a
+comment naming the release and corner. They carry no derate and no clock
+uncertainty, so a simulation with them shows the nominal corner, and they
+are meant for the kit's models as they stand: read with another model of
+the SRAMs they may leave its paths at their defaults. The fast file takes
+the SRAMs' -55 C Liberty, as the fast timing views do.
 
 The chip's timing model hardly depends on the core period. The function
 mode views of the 2.1 layout were written at 8.6955 and 7.1427 ns and
@@ -681,12 +702,15 @@ Known limits
   corner, so hold and power figures at the fast corner rest on the SRAMs'
   -55 C view. The SRAM views are the kit's abstract models, and figures
   that rest on them are estimates.
-- Every netlist simulation (memory BIST, scan shift and capture, reset,
-  and the activity runs of the power-grid check) is zero-delay, with the
-  kit's cell models and the project's own SRAM models, which read and
-  write as the kit's and can plant a stuck bit. Timing rests on static
-  analysis alone, and no simulation with back-annotated delays was run.
-  BIST timing at 115 MHz rests on the ``bist`` mode's static timing.
+- Since release 2.1.2 memory BIST, a function run, scan shift and
+  capture and the reset release are also simulated with the SDF of the
+  slow and fast corners and the kit's models (run record Timed simulations
+  of release 2.1.2). These runs have no derate and no clock uncertainty,
+  and their timing checks count from the first release of ``rst_n``, so
+  static timing stays the margin. The scan runs keep the bench's SRAM
+  stand-ins, so SRAM timing in shift is not simulated. The project's SRAM
+  models, which the zero-delay runs use, gave the same outputs as the
+  kit's on random stimulus (run record SRAM models against the kit's).
 - The IR drop and current density figures rest on zero-delay activity, so
   glitch power is left out. Above the clock gates the clock pins take the
   clock definitions' activity, and below them the simulated one, which the

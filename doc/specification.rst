@@ -1080,6 +1080,56 @@ flight ends, is given in the Neva-FEP interface, section Resets.
 Releases
 --------
 
+Release 2.1.2
+~~~~~~~~~~~~~
+
+Release 2.1.2 is the layout of release 2.1, unchanged, with delay views of
+the routed chip and simulations of it with those delays. The router writes
+an SDF for each corner (slow, typical and fast) from the final netlist, the
+extracted SPEF, the corner's Liberty and the project's constraints, with
+every arc that a simulation takes, and a project script edits it from a
+table of rewrites, so that the kit's SRAM models read it as their specify
+blocks are written. The final netlist runs with the kit's cell, pad and
+SRAM models and their timing checks: memory BIST and a function run at
+both grades, scan shift and capture, and the release of every reset
+(Neva-FEP verification plan, section Timed simulation). A timing check
+violation is allowed only at a check that the following table ties to a
+crossing, and the run holds the assertion that the table names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Flops
+     - Crossing
+     - Held by
+   * - setup and hold of ``D``
+     - the first flop of each ``sync_2ff`` (11)
+     - FIFO pointers, SPI request, soft reset acknowledge, ``frame_sync``
+     - the synchronizer's second flop
+   * - recovery and removal of ``RESET_B``
+     - both flops of each ``reset_sync`` (8)
+     - ``rst_n``, soft reset request
+     - the data checks of both flops, which stay on
+   * - setup and hold of ``D``
+     - ``u_ingress`` ``out_sample``, ``out_channel`` and ``out_tag`` (21)
+     - ingress FIFO entries
+     - ``out_sample_valid`` low in the cycle after a sample of changing
+       data
+   * - setup and hold of ``SCD``
+     - every scan flop (7,178), in function and BIST modes only
+     - scan links between clock domains
+     - ``scan_en`` low from the release of ``rst_n`` on
+
+The ingress registers load the FIFO head on every clk cycle, and while the
+FIFO is empty the head is the entry that adc_clk is writing. The kit's scan
+flops check ``SCD`` against the clock whatever ``SCE`` says, so a scan link
+from another clock domain shows violations in function mode, where the
+value is never taken. Violations before the first release of ``rst_n``
+are not counted, because the run starts from X and the chip has not yet
+been reset. RTL, bench, layout and limits are those of 2.1, and the
+hand-off views of 2.1.1 are written again with the release named.
+
 Release 2.1.1
 ~~~~~~~~~~~~~
 

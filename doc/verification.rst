@@ -61,7 +61,10 @@ SRAM models
   A read of that word returns the stuck bit, and a write that also reads
   returns the written word, as the kit's model does. A BIST run counts only
   once ``BIST_EN`` has been high for 4,096 cycles, so that a random start
-  state that sets it before reset counts for nothing.
+  state that sets it before reset counts for nothing. ``make sram-models``
+  runs each model beside the kit's on the same random pins and finds no
+  difference, and the ``bist`` run passes on the final netlist with the
+  kit's models (section Timed simulation).
 
 SPI host
   Mode 0 at 10 MHz. ``spi_mosi`` and ``spi_cs_n`` change on the falling
@@ -771,6 +774,93 @@ equal, with 7,212 registers paired between the releases, in about 13 s.
 keeps the rounding of the overscan mean off for ``log2_length`` = 0, and the
 releases differ in ``overscan_level``, as they must. CI runs both targets.
 
+Timed simulation
+----------------
+
+From release 2.1.2 the final netlist is also simulated with its delays.
+The router writes an SDF for each corner, and ``scripts/sdf_edit.py``
+edits it by the table ``scripts/sdf_rewrites.tsv`` for the kit's SRAM
+models: each macro port gets a read path from its BIST clock pin with the
+values of its functional clock pin, since the kit's model times ``DOUT``
+from both pins and the Liberty from one, and each SRAM check gets the
+condition on its clock end that the model's specify block gives. The kit's
+cell, pad and SRAM models are read where they lie, with their specify
+blocks and timing checks. The simulator reports every violation without
+turning it into X, and each run is judged by ``scripts/timed_check.py``
+against ``tests/timed/exempt.tsv`` (Neva-FEP specification, section
+Release 2.1.2). The list is held against the netlist, so a row that
+matches another number of flops than it states fails. A violation is
+taken at a pin by its limit, which must equal the SDF's value of one of
+the flop's checks, and a limit that two pins share counts as exempt only
+when both pins are.
+
+Each run binds a monitor into the chip (``scripts/timed_monitor.py``). It
+prints each release of ``rst_n``, from which the violations are counted,
+checks that ``scan_en`` stays low from then on in function and BIST runs,
+and watches the 21 ingress capture flops: a change of their ``D`` within
+the widest setup time of the SDF before their clock is a sample of
+changing data, and ``out_sample_valid`` must then be low at the next
+falling edge of its clock.
+
+The bench's ``chip_reset`` checks the outputs 1 ns after ``rst_n`` falls,
+which holds only at zero delay: from the X start of a run the outputs
+reach their reset values up to 18.9 ns later at the slow corner, the
+largest annotated delay from ``rst_n`` to an output. The timed runs
+therefore use a copy of the bench with ``tests/timed/bench_delays.patch``
+applied, which starts those checks after ``+reset_settle_ns``, and the run
+sets it from the SDF with ``scripts/sdf_longest.py``. The locked bench
+itself is not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Seen to fail on
+   * - ``make check-annotation``
+     - For each corner's SDF, read on the netlist alone: every cell, path,
+       check and interconnect applied, none unresolved or skipped (the 25
+       wires from the output pads to the chip's ports, 1.6 ps each, are
+       the only ones left, since the simulator puts no delay on the
+       chip's own ports), no instance partly annotated or path at its
+       default; every netlist instance whose model has paths or checks in
+       the SDF once; and every SRAM's entries equal to its model's specify
+       block, one per bit with the model's condition.
+     - the slow SDF written without the first BIST read path of the table
+       (``make check-annotation-fault``): 12 macros with 32 entries
+       missing and the simulator's 12 path rows at their default
+   * - ``make timed-bist``
+     - The bench's ``bist`` run with the delays, at 8.6955 and 7.1427 ns,
+       at the slow and fast corners, passes with no violation outside the
+       list.
+     - the same run at the slow corner with clk at 6.22 ns
+       (``make timed-bist-fault``): it must fail, at the read data capture
+       flops beside the macros and nowhere else
+   * - ``make timed-function``
+     - The ``workload`` run, which takes events through the packetizer to
+       the port and checks their bytes and CRC, at 8.6955 and 7.1427 ns at
+       the slow corner and at 8.6955 ns at the fast corner, passes with no
+       violation outside the list.
+     - the 115 MHz BIST run with ``out_sample_valid`` forced high in the
+       cycle after the first sample of changing data
+       (``make timed-ingress-fault``): the ingress monitor must fail
+   * - ``make sram-models``
+     - The project's model of each macro and the kit's, driven with the
+       same random stimulus on every pin, give the same outputs in every
+       cycle (run record SRAM models against the kit's).
+     - a copy of the 1P model with one planted difference
+       (``make sram-models-fault``)
+   * - ``make bist-kit-models``
+     - The bench's ``bist`` run on the final netlist with the kit's SRAM
+       models, zero delay, at both grades.
+     - the ``bist_faults`` run with the kit's models, which plant no fault
+       (a trial, not a target)
+
+The window for the BIST failure was found with the router at the slow
+corner without derate and clock uncertainty, which is how the simulation
+times: the line buffer reads fail below 6.26 ns and the next class, the
+lane products, below 6.17 ns.
+
 Checks beside the bench
 -----------------------
 
@@ -813,14 +903,16 @@ Checks beside the bench
        slow and fast corners. It fails on a clock that is not propagated or
        has registers off its tree, and on a port register farther from the
        clock's mean arrival than the larger of 3% of the period and
-       0.5 ns. It also fails on a macro port whose functional and BIST
+       0.5 ns, and on any register, clock gate or macro clock pin that no
+       clock of the mode reaches. It also fails on a macro port whose functional and BIST
        clock pins are more than 20 ps apart at either corner, or whose
        clock pin is missing, unconnected or without an arrival (Neva-FEP
        floorplan, section Clock trees).
      - a copy of the chip with one macro's BIST clock pin moved to another
-       leaf (``make check-clocks-fault``, below); not seen to fail on a
-       register with no clock, since a copy of the 2.0 ``final.def`` with
-       the clock pin of ``u_regs.event_count[13]`` cut still passed
+       leaf (``make check-clocks-fault``, below), and a copy with the clock
+       pin of ``u_regs.drop_count[12]`` cut from its net
+       (``make check-clocks-cut-fault``), which fails on that pin alone in
+       every mode
    * - ``make check-antenna-strict``
      - The kit's antenna deck made stricter at run time by
        ``scripts/antenna_strict.py`` (four edits, each of which must match

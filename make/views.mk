@@ -1,12 +1,16 @@
 # ---- hand-off views ----
 # Every view is copied, written or checked from the signed-off layout in
-# LAYOUT_DIR. Layout, abstract, netlist, parasitics, pad list and scan
+# LAYOUT_DIR. Layout, abstract, netlist, parasitics, delays, pad list and scan
 # description serve both speed grades. Constraints and timing models are
 # written for each level at its core period, from its design file, and named
 # by the level. The timing views' and the views check's rules run the router
 # and are in tools/.
 VIEWS_DIR    ?= $(BUILD)/views
 VIEW_CORNERS := slow typ fast
+VIEW_DELAY_CORNERS := slow typ fast
+VIEW_DELAY_NAME_slow := slow_1p08V_125C
+VIEW_DELAY_NAME_typ  := typ_1p20V_25C
+VIEW_DELAY_NAME_fast := fast_1p32V_m40C (SRAMs fast_1p32V_m55C)
 VIEW_MODES   := func shift bist
 VIEW_LEVELS  := $(TOP)2 $(TOP)140
 VIEW_DESIGN_$(TOP)2   := design.json
@@ -14,6 +18,7 @@ VIEW_DESIGN_$(TOP)140 := design_140.json
 view_period   = $(shell python3 -c "import json;print(json.load(open('$(VIEW_DESIGN_$(1))'))['clocks'][0]['period_ns'])")
 VIEW_FILES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pads.csv $(TOP)_scan.txt \
                 $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
+                $(foreach corner,$(VIEW_DELAY_CORNERS),$(TOP)_$(corner).sdf) \
                 $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(level)_$(mode).sdc) \
                   $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib))
 PAD_LEFS     := $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
@@ -40,6 +45,14 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final_%.spef | $(VIEWS_DIR)
 
 $(VIEWS_DIR)/$(TOP)_typ.spef: $(LAYOUT_DIR)/final_slow.spef | $(VIEWS_DIR)
 	cp $< $@
+
+# Delays of a corner for timed simulation: the router's SDF edited for the
+# kit's SRAM models by the table of rewrites (run record Timed simulations of
+# release 2.1.2, section SDF rewrites).
+$(VIEWS_DIR)/$(TOP)_%.sdf: $(LAYOUT_DIR)/final_%.sdf scripts/sdf_edit.py scripts/sdf_rewrites.tsv $(VIEWS_DIR)/release \
+                          | $(VIEWS_DIR)
+	python3 scripts/sdf_edit.py $< --rewrites scripts/sdf_rewrites.tsv --out $@ \
+	  --header 'Neva-FEP release $(RELEASE), corner $(VIEW_DELAY_NAME_$*). Written by the router from final.v, the extracted SPEF and the corner'"'"'s Liberty, edited by scripts/sdf_edit.py; not to be edited.'
 
 # Each level's constraints of a mode as plain SDC: the project's constraints
 # run at the level's core period with the clock trees built, every value

@@ -1,0 +1,252 @@
+Timed simulations of release 2.1.2
+==================================
+
+Until release 2.1.1 every netlist simulation ran at zero delay with the
+project's own SRAM models. Release 2.1.2 keeps the layout of 2.1
+(``final.def`` 5c69589a, ``final.v`` e4eb68be) and runs the final netlist
+with its delays: the kit's cell, pad and SRAM models with their specify
+blocks and timing checks, and an SDF of each corner. The figures below are
+from the build of 00:34 to 00:53 UTC on 27 December with the files of this
+record's commit, unless a run names another.
+
+Delay views
+-----------
+
+The router writes one SDF for each corner from ``final.odb``, the
+extracted SPEF of the corner, the corner's Liberty of cells, pads and SRAMs
+and the project's function-mode constraints at the flow period (rule in
+``tools/views.mk``). The constraints matter only through the board's
+driving cell on the inputs and its 10 pF on the outputs, since delays do
+not depend on the period, so one set serves both grades. The writer leaves
+out the arcs that the constraints do not use, 7,268 reset and 607 test mux
+arcs, unless it is asked to compute them, and the delay view asks for them.
+The typical view reads the slow corner's SPEF, as the other typical views
+do, because the kit's extraction has one model.
+
+SDF rewrites
+~~~~~~~~~~~~
+
+The kit's SRAM Liberty and its Verilog models do not describe the same
+arcs, so ``scripts/sdf_edit.py`` edits each file by the table
+``scripts/sdf_rewrites.tsv``. The kit's files are read where they lie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rewrite
+     - Macros
+     - Entries a file
+     - Why
+   * - read path from ``A_BIST_CLK`` (and ``B_BIST_CLK``) to ``DOUT``
+       with the values of ``A_CLK`` (``B_CLK``)
+     - 1P port A, 2P ports A and B
+     - 448
+     - The model times ``DOUT`` from both clock pins of a port, the
+       Liberty from the functional one. Without the entry the BIST path
+       keeps the model's 1.0 ns, and since both pins of a port are on one
+       net the read would come out in 1.0 ns, in function mode as well.
+   * - condition ``A_MEN`` on the clock end of the ``MEN``, ``WEN`` and
+       ``REN`` checks
+     - every port, functional and BIST side
+     - 8,512 conditions in all
+     - as the model's ``$setuphold``
+   * - condition ``A_RW_ACCESS`` on the clock end of the ``ADDR`` checks
+     - every port and side
+     -
+     - as the model
+   * - condition ``A_W_ACCESS`` on the clock end of the ``DIN`` and ``BM``
+       checks
+     - every port and side
+     -
+     - The Liberty conditions ``BM`` on ``A_RW_ACCESS``; the model on
+       ``A_W_ACCESS``.
+   * - interconnects to the bond pads dropped
+     - the top
+     - 51
+     - The netlist leaves the bond pads out; each wire equals the one to
+       the pad cell on the same net.
+
+This writer puts no condition into the SRAM checks at all, rather than
+the Liberty's condition on both ends. An unconditioned SDF check matches
+the model's conditioned one, so the simulator applies every check either
+way, and only the annotation check's comparison with the specify block
+tells a condition left out (below).
+
+Annotation
+~~~~~~~~~~
+
+``make check-annotation`` reads each SDF on the netlist alone and gives,
+for each of the three corners:
+
+.. code-block:: text
+
+   instances: 35040 of the netlist's 36143 have timing in their models; 35040 are in the SDF
+   srams: 13 instances; per model RM_IHPSG13_1P_512x32_c2_bm_bist 64 paths and 610 checks, RM_IHPSG13_2P_512x32_c2_bm_bist 128 paths and 1220 checks
+   interconnects: 25 from output pads to the chip's ports left unapplied, the largest 0.0016 ns
+   simulator: 35041 cells, 135482 paths, 132591 checks, 97159 interconnects applied
+   check_annotation: pass (0 failures), build/views/neva_fep_slow.sdf
+
+The simulator prints its coverage only when an instance is left partly
+annotated or a path row at its default, so the check counts the SRAMs'
+entries itself. The 25 unapplied wires run from the output pads to the
+chip's own ports, where the simulator puts no delay.
+
+The fault twin writes the slow SDF without the table's first BIST read
+path: 12 macros lack 32 entries each, and the simulator reports
+``35028 of 35040 annotatable instances fully annotated (12 partial, 0 not,
+12 path rows at default)``. A trial with the ``DIN``/``BM`` condition row
+left out instead was applied in full by the simulator (132,591 checks)
+and failed only in the check's comparison with the specify block, on the
+12 single-port macros.
+
+Timing checks and exemptions
+----------------------------
+
+The simulator runs the checks report-only: a violation is written to the
+run's report and does not make X, and ``scripts/timed_check.py`` judges
+each one against ``tests/timed/exempt.tsv`` (Neva-FEP specification,
+section Release 2.1.2). The report names the instance and the check but
+not the pin, so the check takes the pin whose SDF limit equals the
+reported one. Violations before the first release of ``rst_n`` are not
+counted: every run starts from X, the bench releases ``rst_n`` at 213 ns,
+and the 82 to 183 violations before it come from X settling in the
+reset.
+
+The kit's scan flop checks ``SCD`` against the clock without a condition
+on ``SCE``. Twelve scan links join flops of different clocks, so in
+function mode a flop such as ``u_core.g_lane[1].u_lane.event_buffer[4][16]``
+reports setup violations at its ``SCD`` pin, which its ``SCE`` at 0 never
+selects. These are exempt in function and BIST runs while the monitor
+sees ``scan_en`` low. The ingress registers are exempt while the monitor
+sees ``out_sample_valid`` low after every sample of changing data.
+
+The bench's reset check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench checks the outputs 1 ns after ``rst_n`` falls. With
+delays and from X, the outputs were still X at 114, 117 and 120 ns after a
+fall at 113 ns at the slow corner, and the ``bist`` run failed with four
+errors that were all of this check. The chip's largest annotated delay
+from ``rst_n`` to an output is 18.93 ns at the slow corner and 7.96 ns at
+the fast one (``scripts/sdf_longest.py``, through the pad, the reset
+tree, a register's clear and the output pad into 10 pF). The timed runs
+use a copy of the bench with ``tests/timed/bench_delays.patch``, which
+starts the check that much later. Nothing else of the bench is changed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk (ns)
+     - Corner
+     - Result
+     - Violations after ``rst_n``
+     - Not exempt
+     - Wall time (s)
+   * - ``bist``
+     - 8.6955
+     - slow
+     - pass
+     - 523
+     - 0
+     - 123
+   * - ``bist``
+     - 8.6955
+     - fast
+     - pass
+     - 183
+     - 0
+     - 105
+   * - ``bist``
+     - 7.1427
+     - slow
+     - pass
+     - 628
+     - 0
+     - 132
+   * - ``bist``
+     - 7.1427
+     - fast
+     - pass
+     - 212
+     - 0
+     - 126
+   * - ``workload``
+     - 8.6955
+     - slow
+     - pass
+     - 892
+     - 0
+     - 116
+   * - ``workload``
+     - 7.1427
+     - slow
+     - pass
+     - 1,079
+     - 0
+     - 114
+   * - ``workload``
+     - 8.6955
+     - fast
+     - pass
+     - 314
+     - 0
+     - 97
+
+Every exempt violation of these runs is at the first flop of a FIFO
+pointer synchronizer, of the SPI request synchronizer, or at the ``SCD``
+pin of a scan link between domains (12 to 46 a run). No reset
+synchronizer check and no ingress register was violated. The ingress
+monitor saw 8 samples of changing data in the 115 MHz ``bist`` run at the
+slow corner and none in the ``workload`` runs, and ``out_sample_valid``
+was low after each.
+
+Failing runs
+------------
+
+BIST at the read limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The simulation times with the nominal SDF, without the constraints'
+derate of 5% and clock uncertainty of 0.25 ns, so its limits lie below
+sign-off's. The router at the slow corner with the 140 MHz BIST
+constraints, derate and uncertainty taken off, gives the worst read data
+slack at 7.1427 ns as +0.882 ns (``u_lb.dout[7]`` of lane 1, channel 1)
+and the worst of every other endpoint as +0.969 ns (the lane product
+``product_middle[27]``). The reads therefore fail below 6.26 ns and the
+next class below 6.17 ns. ``make timed-bist-fault`` runs BIST at 6.22 ns:
+
+.. code-block:: text
+
+   pass  bist_demo_6.22            150 s  check FAIL at 109 endpoints, 109 of them read data capture flops; 3152 violations after rst_n, 2566 not exempt
+
+The 2,566 violations are setup violations at ``u_fifo.dout_b`` and the
+line buffers' ``u_lb.dout`` flops, and nowhere else. The bench itself
+passes, because a report-only check leaves the late data in the flop. A
+trial run at 6.25 ns failed in the same flops and also once at the clock
+gate of an ADC FIFO entry, and runs at 6.40, 6.52 and 6.62 ns passed, with
+the build's first SDF, written without the constraints.
+
+Ingress exemption
+~~~~~~~~~~~~~~~~~
+
+``make timed-ingress-fault`` runs the 115 MHz ``bist`` run at the slow
+corner with ``out_sample_valid`` forced high for the cycle after the first
+sample of changing data, and passes only when the monitor fails.
+
+What was not covered
+--------------------
+
+- The simulation has no derate and no clock uncertainty, so a pass shows
+  the nominal corners only; sign-off's static timing stays the margin.
+- Timing checks before the first release of ``rst_n`` are not judged.
+- The 25 wires from the output pads to the ports (1.6 ps) are not applied.
+- The fast SDF uses the SRAMs' -55 C Liberty with the cells' -40 C, as the
+  fast timing views do.
+- The monitor's window for changing ingress data is the widest setup time
+  of the 21 flops; a change inside a flop's own window but outside that
+  width cannot occur, and one between its hold time and the edge is not
+  watched, since every hold time of these flops is negative.

@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+"""Timing check violations of a timed netlist run against the exemption list"""
+import argparse
+import fnmatch
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECKS = {"$setup": "SETUP", "$hold": "HOLD", "$recovery": "RECOVERY", "$removal": "REMOVAL",
+          "$width": "WIDTH", "$period": "PERIOD", "$skew": "SKEW", "$nochange": "NOCHANGE"}
+TICK_NS = 1e-5
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--report", required=True, help="the simulator's violation report")
+parser.add_argument("--log", required=True, help="the run's log, with its monitor lines")
+parser.add_argument("--sdf", required=True, help="the SDF that the run read")
+parser.add_argument("--corner", required=True, choices=("min", "max"), help="which SDF values the run took")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--exempt", default=str(ROOT / "tests/timed/exempt.tsv"))
+parser.add_argument("--mode", required=True, choices=("func", "bist", "shift"))
+parser.add_argument("--scope", required=True, help="instance path of the chip in the run")
+parser.add_argument("--summary", help="file for the table of violations")
+args = parser.parse_args()
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+# instances of the netlist
+instances = {}
+instance_pins = {}
+for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", Path(args.netlist).read_text(),
+                         re.M | re.S):
+    name = match.group(2).lstrip("\\")
+    instances[name] = match.group(1)
+    instance_pins[name] = set(re.findall(r"\.(\w+)\s*\(", match.group(3)))
+if not instances:
+    sys.exit(f"timed_check: no cell instances in {args.netlist}")
+
+# exemption rows, held against the netlist
+rows = []
+for number, line in enumerate(Path(args.exempt).read_text().splitlines(), 1):
+    if not line.strip() or line.startswith("#"):
+        continue
+    fields = line.split("\t")
+    if len(fields) != 7:
+        sys.exit(f"timed_check: {args.exempt}:{number}: expected seven tab-separated fields")
+    pattern, count, pins, checks, modes, crossing, monitor = fields
+    # A row over every instance of a pin counts only the cells that have the pin.
+    matched = sorted(name for name in instances if fnmatch.fnmatchcase(name, pattern)
+                     and (pattern != "*" or set(pins.split()) <= instance_pins[name]))
+    if str(len(matched)) != count:
+        fail(f"exemption row {number} ({pattern}) matches {len(matched)} instances, not {count}")
+    unknown = [check for check in checks.split() if check.upper() not in CHECKS.values()]
+    if unknown:
+        sys.exit(f"timed_check: {args.exempt}:{number}: unknown checks {unknown}")
+    rows.append({"line": number, "pattern": pattern, "instances": set(matched), "pins": set(pins.split()),
+                 "checks": {check.upper() for check in checks.split()}, "modes": set(modes.split()),
+                 "crossing": crossing, "monitor": monitor, "hits": 0})
+
+# monitors of the run: every monitor that a used row names must have reported
+log = Path(args.log).read_text(errors="replace")
+monitor_ok = {}
+for match in re.finditer(r"^TIMED MONITOR (\S+) (pass|FAIL)\b.*$", log, re.M):
+    monitor_ok[match.group(1)] = monitor_ok.get(match.group(1), True) and match.group(2) == "pass"
+released = re.findall(r"^TIMED rst_n released at ([\d.]+) ns", log, re.M)
+if not released:
+    fail("the run's log gives no release of rst_n")
+    start = None
+else:
+    start = round(float(released[0]) / TICK_NS)
+
+# the checks of each instance in the SDF, with their values
+sdf_checks = defaultdict(list)
+cell = None
+value_index = 0 if args.corner == "min" else -1
+for line in Path(args.sdf).read_text().splitlines():
+    match = re.match(r"\s*\(INSTANCE (.*)\)\s*$", line)
+    if match:
+        cell = match.group(1).replace("\\", "")
+        continue
+    match = re.match(r"\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|PERIOD) (.*)\)\s*$", line)
+    if match and cell:
+        pins = re.findall(r"\((?:posedge|negedge) ([^()\s]+)\)", match.group(2))
+        triples = re.findall(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)", match.group(2))
+        if not pins or not triples:
+            sys.exit(f"timed_check: unparsed SDF check: {line.strip()}")
+        first, _, last = triples[-1]
+        value = float(first if args.corner == "min" else last)
+        sdf_checks[cell].append((match.group(1), pins[0], value))
+
+# violations
+report = Path(args.report).read_text().splitlines()
+if not report or not report[0].startswith("t\tinstance\tcell\tcheck"):
+    sys.exit(f"timed_check: {args.report} does not start with the report's header")
+counted = Counter()
+exempt = Counter()
+before = 0
+prefix = args.scope + "."
+for line in report[1:]:
+    fields = line.split("\t")
+    if len(fields) != 8:
+        sys.exit(f"timed_check: unparsed report line: {line}")
+    time, instance, cell_name, check, t_ref, t_event, limit, short = fields
+    if check not in CHECKS:
+        fail(f"unknown check {check} in the report: {line}")
+        continue
+    if not instance.startswith(prefix):
+        fail(f"violation outside the chip: {line}")
+        continue
+    name = instance[len(prefix):]
+    if start is not None and int(time) < start:
+        before += 1
+        continue
+    kind = CHECKS[check]
+    limit_ns = int(limit) * TICK_NS
+    pins = sorted({pin for entry_kind, pin, value in sdf_checks.get(name, [])
+                   if entry_kind == kind and abs(value - limit_ns) < 0.6 * TICK_NS * 10})
+    pin_names = {pin.split("[")[0] for pin in pins}
+    def exempting(pin_name):
+        for candidate in rows:
+            if (name in candidate["instances"] and kind in candidate["checks"] and args.mode in candidate["modes"]
+                    and pin_name in candidate["pins"]
+                    and (candidate["monitor"] == "-" or monitor_ok.get(candidate["monitor"]))):
+                return candidate
+        return None
+
+    # A limit that two pins share is exempt only when both pins are.
+    found = [exempting(pin_name) for pin_name in sorted(pin_names)]
+    row = found[0] if found and all(found) else None
+    key = (name, cell_name, kind, "/".join(pins) or "?")
+    if row:
+        row["hits"] += 1
+        exempt[key] += 1
+    else:
+        counted[key] += 1
+
+for row in rows:
+    if row["monitor"] != "-" and row["hits"] and row["monitor"] not in monitor_ok:
+        fail(f"exemption row {row['line']} needs the {row['monitor']} monitor, which the run did not report")
+    if row["monitor"] != "-" and monitor_ok.get(row["monitor"]) is False:
+        fail(f"the {row['monitor']} monitor failed")
+
+lines = [f"{'count':>6}  {'check':<9} {'pin':<12} instance (cell)"]
+for (name, cell_name, kind, pin), count in sorted(counted.items(), key=lambda item: -item[1]):
+    lines.append(f"{count:>6}  {kind:<9} {pin:<12} {name} ({cell_name})")
+    fail(f"{count} {kind} violations at {name} pin {pin} are not exempt")
+summary = [f"violations from the release of rst_n: {sum(counted.values()) + sum(exempt.values())}, "
+           f"exempt {sum(exempt.values())}, not exempt {sum(counted.values())}; before it {before}"]
+for row in rows:
+    if row["hits"]:
+        summary.append(f"  exempt {row['hits']:>6}  {row['pattern']} ({row['crossing']})")
+text = "\n".join(summary + ["not exempt:"] + lines) + "\n"
+if args.summary:
+    Path(args.summary).write_text(text)
+print("\n".join(summary))
+print(f"timed_check: {'pass' if not failures else 'FAIL'} ({len(failures)} failures)")
+sys.exit(1 if failures else 0)
