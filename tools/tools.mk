@@ -275,5 +275,5 @@ endef
 
 $(foreach release,$(EQ_RELEASES),$(eval $(call equivalence_targets,$(release),$(call release_name,$(release)))))
 
-# Netlist simulations for activity and the lane bench
-include tools/activity.mk tools/lane_bench.mk
+# Netlist simulations for activity, the lane bench and the timed reset
+include tools/activity.mk tools/lane_bench.mk tools/timed_reset.mk
