@@ -1125,7 +1125,10 @@ The ingress registers load the FIFO head on every clk cycle, and while the
 FIFO is empty the head is the entry that adc_clk is writing. The kit's scan
 flops check ``SCD`` against the clock whatever ``SCE`` says, so a scan link
 from another clock domain shows violations in function mode, where the
-value is never taken. Violations before the first release of ``rst_n``
+value is never taken. The kit's flop models also check ``D`` whatever
+``RESET_B`` says, so the reset runs, which log every change of every reset
+source, leave out a data check of a register whose own reset was asserted
+over the whole check. Violations before the first release of ``rst_n``
 are not counted, because the run starts from X and the chip has not yet
 been reset. RTL, bench, layout and limits are those of 2.1, and the
 hand-off views of 2.1.1 are written again with the release named.

@@ -844,6 +844,16 @@ itself is not changed.
      - the 115 MHz BIST run with ``out_sample_valid`` forced high in the
        cycle after the first sample of changing data
        (``make timed-ingress-fault``): the ingress monitor must fail
+   * - ``make reset-timed``
+     - From an X start, the release of ``rst_n`` swept across a clk and an
+       adc_clk period and that of the soft reset across an adc_clk period,
+       in steps of 50 ps, at both grades and both corners: no output and no
+       register X after any release, and no violation outside the list.
+       Data checks of a register whose own reset was asserted over the
+       whole check are left out.
+     - copies with ``u_regs.ctrl_stored[1]`` never reset (X check) and
+       with ``u_clk_reset`` bypassed (recovery at clk-domain registers)
+       (``make reset-timed-fault``)
    * - ``make sram-models``
      - The project's model of each macro and the kit's, driven with the
        same random stimulus on every pin, give the same outputs in every

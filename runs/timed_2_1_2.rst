@@ -204,6 +204,88 @@ monitor saw 8 samples of changing data in the 115 MHz ``bist`` run at the
 slow corner and none in the ``workload`` runs, and ``out_sample_valid``
 was low after each.
 
+Reset release
+-------------
+
+``make reset-timed`` runs ``tests/reset/reset_timed_tb.sv`` on the final
+netlist at each grade's period with the slow and the fast SDF. The run
+starts from X with ``rst_n`` low, starts the clocks 50 ns later, and then
+sweeps in steps of 50 ps: the release of ``rst_n`` across one clk period
+(174 releases at 115 MHz, 143 at 140 MHz), across one adc_clk period
+(200), and the release of the soft reset across one adc_clk period (200,
+with adc_clk restarted one step later against clk each time). Each release
+is measured at the pins of its ``reset_sync``'s first flop, and the run
+fails if a sweep leaves a gap wider than one step. After every release the
+outputs are checked for X every 0.5 ns, and every one of the 7,340
+register outputs of the netlist, listed from the Liberty by
+``scripts/sequential_outputs.py``, is checked for X. The 416 registers
+that load SRAM read data every cycle are checked in reset only, since an
+unwritten word of the kit's model reads X, and the 45 unloaded spare
+flops are left out.
+
+The run logs every change of every reset source, and a data check of a
+register whose own reset source was asserted over the whole check is not
+judged: the kit's flop models check ``D`` whatever ``RESET_B`` says. Such
+checks come from the asynchronous assertion, which moves the data of
+registers that are already held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, corner
+     - Releases
+     - Violations
+     - ``reset_sync`` recovery
+     - Held in reset
+     - Not exempt
+     - Wall time (s)
+   * - 115 MHz, slow
+     - 574
+     - 2,855
+     - 2
+     - 26
+     - 0
+     - 256
+   * - 115 MHz, fast
+     - 574
+     - 992
+     - 0
+     - 8
+     - 0
+     - 232
+   * - 140 MHz, slow
+     - 543
+     - 3,456
+     - 6
+     - 26
+     - 0
+     - 295
+   * - 140 MHz, fast
+     - 543
+     - 1,225
+     - 3
+     - 10
+     - 0
+     - 261
+
+No output and no checked register was X after any release. The rest of the
+violations are at the first flops of the FIFO pointer synchronizers, the
+soft reset acknowledge synchronizer, two ingress samples with
+``out_sample_valid`` low after them, and scan links between domains. The
+fault twin runs the ``rst_n`` sweep across clk on two copies: with
+``u_regs.ctrl_stored[1]`` never reset the X check fails after each
+release, and with ``u_clk_reset`` bypassed, so that the clk domain leaves
+reset straight from ``rst_n``, the run fails on recovery violations at
+clk-domain registers. The target passes only when both fail.
+
+The step of 50 ps is wider than a ``reset_sync`` flop's recovery and
+removal window (about 36 ps at the slow corner and 14 ps at the fast one),
+so a sweep hits the window 0 to 2 times. The simulation has no
+metastability, so a hit shows one of the two outcomes. The assertion of
+``rst_n`` is not swept, and the sweep of ``rst_n`` across adc_clk leaves
+the ADC domain in reset, because ``CTRL.soft_reset`` is 1 after ``rst_n``;
+the soft reset sweep covers that release.
+
 Failing runs
 ------------
 

@@ -22,6 +22,7 @@ parser.add_argument("--exempt", default=str(ROOT / "tests/timed/exempt.tsv"))
 parser.add_argument("--mode", required=True, choices=("func", "bist", "shift"))
 parser.add_argument("--scope", required=True, help="instance path of the chip in the run")
 parser.add_argument("--summary", help="file for the table of violations")
+parser.add_argument("--reset-table", help="each register's reset source, for runs that log their reset sources")
 args = parser.parse_args()
 failures = []
 
@@ -75,6 +76,33 @@ if not released:
 else:
     start = round(float(released[0]) / TICK_NS)
 
+# A register held in reset keeps its value whatever its data pins do, and the
+# kit's data checks do not look at RESET_B. Runs that log every change of
+# every reset source have their data checks under an asserted reset left out.
+reset_of = {}
+reset_spans = defaultdict(list)
+if args.reset_table:
+    for line in Path(args.reset_table).read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) != 8:
+            sys.exit(f"timed_check: unparsed line in {args.reset_table}: {line}")
+        reset_of.setdefault(fields[1], fields[7])
+    for match in re.finditer(r"^reset source (\S+) (asserted|released) at ([\d.]+) ns", log, re.M):
+        spans = reset_spans[match.group(1)]
+        moment = round(float(match.group(3)) / TICK_NS)
+        if match.group(2) == "asserted" and (not spans or spans[-1][1] is not None):
+            spans.append([moment, None])
+        elif match.group(2) == "released" and spans and spans[-1][1] is None:
+            spans[-1][1] = moment
+    if not reset_spans:
+        fail("the run's log gives no reset source changes for the held-in-reset rule")
+
+
+def held_in_reset(name, first, last):
+    return any(asserted <= first and (released is None or last <= released)
+               for asserted, released in reset_spans.get(reset_of.get(name, "-"), []))
+
+
 # the checks of each instance in the SDF, with their values
 sdf_checks = defaultdict(list)
 cell = None
@@ -101,6 +129,7 @@ if not report or not report[0].startswith("t\tinstance\tcell\tcheck"):
 counted = Counter()
 exempt = Counter()
 before = 0
+held = 0
 prefix = args.scope + "."
 for line in report[1:]:
     fields = line.split("\t")
@@ -134,6 +163,10 @@ for line in report[1:]:
     found = [exempting(pin_name) for pin_name in sorted(pin_names)]
     row = found[0] if found and all(found) else None
     key = (name, cell_name, kind, "/".join(pins) or "?")
+    if not row and kind in ("SETUP", "HOLD") and held_in_reset(name, min(int(t_ref), int(t_event)),
+                                                                max(int(t_ref), int(t_event))):
+        held += 1
+        continue
     if row:
         row["hits"] += 1
         exempt[key] += 1
@@ -141,17 +174,20 @@ for line in report[1:]:
         counted[key] += 1
 
 for row in rows:
-    if row["monitor"] != "-" and row["hits"] and row["monitor"] not in monitor_ok:
+    if row["monitor"] != "-" and row["monitor"] not in monitor_ok:
         fail(f"exemption row {row['line']} needs the {row['monitor']} monitor, which the run did not report")
-    if row["monitor"] != "-" and monitor_ok.get(row["monitor"]) is False:
-        fail(f"the {row['monitor']} monitor failed")
+for name, good in sorted(monitor_ok.items()):
+    if not good:
+        fail(f"the {name} monitor failed")
 
 lines = [f"{'count':>6}  {'check':<9} {'pin':<12} instance (cell)"]
 for (name, cell_name, kind, pin), count in sorted(counted.items(), key=lambda item: -item[1]):
     lines.append(f"{count:>6}  {kind:<9} {pin:<12} {name} ({cell_name})")
     fail(f"{count} {kind} violations at {name} pin {pin} are not exempt")
-summary = [f"violations from the release of rst_n: {sum(counted.values()) + sum(exempt.values())}, "
+summary = [f"violations from the release of rst_n: {sum(counted.values()) + sum(exempt.values()) + held}, "
            f"exempt {sum(exempt.values())}, not exempt {sum(counted.values())}; before it {before}"]
+if args.reset_table:
+    summary.append(f"  held in reset {held:>6}  data checks of registers whose reset source was asserted")
 for row in rows:
     if row["hits"]:
         summary.append(f"  exempt {row['hits']:>6}  {row['pattern']} ({row['crossing']})")
