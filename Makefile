@@ -27,7 +27,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)2.toml
 all: gds views
 
 include tools/tools.mk
-include make/power.mk make/views.mk make/release.mk make/bench.mk tools/timed.mk tools/sram_models.mk
+include make/power.mk make/views.mk make/release.mk make/bench.mk tools/timed.mk tools/timed_scan.mk tools/sram_models.mk
 
 # ---- GDS ----
 BONDPAD_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -144,7 +144,8 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # failed. `signoff` signs off the layout at both speed grades.
 OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-clocks-cut-fault check-utilization check-reset scan-sim-final check-pins \
               check-views check-views-fault check-annotation check-annotation-fault sram-models sram-models-fault bist-kit-models \
-              timed-bist timed-function timed-bist-fault timed-ingress-fault reset-timed reset-timed-fault
+              timed-bist timed-function timed-bist-fault timed-ingress-fault reset-timed reset-timed-fault \
+              scan-timed
 
 # The final netlist's flush, with one capture through the clock gates, and a
 # copy with one closed gate's test enable tied high, which must fail.
@@ -156,6 +157,8 @@ scan-sim-final:
 # time: a release run compares its figures with the recorded ones. Both speed
 # grades sign off the one layout, one run after the other.
 SIGNOFF_FLAGS   ?=
+# The timed scan and reset runs of a check go side by side, two threads each.
+OWN_CHECK_JOBS  ?= 4
 SIGNOFF_CONFIGS ?= $(SIGNOFF_CONFIG) $(GRADE_140_CONFIG)
 
 .PHONY: signoff-run
@@ -165,7 +168,7 @@ signoff: gds views
 signoff-run:
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) -j $(OWN_CHECK_JOBS) $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
 # ---- documents ----

@@ -518,8 +518,11 @@ of the 2.1 layout (run record Timed simulations of release 2.1.2).
        ``reset_sync``; their data checks stay on.
      - ``make reset-timed``: the release of ``rst_n`` and of the soft
        reset swept over a clk and an adc_clk period in 50 ps steps, at
-       both grades and corners (run record Timed simulations of release
-       2.1.2, section Reset release).
+       both grades and corners: no X on any output or register after 543
+       to 574 releases a run, and no violation outside the list. A copy
+       with the clk ``reset_sync`` bypassed fails on recovery at clk-domain
+       registers (run record Timed simulations of release 2.1.2, section
+       Reset release).
    * - H4
      - medium
      - With the kit's SRAM models the scan flush fails, because the kit's
@@ -531,9 +534,12 @@ of the 2.1 layout (run record Timed simulations of release 2.1.2).
        shift is stated as not covered. The bench waits out the largest
        annotated delay from ``scan_en`` to the SRAM enable pins before it
        counts.
-     - ``make scan-timed``: flush and gated capture at both corners and
-       both capture periods, with its fault copy failing (run record Timed
-       simulations of release 2.1.2, section Scan).
+     - ``make scan-timed``: flush and gated capture at both corners, with
+       a second capture edge at each grade's period, pass with no timing
+       violation; the bench waits 9.25 ns (slow) and 3.81 ns (fast) from
+       ``scan_en``, the largest delay to an SRAM enable pin in the SDF, and
+       counting without the wait gives 21 edges. The fault copy fails in
+       all four runs (run record Timed scan flush and gated capture).
    * - H5
      - medium
      - The Liberty conditions the ``A_BM`` and ``A_BIST_BM`` checks on

@@ -844,6 +844,19 @@ itself is not changed.
      - the 115 MHz BIST run with ``out_sample_valid`` forced high in the
        cycle after the first sample of changing data
        (``make timed-ingress-fault``): the ingress monitor must fail
+   * - ``make scan-timed``
+     - The flush and gated capture of ``make scan-sim-final`` on the final
+       netlist with the cells' timing checks and the SDF of the slow and
+       fast corners, shifting at 40 ns. The first capture edge is followed
+       by a second at the grade's period, 8.6955 or 7.1427 ns, with
+       ``scan_en`` still low, and its banks are checked against the first
+       edge's result. Enable edges count from the largest delay from
+       ``scan_en`` to an enable pin in the SDF. The bench's SRAM stand-ins
+       stay, so SRAM timing in shift is not covered (run record Timed scan
+       flush and gated capture).
+     - the same fault copy in each of the four runs; a second capture 4 ns
+       after the first (one setup violation); enable edges counted from
+       the step in which ``scan_en`` rises (21 edges)
    * - ``make reset-timed``
      - From an X start, the release of ``rst_n`` swept across a clk and an
        adc_clk period and that of the soft reset across an adc_clk period,

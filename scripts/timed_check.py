@@ -174,7 +174,7 @@ for line in report[1:]:
         counted[key] += 1
 
 for row in rows:
-    if row["monitor"] != "-" and row["monitor"] not in monitor_ok:
+    if row["monitor"] != "-" and args.mode in row["modes"] and row["monitor"] not in monitor_ok:
         fail(f"exemption row {row['line']} needs the {row['monitor']} monitor, which the run did not report")
 for name, good in sorted(monitor_ok.items()):
     if not good:

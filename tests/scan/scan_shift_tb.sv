@@ -10,7 +10,7 @@ module scan_shift_tb;
   logic clk = 1'b0;
   logic adc_clk = 1'b0;
   logic spi_sck = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
   logic adc_sync = 1'b0;
@@ -25,7 +25,22 @@ module scan_shift_tb;
 
   neva_fep dut (.*);
 
-  always #5 clk = ~clk;
+  // Shift clock of shift_ns. With at_speed set before a rising edge, that
+  // cycle lasts capture_ns, so the next rising edge follows at speed.
+  realtime shift_ns = 10.0;
+  realtime capture_ns = 0.0;
+  realtime enable_settle_ns = 0.0;
+  bit at_speed = 1'b0;
+
+  task automatic run_clock();
+    realtime half = shift_ns / 2;
+    forever begin
+      #(half) clk = 1'b1;
+      half = at_speed ? capture_ns / 2 : shift_ns / 2;
+      at_speed = 1'b0;
+      #(half) clk = 1'b0;
+    end
+  endtask
 
   int length[CHAINS];
   int longest;
@@ -72,6 +87,19 @@ module scan_shift_tb;
     if (!$value$plusargs("load=%s", load_file)) $fatal(1, "no capture pattern (+load=FILE)");
     $readmemb(load_file, load_words);
     if ($isunknown(load_words[longest-1])) $fatal(1, "%s holds fewer than %0d words", load_file, longest);
+    void'($value$plusargs("shift_ns=%f", shift_ns));
+    void'($value$plusargs("capture_ns=%f", capture_ns));
+    void'($value$plusargs("enable_settle_ns=%f", enable_settle_ns));
+    if (shift_ns < 2.0) $fatal(1, "shift period of %0.3f ns", shift_ns);
+    $display("shift period %0.4f ns, %s, SRAM enables counted from %0.4f ns after scan_en rises",
+             shift_ns, capture_ns > 0 ? $sformatf("second capture %0.4f ns after the first", capture_ns)
+                                      : "one capture", enable_settle_ns);
+    fork run_clock(); join_none
+
+    // Reset with the clock running, released on a falling edge
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    $display("TIMED rst_n released at %0.5f ns", $realtime);
 
     // Fill every chain with zeros. Inputs change on the falling edge and
     // outputs are read there too, half a period after the shift.
@@ -100,16 +128,31 @@ module scan_shift_tb;
     end
 
     // One capture with the functional inputs at known values. The gate pins
-    // and bank flops are read 1 ns before the edge and the latches 1 ns after.
+    // and bank flops are read 1 ns before the edge, and the latches just
+    // before the clock falls again, when every gate has seen the edge.
     @(negedge clk);
     scan_en = 1'b0;
     adc_data = 16'h5a3c;
     adc_sync = 1'b1;
     frame_sync = 1'b1;
     spi_mosi = 1'b1;
-    #4 probes.before_edge();
+    #(shift_ns / 2 - 1.0) probes.before_edge();
+    at_speed = capture_ns > 0;
     @(posedge clk);
-    #1 probes.after_edge();
+    $display("capture edge at %0.5f ns", $realtime);
+    #((capture_ns > 0 ? capture_ns : shift_ns) / 2 - 0.001) probes.after_edge();
+
+    // A timed run captures a second time at the grade's period. scan_en stays
+    // low for both edges, because its tree takes longer than that period.
+    // This edge reaches the flops while their data still settle, so each pin
+    // is read at its own clock edge.
+    if (capture_ns > 0) begin
+      @(negedge clk);
+      #(capture_ns / 2 - 1.0) probes.arm_at_speed();
+      @(posedge clk);
+      $display("capture edge at %0.5f ns", $realtime);
+      #(shift_ns / 2 - 0.001) probes.after_at_speed();
+    end
     @(negedge clk);
     scan_en = 1'b1;
     adc_data = '0;

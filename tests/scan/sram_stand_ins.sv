@@ -2,9 +2,11 @@
 // The memories are tested by BIST, not by the chains. The kit's models read X
 // from unwritten words, which the capture would load into the chains.
 
-// Edges of one enable pin while the bench holds scan_en high. The step in
-// which scan_en rises is left out, since a gated enable falls in that step.
-// Clock edges that find the enable unknown are counted apart.
+// Edges of one enable pin while the bench holds scan_en high. Counting
+// starts enable_settle_ns after scan_en rises, because a gated enable falls
+// that much later: the largest delay from scan_en to an enable pin, or, at
+// zero delay, the one time step in which scan_en rises. Clock edges that find
+// the enable unknown are counted apart.
 module sram_enable_edges #(
     parameter string PIN = "A_MEN"
 ) (
@@ -19,15 +21,18 @@ module sram_enable_edges #(
   always @(scan_shift_tb.scan_en)
     if (scan_shift_tb.scan_en === 1'b1) scan_since = $realtime;
 
+  function automatic bit counting();
+    return scan_shift_tb.scan_en === 1'b1 && $realtime > scan_since + scan_shift_tb.enable_settle_ns;
+  endfunction
+
   always @(enable) begin
-    if (scan_shift_tb.scan_en === 1'b1 && $realtime > scan_since
-        && !$isunknown(last) && !$isunknown(enable) && enable !== last)
+    if (counting() && !$isunknown(last) && !$isunknown(enable) && enable !== last)
       edges++;
     if (!$isunknown(enable)) last = enable;
   end
 
   always @(posedge clk)
-    if (scan_shift_tb.scan_en === 1'b1 && $isunknown(enable)) unknown++;
+    if (counting() && $isunknown(enable)) unknown++;
 
   final $display("SRAM_ENABLE %m pin %s edges %0d unknown %0d", PIN, edges, unknown);
 endmodule
