@@ -711,8 +711,12 @@ Known limits
   stand-ins, so SRAM timing in shift is not simulated. The project's SRAM
   models, which the zero-delay runs use, gave the same outputs as the
   kit's on random stimulus (run record SRAM models against the kit's).
-- The IR drop and current density figures rest on zero-delay activity, so
-  glitch power is left out. Above the clock gates the clock pins take the
+- The IR drop and current density figures rest on zero-delay activity,
+  and since release 2.1.2 the flood is also simulated with the fast
+  corner's delays: its glitches add 0.66 mW (3.0%) to the core at 115 MHz
+  and 0.72 mW (2.8%) at 140 MHz, and the drop by at most 0.07 mV (run
+  record Glitch power of the flood). Scan shift and BIST stay zero-delay,
+  and a glitch counts as a full swing. Above the clock gates the clock pins take the
   clock definitions' activity, and below them the simulated one, which the
   check requires of every pin there. The check's SRAM power in the flood
   (2.1 mW at 115 MHz) is far above sign-off's macro power (0.24 mW),

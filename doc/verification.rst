@@ -908,7 +908,8 @@ Checks beside the bench
      - a layout with one pad moved by one I/O site
    * - ``make check-power-grid``
      - Drop and current density of the flood, scan shift and BIST at 1.25
-       times their power, at each speed grade (flood and BIST at the
+       times their power, and of the flood a second time with the fast
+       corner's delays (run record Glitch power of the flood), at each speed grade (flood and BIST at the
        grade's period, shift at 25 MHz), with each pin below a clock gate
        carrying simulated activity, and the check's clock network for the
        flood within 8% of the grade's sign-off. The peak is named only

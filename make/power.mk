@@ -1,14 +1,18 @@
 # Static drop and current density at 1.25 x each workload's power, fast corner, at each
 # speed grade. The check reads whatever layout is there and never starts the flow to
 # make one. Its activity comes from netlist simulations of the final netlist, which it
-# starts when they are missing or older than the netlist.
+# starts when they are missing or older than the netlist. The flood runs twice, at zero
+# delay and timed with the SDF of the corner that the power figures take, so that its
+# glitches are counted, and both runs must pass.
 POWER_DEF       ?= $(LAYOUT_DIR)/final.def
 POWER_SPEF      ?= $(LAYOUT_DIR)/final_fast.spef
 POWER_NETLIST   ?= $(LAYOUT_DIR)/final.v
 POWER_CHAINS    ?= $(LAYOUT_DIR)/scan_chains.txt
 POWER_DIR       ?= $(BUILD)/power
 POWER_SCALE     ?= 1.25
-POWER_WORKLOADS := flood shift bist
+POWER_WORKLOADS := flood shift bist flood_timed
+POWER_SDF       ?= $(VIEWS_DIR)/$(TOP)_fast.sdf
+POWER_SDF_DELAY := min
 TECH_LEF        := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SRAM_MACROS     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['macros']))")
 SRAM_LIBS       := $(foreach macro,$(SRAM_MACROS),$(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
@@ -52,6 +56,16 @@ $(ACTIVITY_DIR)/inputs.sha256: FORCE
 $(ACTIVITY_DIR)/%/activity.saif: $(ACTIVITY_INPUTS)
 	$(call activity_sim,$*,$(POWER_NETLIST),$(POWER_CHAINS),$(ACTIVITY_DIR),$(POWER_DESIGN))
 
+# The SDF is written by the views, so it stands in a stamp like the layout.
+$(ACTIVITY_DIR)/timed_inputs.sha256: FORCE
+	@test -f $(POWER_SDF) || { echo "check-power-grid: no SDF $(POWER_SDF) for the timed flood"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_SDF) | cmp -s - $@ || sha256sum $(POWER_SDF) > $@
+
+$(ACTIVITY_DIR)/flood_timed/activity.saif: $(ACTIVITY_DIR)/flood/activity.saif $(ACTIVITY_DIR)/timed_inputs.sha256 \
+                                           $(ACTIVITY_INPUTS) tools/timed_summary.py
+	$(call activity_sim_timed,$(POWER_NETLIST),$(POWER_CHAINS),$(ACTIVITY_DIR),$(POWER_DESIGN),$(POWER_SDF),$(POWER_SDF_DELAY),$(ACTIVITY_DIR)/flood/activity.json)
+
 $(ACTIVITY_DIR)/%/sram_power.tsv: $(ACTIVITY_DIR)/%/activity.saif scripts/activity_sram.py
 	python3 scripts/activity_sram.py --counts $(@D)/sram_counts.tsv --saif $(@D)/nets.saif \
 	  --scope $$(python3 -c "import json;print(json.load(open('$(@D)/activity.json'))['scope'])") \
@@ -62,22 +76,28 @@ $(ACTIVITY_DIR)/%/sram_power.tsv: $(ACTIVITY_DIR)/%/activity.saif scripts/activi
 activity: $(foreach workload,$(POWER_WORKLOADS),$(ACTIVITY_DIR)/$(workload)/sram_power.tsv)
 FORCE:
 
-# Every grade runs, and the check fails if any grade failed.
+# Every grade runs, side by side since the timed flood keeps one core busy
+# for ten minutes, and the check fails if any grade failed.
 check-power-grid:
-	@status=0; for grade in $(POWER_GRADES); do \
-	  $(MAKE) --no-print-directory power-grid-grade POWER_GRADE=$$grade || { echo "FAILED grade $$grade"; status=1; }; \
-	done; exit $$status
+	@mkdir -p $(POWER_DIR)
+	@status=0; jobs=""; for grade in $(POWER_GRADES); do \
+	  $(MAKE) --no-print-directory power-grid-grade POWER_GRADE=$$grade > $(POWER_DIR)/grade_$$grade.log 2>&1 & \
+	  jobs="$$jobs $$!:$$grade"; \
+	done; \
+	for job in $$jobs; do wait $${job%:*} || { echo "FAILED grade $${job#*:}"; status=1; }; done; \
+	for grade in $(POWER_GRADES); do cat $(POWER_DIR)/grade_$$grade.log; done; exit $$status
 
 # One grade. Its folder is named by the clock in MHz, so the design file must
-# give that clock. The three simulations and then the three grid analyses run
-# side by side on one thread each, since the grid solver uses little more.
+# give that clock. The four simulations and then the four grid analyses run
+# side by side on one thread each, since the grid solver uses little more. The
+# timed flood starts once the zero-delay flood has given it the window.
 power-grid-grade:
 	@python3 -c "import sys; sys.exit(round(1000 / $(POWER_PERIOD)) != $(POWER_GRADE))" \
 	  || { echo "check-power-grid: $(POWER_DESIGN) runs clk at $(POWER_PERIOD) ns, not at $(POWER_GRADE) MHz"; exit 1; }
 	@for file in $(POWER_DEF) $(POWER_SPEF) $(POWER_NETLIST) $(POWER_CHAINS); do \
 	  test -f $$file || { echo "check-power-grid: no layout file $$file"; exit 1; }; done
 	@echo "grade $(POWER_GRADE) MHz: clk $(POWER_PERIOD) ns from $(POWER_DESIGN), scan shift at the shift constraints' period"
-	@$(MAKE) --no-print-directory -j 3 activity ACTIVITY_THREADS=1
+	@$(MAKE) --no-print-directory -j 4 activity ACTIVITY_THREADS=1 TIMED_THREADS=1
 	@status=0; jobs=""; for workload in $(POWER_WORKLOADS); do \
 	  mkdir -p $(POWER_GRADE_DIR)/$$workload; \
 	  scope=$$(python3 -c "import json;print(json.load(open('$(ACTIVITY_DIR)/'+'$$workload'+'/activity.json'))['scope'])") || exit 1; \
@@ -97,15 +117,19 @@ power-grid-grade:
 	python3 scripts/power_grid_density.py --lef $(TECH_LEF) --report $(POWER_GRADE_DIR)/density.txt \
 	  $(addprefix $(POWER_GRADE_DIR)/,$(POWER_WORKLOADS)) > $(POWER_GRADE_DIR)/density.log 2>&1 || status=1; \
 	grep -v ' sram ' $(POWER_GRADE_DIR)/density.log; \
+	python3 scripts/glitch_power.py --netlist $(POWER_NETLIST) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) \
+	  --grade $(POWER_GRADE) --zero-delay $(POWER_GRADE_DIR)/flood --timed $(POWER_GRADE_DIR)/flood_timed --activity $(ACTIVITY_DIR) \
+	  --density $(POWER_GRADE_DIR)/density.txt --out $(POWER_GRADE_DIR)/glitch.tsv || status=1; \
 	if [ $$status = 0 ] && grep -q "^clock network flood: .*sign-off's" $(POWER_GRADE_DIR)/flood/check.log; then \
 	  for workload in $(POWER_WORKLOADS); do eval $$workload=$$(awk -F'\t' 'NR == 2 {print $$5}' $(POWER_GRADE_DIR)/$$workload/power.tsv); done; \
-	  peak=$$(awk -v f=$$flood -v s=$$shift -v b=$$bist 'BEGIN {p = "flood"; m = f; if (s > m) {p = "scan shift"; m = s}; if (b > m) p = "BIST"; print p}'); \
-	  echo "peak $(POWER_GRADE) MHz: $$peak (flood $$flood mW, scan shift $$shift mW, BIST $$bist mW, each checked at $(POWER_SCALE) x)"; \
+	  peak=$$(awk -v f=$$flood -v t=$$flood_timed -v s=$$shift -v b=$$bist 'BEGIN {p = "flood"; m = (t > f ? t : f); if (s > m) {p = "scan shift"; m = s}; if (b > m) p = "BIST"; print p}'); \
+	  echo "peak $(POWER_GRADE) MHz: $$peak (flood $$flood mW, timed $$flood_timed mW, scan shift $$shift mW, BIST $$bist mW, each checked at $(POWER_SCALE) x)"; \
 	else \
 	  echo "peak $(POWER_GRADE) MHz: not named, the clock network was not compared with sign-off's or a check failed"; status=1; \
 	fi; \
 	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes'); \
-	echo "run: grade $(POWER_GRADE) MHz, commit $$commit, layout $(POWER_DEF) sha256 $$(sha256sum $(POWER_DEF) | cut -c1-16)" \
+	echo "run: grade $(POWER_GRADE) MHz, commit $$commit, layout $(POWER_DEF) sha256 $$(sha256sum $(POWER_DEF) | cut -c1-16)," \
+	  "timed flood SDF $(POWER_SDF) sha256 $$(cut -c1-16 $(ACTIVITY_DIR)/timed_inputs.sha256)" \
 	  | tee $(POWER_GRADE_DIR)/run.txt; \
 	exit $$status
 

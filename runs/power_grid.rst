@@ -6,7 +6,9 @@ The core grid is analysed on the routed layout (``final.def`` with
 three workloads that can set the peak: the flood, scan shift and memory
 BIST. The switching activity of every workload comes from a zero-delay
 simulation of the final netlist, and the SRAM power from the access counts
-of the same run. Every instance power is multiplied by 1.25 before the
+of the same run. The flood is also simulated with the delays of the fast
+corner, and its timed activity is checked as a fourth workload (run record
+Glitch power of the flood). Every instance power is multiplied by 1.25 before the
 analysis, so the voltages and currents are those at 1.25 times each
 workload's power. Each rail may then drop 2% of 1.32 V, and each supply
 wire and via may carry 70% of the technology LEF's ``DCCURRENTDENSITY
@@ -25,14 +27,16 @@ constraints in both.
    make check-power-grid                          # layout in build/layout, both grades
    make check-power-grid POWER_GRADES=140         # the fast grade alone
    make check-power-grid LAYOUT_DIR=build/other   # any routed layout
+   make check-power-grid POWER_SDF=other_fast.sdf # the timed flood with another SDF than the views'
 
 The target never starts the layout flow. For each grade it checks that the
-layout's files are there, starts the three simulations when they are
-missing or older than the netlist or the grade's design file, and then runs
-the grid analysis of the three workloads side by side. The simulations of a
-grade take under 40 s on one thread each, side by side, and the whole check
-about 3.5 minutes a grade. Each grade ends with a ``run:`` line naming the
-grade, the commit and the checksum of ``final.def``. The commands that run
+layout's files are there, starts the four simulations when they are
+missing or older than the netlist, the grade's design file or the SDF, and
+then runs the grid analysis of the four workloads side by side. The three
+zero-delay simulations of a grade take under 40 s on one thread each, side
+by side, and the timed flood, which waits for the zero-delay flood's window,
+9 to 16 minutes. Each grade ends with a ``run:`` line naming the grade, the
+commit and the checksums of ``final.def`` and the SDF. The commands that run
 the simulator are kept with the other tool rules.
 
 Nothing may fall back to the 115 MHz period. ``scripts/activity_run.py``
@@ -532,7 +536,8 @@ Open points
 
 - The clock network is counted from the clock definitions, which errs high
   by about 0.5 mW in the flood.
-- Activity is zero-delay, so glitch power is left out, as in sign-off.
+- Only the flood is simulated with delays. Scan shift and BIST keep their
+  zero-delay activity, and sign-off's power is zero-delay too.
 - The macros' Liberty is the kit's fast view at -55 C, and its energies are
   taken as they stand.
 - The VSS drop differs from sign-off's by 10%, as above.

@@ -85,3 +85,13 @@ VERSION=2.1.1`` ran with the target of commit 6abaadf (8 threads) from
    make start 2026-12-26 21:47:24
    make end 2026-12-26 22:08:21
    release 2.1.1 commit 9c1e2a3: layout/final.def 5c69589aa1b2bcc3f6c91cb5d7f0f8ee3dc575cdbfabb862af1abf753eb40a53 equal
+
+It ran again with the target of commit 0ed8db4 (8 threads) from 01:39 to
+02:00 UTC on 27 December, while the timed scan runs and the power runs of
+release 2.1.2 ran beside it, and gave the same ``final.def``:
+
+.. code-block:: text
+
+   make start 2026-12-27 01:39:46
+   make end 2026-12-27 01:59:58
+   release 2.1.1 commit 9c1e2a3: layout/final.def 5c69589aa1b2bcc3f6c91cb5d7f0f8ee3dc575cdbfabb862af1abf753eb40a53 equal

@@ -18,7 +18,7 @@ CHAINS = 8
 PERIOD_TOLERANCE = 0.005
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--workload", required=True, choices=("flood", "shift", "bist"))
+parser.add_argument("--workload", required=True, choices=("flood", "shift", "bist", "flood_timed"))
 parser.add_argument("--netlist", default="build/layout/final.v")
 parser.add_argument("--chains", default="build/layout/scan_chains.txt")
 parser.add_argument("--out", default="build/power/activity")
@@ -27,8 +27,11 @@ parser.add_argument("--design", default="design.json",
 parser.add_argument("--dump", required=True,
                     help="simulator options that write the activity, with @FILE@ and @FROM@ (in ticks)")
 parser.add_argument("--tick-fs", type=float, required=True, help="simulator time step in fs")
+parser.add_argument("--window-of", help="activity.json of the zero-delay flood, whose window the timed flood takes")
+parser.add_argument("--timed-summary",
+                    help="command that reads a timed run's log and timing check report and prints their figures as JSON")
 parser.add_argument("simulator", nargs=argparse.REMAINDER,
-                    help="simulator command after --, with @TOP@ and @FILES@")
+                    help="simulator command after --, with @TOP@, @FILES@ and, for a timed run, @TCHK@")
 args = parser.parse_args()
 simulator = args.simulator[1:] if args.simulator[:1] == ["--"] else args.simulator
 if not simulator:
@@ -52,7 +55,8 @@ def run(name, top, files, plusargs, window=None, stop=False):
     """One simulation; with a window the activity is written from its start"""
     file_list = out / f"{name}.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
-    command = [word.replace("@TOP@", top).replace("@FILES@", str(file_list)) for word in simulator]
+    command = [word.replace("@TOP@", top).replace("@FILES@", str(file_list)).replace("@TCHK@", str(out / f"{name}.tchk"))
+               for word in simulator]
     saif = None
     if window:
         saif = out / f"{name}.saif"
@@ -191,6 +195,55 @@ def passed(text, word):
     return bool(lines) and lines[-1].strip() == f"{word} PASS" and f"{word} FAIL" not in text
 
 
+def scope_net_toggles(saif, scope):
+    """Toggles of the scope's own nets, without those inside the macro models"""
+    section = saif.read_text().split(f"(INSTANCE {scope.split('/')[-1]}\n", 1)[1].split("(INSTANCE", 1)[0]
+    return sum(int(value) for value in re.findall(r"\(TC (\d+)\)", section))
+
+
+def accesses(counts):
+    """Enabled clock edges of each SRAM port in an sram_counts.tsv"""
+    found = {}
+    for line in counts.read_text().splitlines()[1:]:
+        instance, port, _, men, wen, ren, cycles = line.split("\t")
+        if men == "1" and "1" in (wen, ren):
+            found[instance, port] = found.get((instance, port), 0) + int(cycles)
+    return found
+
+
+def timing_summary(log, top, report):
+    """Annotation and timing-check figures of a timed run, which must have taken its SDF whole"""
+    if not args.timed_summary:
+        sys.exit("activity_run: the timed flood needs --timed-summary")
+    result = subprocess.run(shlex.split(args.timed_summary) + [str(log), str(report)], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"activity_run: no timing summary of {log}: {result.stderr.strip() or result.stdout.strip()}")
+    summary = json.loads(result.stdout)
+    if summary["scope"] != f"{top}.dut" or summary["cells_matched"] != summary["cells"] or summary["parse_errors"]:
+        sys.exit(f"activity_run: the SDF was not taken whole: {summary['summary']}")
+    if len(summary["violations"]) != summary["violations_counted"]:
+        sys.exit(f"activity_run: {report} holds {len(summary['violations'])} violations, "
+                 f"the run counted {summary['violations_counted']}")
+    checks = {}
+    for row in summary["violations"]:
+        key = f"{row['cell']} {row['check']}"
+        checks[key] = checks.get(key, 0) + 1
+    print(f"activity_run: flood_timed {summary['summary']}")
+    print(f"activity_run: flood_timed {len(summary['violations'])} timing check violations, reported only, "
+          f"in {report}: " + (", ".join(f"{name} {count}" for name, count in sorted(checks.items())) or "none"))
+    return {
+        "sdf": summary["sdf"],
+        "sdf_corner": summary["corner"],
+        "sdf_summary": summary["summary"],
+        "instances_annotated": summary["instances_annotated"],
+        "instances_annotatable": summary["instances_annotatable"],
+        "timing_checks": str(report),
+        "violations": len(summary["violations"]),
+        "violations_by_check": checks,
+    }
+
+
 bench = [netlist, *(ROOT / name for name in design["bench"]["files"]), monitor]
 if args.workload in ("flood", "bist"):
     # A first run finds the window and must pass; the second writes the activity
@@ -209,6 +262,26 @@ if args.workload in ("flood", "bist"):
             sys.exit("activity_run: no SRAM took BIST_EN in the BIST run")
         window = (float(match.group(1)), float(match.group(2)))
     text, saif = run("window", top, bench, plusargs, window, stop=True)
+    expected_period = design["clocks"][0]["period_ns"]
+    runs = {"window": (text, saif, plusargs)}
+elif args.workload == "flood_timed":
+    # The zero-delay flood has found the window, and the timed run takes it with
+    # the same plusargs, so that both activities cover the same stimulus.
+    if not args.window_of or not Path(args.window_of).is_file():
+        sys.exit(f"activity_run: the timed flood needs the zero-delay flood's activity.json, not {args.window_of}")
+    source = json.loads(Path(args.window_of).read_text())
+    if source["workload"] != "flood":
+        sys.exit(f"activity_run: {args.window_of} is of the {source['workload']} workload, not of the flood")
+    if source["netlist_sha256"] != hashlib.sha256(netlist.read_bytes()).hexdigest():
+        sys.exit(f"activity_run: {args.window_of} was simulated on another netlist than {netlist}")
+    if abs(source["period_ns"] - design["clocks"][0]["period_ns"]) > 1e-6:
+        sys.exit(f"activity_run: {args.window_of} ran clk at {source['period_ns']} ns, "
+                 f"{design_file.name} at {design['clocks'][0]['period_ns']} ns")
+    top = source["top"]
+    plusargs = source["plusargs"]
+    window = (source["from_ns"], source["to_ns"])
+    text, saif = run("window", top, bench, plusargs, window, stop=True)
+    timed = timing_summary(out / "window.log", top, out / "window.tchk")
     expected_period = design["clocks"][0]["period_ns"]
     runs = {"window": (text, saif, plusargs)}
 else:
@@ -265,6 +338,30 @@ with open(out / "sram_counts.tsv", "w") as table:
     for row in rows:
         table.write("\t".join(row) + "\n")
 
+if args.workload == "flood_timed":
+    # Delays should change how the nets reach their values rather than what the
+    # chip does, so the accesses and the bench's verdicts are compared with the
+    # zero-delay run. A difference goes into the record and stops nothing.
+    zero_folder = Path(args.window_of).parent
+    zero_toggles = scope_net_toggles(zero_folder / "nets.saif", scope)
+    timed["net_toggles"] = scope_net_toggles(saif, scope)
+    timed["zero_delay_net_toggles"] = zero_toggles
+    print(f"activity_run: flood_timed {timed['net_toggles']} toggles on the chip's nets, "
+          f"zero-delay {zero_toggles} ({100 * (timed['net_toggles'] / zero_toggles - 1):+.2f}%)")
+    enabled = accesses(out / "sram_counts.tsv")
+    zero_enabled = accesses(zero_folder / "sram_counts.tsv")
+    moved = {name: (zero_enabled.get(name, 0), enabled.get(name, 0)) for name in set(enabled) | set(zero_enabled)
+             if enabled.get(name, 0) != zero_enabled.get(name, 0)}
+    timed["sram_accesses"] = sum(enabled.values())
+    timed["zero_delay_sram_accesses"] = sum(zero_enabled.values())
+    timed["sram_ports_differing"] = {f"{name[0]} {name[1]}": list(value) for name, value in sorted(moved.items())}
+    print(f"activity_run: flood_timed {sum(enabled.values())} SRAM accesses, zero-delay {sum(zero_enabled.values())}, "
+          f"{len(moved)} ports differ")
+    failures = re.findall(r"^BENCH FAIL.*", text, re.M)
+    timed["bench_failures"] = failures
+    print(f"activity_run: flood_timed {len(failures)} BENCH FAIL lines before the window's end"
+          + "".join(f"\n  {line}" for line in failures[:5]))
+
 head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True).stdout.strip()
 dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
                        capture_output=True, text=True).stdout.strip()
@@ -288,5 +385,8 @@ record = {
     "netlist_sha256": hashlib.sha256(netlist.read_bytes()).hexdigest(),
     "commit": head + ("+" if dirty else ""),
 }
+if args.workload == "flood_timed":
+    record["window_of"] = str(Path(args.window_of).resolve())
+    record["timed"] = timed
 (out / "activity.json").write_text(json.dumps(record, indent=1) + "\n")
 print(f"activity_run: {args.workload} written to {out / 'activity.saif'}")

@@ -19,9 +19,10 @@ set period_tolerance_pct 0.5
 
 # Every figure comes from a netlist simulation of the workload, so a missing
 # activity or SRAM table stops the check rather than falling back to a guess.
-array set workload_sdc {flood constraints/func.sdc shift constraints/shift.sdc bist constraints/bist.sdc}
+array set workload_sdc {flood constraints/func.sdc flood_timed constraints/func.sdc shift constraints/shift.sdc
+    bist constraints/bist.sdc}
 if {![info exists workload_sdc($workload)]} {
-    puts "power_grid_check: unknown workload '$workload' (flood, shift or bist)"
+    puts "power_grid_check: unknown workload '$workload' (flood, flood_timed, shift or bist)"
     exit 1
 }
 foreach {name path} [list activity $activity_file "SRAM power" $sram_file parasitics $spef_file] {
@@ -175,6 +176,7 @@ set sram_power 0.0
 while {[gets $file line] >= 0} {
     lassign [split $line \t] name master enabled access pins_w leakage total
     set sram_row($name) $total
+    set sram_parts($name) [list $master [expr {$access + $pins_w}] 0.0 $leakage $total]
 }
 close $file
 set sram_count 0
@@ -203,8 +205,10 @@ set cell_power 0.0
 foreach inst [get_cells *] {
     set db_inst [sta::sta_to_db_inst $inst]
     if {![string match CORE* [[$db_inst getMaster] getType]]} continue
-    set power [lindex [sta::instance_power $inst $scene] 3]
+    set powers [sta::instance_power $inst $scene]
+    set power [lindex $powers 3]
     set instance_power([$db_inst getName]) $power
+    set instance_parts([string map {\\ {}} [get_full_name $inst]]) [list [get_property $inst ref_name] {*}$powers]
     set cell_power [expr {$cell_power + $power}]
 }
 set total_power [expr {$cell_power + $sram_power}]
@@ -226,6 +230,22 @@ foreach inst [get_cells *] {
 }
 close $channel
 puts [format "pads %s: %.2f mW in %d pad cells, beside the core" $workload [expr {1e3 * $pad_power}] $pad_count]
+
+# Every instance's power in the format of sign-off's instances.tsv, for the
+# power by group. An SRAM's access and pin energy go in as internal power.
+set channel [open $out_dir/instances.tsv w]
+puts $channel "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach name [lsort [array names instance_parts]] {
+    puts $channel [join [list $name {*}$instance_parts($name)] \t]
+}
+foreach name [lsort [array names sram_parts]] {
+    puts $channel [join [list $name {*}$sram_parts($name)] \t]
+}
+set pads_channel [open $out_dir/pads.tsv]
+gets $pads_channel
+while {[gets $pads_channel line] >= 0} { puts $channel $line }
+close $pads_channel
+close $channel
 
 # Clock network as sign-off groups it: every core cell with a clock on an output,
 # the pads left out. Each cell's power holds the switching of the net it drives.
@@ -262,7 +282,7 @@ puts [format "clock network %s: %.3f mW in %d cells, above the gates %.3f mW (%d
 set clock_margin_pct 8.0
 set signoff_clock ""
 if {$workload ne "flood"} {
-    puts "clock network $workload: not compared, sign-off measures the flood only"
+    puts "clock network $workload: not compared, sign-off measures the zero-delay flood only"
 } elseif {$signoff_dir eq ""} {
     puts "clock network $workload: not compared, SIGNOFF_POWER_DIR is not set"
 } else {
