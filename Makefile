@@ -168,7 +168,9 @@ signoff: gds views
 signoff-run:
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in $(OWN_CHECKS); do $(MAKE) -j $(OWN_CHECK_JOBS) $$check || { echo "FAILED $$check"; status=1; }; done; \
+	for check in $(OWN_CHECKS); do start=$$(date +%s); \
+	  $(MAKE) -j $(OWN_CHECK_JOBS) $$check || { echo "FAILED $$check"; status=1; }; \
+	  echo "own check $$check: $$(( $$(date +%s) - start )) s"; done; \
 	exit $$status
 
 # ---- documents ----

@@ -6,8 +6,12 @@ project's own SRAM models. Release 2.1.2 keeps the layout of 2.1
 (``final.def`` 5c69589a, ``final.v`` e4eb68be) and runs the final netlist
 with its delays: the kit's cell, pad and SRAM models with their specify
 blocks and timing checks, and an SDF of each corner. The figures below are
-from the build of 00:34 to 00:53 UTC on 27 December with the files of this
-record's commit, unless a run names another.
+from the development build of 27 December (views at 00:33 UTC, runs from
+00:35 to 02:00 UTC) on the files that the release commit holds, unless a
+run names another; the release run of 2.1.2 repeats them (run record
+Sign-off runs, section Release 2.1.2). The scan flush and capture have
+their own record (Timed scan flush and gated capture), and so does the
+timed flood of the power-grid check (Glitch power of the flood).
 
 Delay views
 -----------
@@ -317,7 +321,17 @@ Ingress exemption
 
 ``make timed-ingress-fault`` runs the 115 MHz ``bist`` run at the slow
 corner with ``out_sample_valid`` forced high for the cycle after the first
-sample of changing data, and passes only when the monitor fails.
+sample of changing data, and passes only when the monitor fails:
+
+.. code-block:: text
+
+   TIMED ingress fault: out_sample_valid forced high at 244342.262 ns
+   TIMED MONITOR ingress FAIL: 6 of 8 samples of changing data were used
+   pass  ingress_fault             121 s  ingress monitor FAIL, check FAIL; 523 violations after rst_n, 0 not exempt
+
+The bench itself passed that run. The exemption list was also seen to fail
+on a copy in which one row names an instance that the netlist does not
+have (``u_adc_ack_sink``): the row matches 0 instances, not 1.
 
 What was not covered
 --------------------
