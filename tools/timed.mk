@@ -27,7 +27,8 @@ annotation_run = mkdir -p $(TIMED_ANNOTATION); \
   python3 scripts/check_annotation.py --sdf $(1) --log $(TIMED_ANNOTATION)/$(2).log --netlist $(TIMED_NETLIST) \
     --models $(filter-out %udp.v %behavioral_bm_bist.v %ideal.v,$(TIMED_MODELS)) > $(TIMED_ANNOTATION)/$(2).txt
 
-.PHONY: check-annotation check-annotation-fault timed-bist timed-function timed-bist-fault timed-ingress-fault
+.PHONY: check-annotation check-annotation-fault timed-bist timed-function timed-bist-fault timed-function-fault \
+        timed-ingress-fault
 check-annotation: $(foreach corner,$(VIEW_DELAY_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf)
 	@status=0; for corner in $(VIEW_DELAY_CORNERS); do \
 	  { $(call annotation_run,$(VIEWS_DIR)/$(TOP)_$$corner.sdf,$$corner,$$corner); } || status=1; \
@@ -79,6 +80,11 @@ timed-function: $(VIEWS_DIR)/$(TOP)_slow.sdf $(VIEWS_DIR)/$(TOP)_fast.sdf
 TIMED_DEMO_PERIOD ?= 6.22
 timed-bist-fault: $(VIEWS_DIR)/$(TOP)_slow.sdf
 	@$(call timed_run,bist_demo_$(TIMED_DEMO_PERIOD),slow,bist,+test=bist +seed=1 +period_ns=$(TIMED_DEMO_PERIOD),read-capture)
+
+# The function run at the same period: the event FIFO's reads must fail at
+# their capture flops, and nowhere else.
+timed-function-fault: $(VIEWS_DIR)/$(TOP)_slow.sdf
+	@$(call timed_run,function_demo_$(TIMED_DEMO_PERIOD),slow,func,$(TIMED_FUNCTION) +period_ns=$(TIMED_DEMO_PERIOD),read-capture)
 
 # The 115 MHz BIST run at the slow corner, whose ADC traffic gives the
 # ingress registers samples of changing data, with out_sample_valid forced
