@@ -144,7 +144,7 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # failed. `signoff` signs off the layout at both speed grades.
 OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-clocks-cut-fault check-utilization check-reset scan-sim-final check-pins \
               check-views check-views-fault check-annotation check-annotation-fault sram-models sram-models-fault bist-kit-models \
-              timed-bist timed-function timed-bist-fault timed-ingress-fault reset-timed reset-timed-fault \
+              timed-bist timed-function timed-bist-fault timed-function-fault timed-ingress-fault reset-timed reset-timed-fault \
               scan-timed
 
 # The final netlist's flush, with one capture through the clock gates, and a

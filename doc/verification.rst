@@ -841,9 +841,12 @@ itself is not changed.
        the port and checks their bytes and CRC, at 8.6955 and 7.1427 ns at
        the slow corner and at 8.6955 ns at the fast corner, passes with no
        violation outside the list.
-     - the 115 MHz BIST run with ``out_sample_valid`` forced high in the
-       cycle after the first sample of changing data
-       (``make timed-ingress-fault``): the ingress monitor must fail
+     - the same run at the slow corner with clk at 6.22 ns
+       (``make timed-function-fault``), which must fail at the read data
+       capture flops alone, and the 115 MHz BIST run with
+       ``out_sample_valid`` forced high in the cycle after the first
+       sample of changing data (``make timed-ingress-fault``): the ingress
+       monitor must fail
    * - ``make scan-timed``
      - The flush and gated capture of ``make scan-sim-final`` on the final
        netlist with the cells' timing checks and the SDF of the slow and

@@ -310,7 +310,11 @@ next class below 6.17 ns. ``make timed-bist-fault`` runs BIST at 6.22 ns:
    pass  bist_demo_6.22            150 s  check FAIL at 109 endpoints, 109 of them read data capture flops; 3152 violations after rst_n, 2566 not exempt
 
 The 2,566 violations are setup violations at ``u_fifo.dout_b`` and the
-line buffers' ``u_lb.dout`` flops, and nowhere else. The bench itself
+line buffers' ``u_lb.dout`` flops, and nowhere else. ``make
+timed-function-fault`` runs ``workload`` at the same period and fails at
+36 endpoints, all of them read data capture flops (976 violations at each
+bit of ``u_fifo.dout_b``, one for each packet read), while its bench
+passes with 976 packets. The bench itself
 passes, because a report-only check leaves the late data in the flop. A
 trial run at 6.25 ns failed in the same flops and also once at the clock
 gate of an ADC FIFO entry, and runs at 6.40, 6.52 and 6.62 ns passed, with
