@@ -66,6 +66,18 @@ every figure below to its last digit. Only the registers that take the SRAM
 data changed their power, in the sixth digit. Two runs of the 115 MHz window on one thread with
 that SDF gave the same activity and violations, byte for byte.
 
+The check ran again on commit 4864d16 with the SDF that ``make views``
+writes (sha256 f6a161d70defd680), which the timer wrote with the
+constraints' driving cells and loads, from 02:01 to 02:20 UTC with both
+grades side by side. It gave a timed flood of 22.788 mW at 115 MHz and
+26.403 mW at 140 MHz in the core, against 22.790 and 26.404 mW below, with
+the same drops and densities, and 273 and 334 violations:
+
+.. code-block:: text
+
+   peak 140 MHz: BIST (flood 25.684 mW, timed 26.403 mW, scan shift 31.494 mW, BIST 120.497 mW, each checked at 1.25 x)
+   peak 115 MHz: BIST (flood 22.130 mW, timed 22.788 mW, scan shift 31.494 mW, BIST 99.087 mW, each checked at 1.25 x)
+
 Figures by group
 ----------------
 
