@@ -95,3 +95,12 @@ release 2.1.2 ran beside it, and gave the same ``final.def``:
    make start 2026-12-27 01:39:46
    make end 2026-12-27 01:59:58
    release 2.1.1 commit 9c1e2a3: layout/final.def 5c69589aa1b2bcc3f6c91cb5d7f0f8ee3dc575cdbfabb862af1abf753eb40a53 equal
+
+Release 2.1.2, commit ed27e8c
+-----------------------------
+
+Listed in ``make/releases.txt`` with the ``final.def`` of 2.1, which its
+release run built from a fresh clone (run record Sign-off runs, section
+Release 2.1.2). Releases 2.1, 2.1.1 and 2.1.2 share the layout and differ
+in their views and checks. ``make release-build VERSION=2.1.2`` was not
+run in this session.
