@@ -102,5 +102,12 @@ Release 2.1.2, commit ed27e8c
 Listed in ``make/releases.txt`` with the ``final.def`` of 2.1, which its
 release run built from a fresh clone (run record Sign-off runs, section
 Release 2.1.2). Releases 2.1, 2.1.1 and 2.1.2 share the layout and differ
-in their views and checks. ``make release-build VERSION=2.1.2`` was not
-run in this session.
+in their views and checks. ``make release-build VERSION=2.1.2`` ran with
+the target of commit cb9eabc (8 threads) from 04:57 to 05:20 UTC on 27
+December, while CI ran beside it, and rebuilt the same ``final.def``:
+
+.. code-block:: text
+
+   make start 2026-12-27 04:57:17
+   make end 2026-12-27 05:20:28
+   release 2.1.2 commit ed27e8c: layout/final.def 5c69589aa1b2bcc3f6c91cb5d7f0f8ee3dc575cdbfabb862af1abf753eb40a53 equal
