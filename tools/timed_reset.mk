@@ -33,7 +33,7 @@ RESET_SYNC_2FF := u_core.u_regs.u_adc_ack_sync u_core.u_regs.u_request_sync u_co
 define reset_timed_run
 	@mkdir -p $(1)
 	scripts/reset_timed_check --netlist $(RESET_TIMED_NETLIST) --out $(1) --sdf $(3) --corner $(2) \
-	  --timing-report $(1)/timing_checks.tsv \
+	  --timing-report $(1)/timing_checks.tsv --reader "$(TIMED_READER)" \
 	  $(foreach file,$(RESET_LIBERTY),--liberty $(file)) $(foreach sync,$(RESET_SYNCS),--reset-sync $(sync)) \
 	  $(foreach sync,$(RESET_SYNC_2FF),--sync-2ff $(sync)) $(5) -- \
 	  poppy sim --timescale-override 1ns/10fs --top reset_timed_tb --seed 1 --threads $(RESET_TIMED_THREADS) \

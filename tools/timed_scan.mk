@@ -61,7 +61,9 @@ $(SCAN_TIMED_RUNS): scan-timed-%:
 	  -sdf $(scan_timed_values):scan_shift_tb.dut=$(scan_timed_sdf) -tchk_report {out}/timing_checks.tsv $(SCAN_MODELS) \
 	  || status=1; \
 	$(call scan_timed_annotation,$(scan_timed_out)/scan_shift.log,$(scan_timed_sdf)) || status=1; \
-	$(TIMED_CHECK) --report $(scan_timed_out)/timing_checks.tsv --log $(scan_timed_out)/scan_shift.log \
+	{ $(TIMED_READER) violations $(scan_timed_out)/timing_checks.tsv $(scan_timed_out)/scan_shift.log \
+	  > $(scan_timed_out)/timing_violations.tsv || rm -f $(scan_timed_out)/timing_violations.tsv; } ; \
+	$(TIMED_CHECK) --violations $(scan_timed_out)/timing_violations.tsv --log $(scan_timed_out)/scan_shift.log \
 	  --sdf $(scan_timed_sdf) --corner $(scan_timed_values) --netlist $(SCAN_TIMED_NETLIST) --mode shift \
 	  --scope scan_shift_tb.dut --summary $(scan_timed_out)/timing_checks.txt || status=1; \
 	exit $$status
