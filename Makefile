@@ -144,8 +144,9 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # failed. `signoff` signs off the layout at both speed grades.
 OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-clocks-cut-fault check-utilization check-reset scan-sim-final check-pins \
               check-views check-views-fault check-annotation check-annotation-fault sram-models sram-models-fault bist-kit-models \
-              timed-bist timed-function timed-bist-fault timed-function-fault timed-ingress-fault reset-timed reset-timed-fault \
-              scan-timed
+              timed-bist timed-function timed-bist-fault timed-function-fault timed-ingress-fault timed-reader-fault \
+              reset-timed reset-timed-fault \
+              scan-timed timed-ntc timed-ntc-fault
 
 # The final netlist's flush, with one capture through the clock gates, and a
 # copy with one closed gate's test enable tied high, which must fail.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Annotation of an SDF on the chip netlist: the simulator's summary, the instances and the SRAM entries"""
 import argparse
+import json
 import re
 import sys
 from collections import Counter
@@ -8,7 +9,8 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--sdf", required=True)
-parser.add_argument("--log", required=True, help="log of a simulation that read the SDF")
+parser.add_argument("--annotation", required=True,
+                    help="the simulator's annotation summary of a run that read the SDF, as JSON")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--models", nargs="+", required=True, help="the kit's Verilog models of cells, pads and SRAMs")
 args = parser.parse_args()
@@ -153,75 +155,59 @@ print(f"srams: {len(srams)} instances; per model " +
       ", ".join(f"{cell} {paths[cell]} paths and {checks[cell]} checks" for cell in sorted(expected)))
 
 # the simulator's summary of the annotation
-log = Path(args.log).read_text(errors="replace")
-summaries = [line for line in log.splitlines() if line.startswith("[sdf] ")]
-if len(summaries) != 1:
-    fail(f"the log holds {len(summaries)} annotation summaries, not one")
+summary_path = Path(args.annotation)
+try:
+    found = json.loads(summary_path.read_text()) if summary_path.is_file() else None
+except json.JSONDecodeError:
+    found = None
+if not isinstance(found, dict):
+    fail(f"no annotation summary in {args.annotation}")
 else:
-    sections = [section.strip() for section in summaries[0].split(";")]
-    patterns = {
-        "cells": r"\[sdf\] .*: cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)",
-        "iopath": r"IOPATH (\d+) \((\d+) applied\)",
-        "interconnect": r"INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)",
-        "timingcheck": r"TIMINGCHECK (\d+) \((\d+) applied\)",
-        "empty": r"empty selected delval components (\d+)",
-        "clamped": r"negative delays clamped (\d+)",
-        "skipped": r"skipped constructs (\d+)",
-        "errors": r"parse errors (\d+)",
-        "ntc": r"NTC .*",
-        "coverage": r"coverage: (\d+) of (\d+) annotatable instances fully annotated "
-                    r"\((\d+) partial, (\d+) not, (\d+) path rows at default\)",
-    }
-    found = {}
-    for section in sections:
-        keys = [key for key, pattern in patterns.items() if re.fullmatch(pattern, section)]
-        if len(keys) != 1:
-            fail(f"an annotation summary section that the check cannot read: {section}")
-            continue
-        found[keys[0]] = re.fullmatch(patterns[keys[0]], section).groups()
-    for key in ("cells", "iopath", "interconnect", "timingcheck", "skipped", "errors"):
+    for key in ("cells", "paths", "interconnects", "checks", "skipped", "parse_errors", "coverage", "warnings"):
         if key not in found:
             fail(f"the annotation summary has no {key} section")
+    found.setdefault("warnings", [])
     to_ports = [re.findall(r"(\d+\.\d+)", match.group(1)) for match in
                 (re.fullmatch(r"\s*\(INTERCONNECT \S+\.\w+ [^.\s]+ (.*)\)\s*", line)
                  for line in Path(args.sdf).read_text().splitlines()) if match]
     ports_out = len(to_ports)
     port_wire = max((float(value) for values in to_ports for value in values), default=0.0)
     if "cells" in found:
-        matched, total, not_found, mismatch = map(int, found["cells"])
-        if matched != total or not_found or mismatch:
-            fail(f"cells: {matched} of {total} matched, {not_found} not found, {mismatch} of another cell")
-        if total != len(sdf_cells) + 1:
-            fail(f"the simulator read {total} SDF cells, the file holds {len(sdf_cells) + 1}")
-    if "iopath" in found and found["iopath"][0] != found["iopath"][1]:
-        fail(f"IOPATH: {found['iopath'][1]} of {found['iopath'][0]} applied")
-    if "timingcheck" in found and found["timingcheck"][0] != found["timingcheck"][1]:
-        fail(f"TIMINGCHECK: {found['timingcheck'][1]} of {found['timingcheck'][0]} applied")
-    if "interconnect" in found:
-        total, applied, unresolved = map(int, found["interconnect"])
+        cells = found["cells"]
+        if cells["matched"] != cells["total"] or cells["not_found"] or cells["celltype_mismatch"]:
+            fail(f"cells: {cells['matched']} of {cells['total']} matched, {cells['not_found']} not found, "
+                 f"{cells['celltype_mismatch']} of another cell")
+        if cells["total"] != len(sdf_cells) + 1:
+            fail(f"the simulator read {cells['total']} SDF cells, the file holds {len(sdf_cells) + 1}")
+    for key, label in (("paths", "IOPATH"), ("checks", "TIMINGCHECK")):
+        if key in found and found[key]["total"] != found[key]["applied"]:
+            fail(f"{label}: {found[key]['applied']} of {found[key]['total']} applied")
+    if "interconnects" in found:
+        wires = found["interconnects"]
         # The simulator sets no delay on the chip's own output ports, so the
         # interconnects from the output pads to them stay unapplied. They are
         # the package side of the pad pin, a few ps at most.
-        if unresolved or total - applied != ports_out or port_wire > 0.005:
-            fail(f"INTERCONNECT: {applied} of {total} applied, {unresolved} unresolved, "
+        if wires["unresolved"] or wires["total"] - wires["applied"] != ports_out or port_wire > 0.005:
+            fail(f"INTERCONNECT: {wires['applied']} of {wires['total']} applied, {wires['unresolved']} unresolved, "
                  f"{ports_out} to output ports, the largest {port_wire:.4f} ns")
         else:
-            print(f"interconnects: {total - applied} from output pads to the chip's ports left unapplied, "
-                  f"the largest {port_wire:.4f} ns")
-    for key in ("skipped", "errors"):
-        if key in found and int(found[key][0]):
-            fail(f"{key}: {found[key][0]}")
-    # The simulator prints the coverage only when an instance is left partly
-    # annotated or a path row at its default.
-    if "coverage" in found:
-        full, total, partial, none, default = map(int, found["coverage"])
-        fail(f"coverage: {full} of {total} instances fully annotated, {partial} partial, {none} not, "
-             f"{default} path rows at default")
-    warnings = [line for line in log.splitlines() if "warning" in line.lower() and "sdf" in line.lower()]
-    for line in warnings:
+            print(f"interconnects: {wires['total'] - wires['applied']} from output pads to the chip's ports left "
+                  f"unapplied, the largest {port_wire:.4f} ns")
+    for key in ("skipped", "parse_errors"):
+        if found.get(key):
+            fail(f"{key.replace('parse_errors', 'errors')}: {found[key]}")
+    # The coverage is given only when an instance is left partly annotated or
+    # a path row at its default.
+    coverage = found.get("coverage")
+    if coverage:
+        fail(f"coverage: {coverage['annotated']} of {coverage['annotatable']} instances fully annotated, "
+             f"{coverage['partial']} partial, {coverage['none']} not, {coverage['path_rows_at_default']} path rows "
+             f"at default")
+    for line in found["warnings"]:
         fail(f"simulator: {line}")
-    print(f"simulator: {found.get('cells', ('?',))[0]} cells, {found.get('iopath', ('?',))[0]} paths, "
-          f"{found.get('timingcheck', ('?',))[0]} checks, {found.get('interconnect', ('?',))[1]} interconnects applied")
+    print(f"simulator: {found.get('cells', {}).get('total', '?')} cells, {found.get('paths', {}).get('total', '?')} "
+          f"paths, {found.get('checks', {}).get('total', '?')} checks, "
+          f"{found.get('interconnects', {}).get('applied', '?')} interconnects applied")
 
 print(f"check_annotation: {'pass' if not failures else 'FAIL'} ({len(failures)} failures), {args.sdf}")
 sys.exit(1 if failures else 0)

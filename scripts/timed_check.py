@@ -8,12 +8,12 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CHECKS = {"$setup": "SETUP", "$hold": "HOLD", "$recovery": "RECOVERY", "$removal": "REMOVAL",
-          "$width": "WIDTH", "$period": "PERIOD", "$skew": "SKEW", "$nochange": "NOCHANGE"}
+CHECKS = ("SETUP", "HOLD", "RECOVERY", "REMOVAL", "WIDTH", "PERIOD", "SKEW", "NOCHANGE")
 TICK_NS = 1e-5
+COLUMNS = "time_ns\tinstance\tcell\tcheck\treference_ns\tevent_ns\tlimit_ns\tshort_ns"
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--report", required=True, help="the simulator's violation report")
+parser.add_argument("--violations", required=True, help="the run's violations, one a row, times in ns")
 parser.add_argument("--log", required=True, help="the run's log, with its monitor lines")
 parser.add_argument("--sdf", required=True, help="the SDF that the run read")
 parser.add_argument("--corner", required=True, choices=("min", "max"), help="which SDF values the run took")
@@ -57,7 +57,7 @@ for number, line in enumerate(Path(args.exempt).read_text().splitlines(), 1):
                      and (pattern != "*" or set(pins.split()) <= instance_pins[name]))
     if str(len(matched)) != count:
         fail(f"exemption row {number} ({pattern}) matches {len(matched)} instances, not {count}")
-    unknown = [check for check in checks.split() if check.upper() not in CHECKS.values()]
+    unknown = [check for check in checks.split() if check.upper() not in CHECKS]
     if unknown:
         sys.exit(f"timed_check: {args.exempt}:{number}: unknown checks {unknown}")
     rows.append({"line": number, "pattern": pattern, "instances": set(matched), "pins": set(pins.split()),
@@ -122,32 +122,37 @@ for line in Path(args.sdf).read_text().splitlines():
         value = float(first if args.corner == "min" else last)
         sdf_checks[cell].append((match.group(1), pins[0], value))
 
-# violations
-report = Path(args.report).read_text().splitlines()
-if not report or not report[0].startswith("t\tinstance\tcell\tcheck"):
-    sys.exit(f"timed_check: {args.report} does not start with the report's header")
+# violations, with times in ticks of 10 fs
+if not Path(args.violations).is_file():
+    sys.exit(f"timed_check: no table of violations {args.violations}")
+table = Path(args.violations).read_text().splitlines()
+if not table or table[0] != COLUMNS:
+    sys.exit(f"timed_check: {args.violations} does not start with the table's header")
 counted = Counter()
 exempt = Counter()
 before = 0
 held = 0
 prefix = args.scope + "."
-for line in report[1:]:
+for line in table[1:]:
     fields = line.split("\t")
     if len(fields) != 8:
-        sys.exit(f"timed_check: unparsed report line: {line}")
-    time, instance, cell_name, check, t_ref, t_event, limit, short = fields
-    if check not in CHECKS:
-        fail(f"unknown check {check} in the report: {line}")
+        sys.exit(f"timed_check: unparsed violation line: {line}")
+    time_ns, instance, cell_name, kind, reference_ns, event_ns, limit_ns, short_ns = fields
+    try:
+        time, t_ref, t_event, limit = (round(float(value) / TICK_NS) for value in (time_ns, reference_ns, event_ns, limit_ns))
+    except ValueError:
+        sys.exit(f"timed_check: unparsed violation line: {line}")
+    if kind not in CHECKS:
+        fail(f"unknown check {kind} in the violations: {line}")
         continue
     if not instance.startswith(prefix):
         fail(f"violation outside the chip: {line}")
         continue
     name = instance[len(prefix):]
-    if start is not None and int(time) < start:
+    if start is not None and time < start:
         before += 1
         continue
-    kind = CHECKS[check]
-    limit_ns = int(limit) * TICK_NS
+    limit_ns = limit * TICK_NS
     pins = sorted({pin for entry_kind, pin, value in sdf_checks.get(name, [])
                    if entry_kind == kind and abs(value - limit_ns) < 0.6 * TICK_NS * 10})
     pin_names = {pin.split("[")[0] for pin in pins}
@@ -163,8 +168,7 @@ for line in report[1:]:
     found = [exempting(pin_name) for pin_name in sorted(pin_names)]
     row = found[0] if found and all(found) else None
     key = (name, cell_name, kind, "/".join(pins) or "?")
-    if not row and kind in ("SETUP", "HOLD") and held_in_reset(name, min(int(t_ref), int(t_event)),
-                                                                max(int(t_ref), int(t_event))):
+    if not row and kind in ("SETUP", "HOLD") and held_in_reset(name, min(t_ref, t_event), max(t_ref, t_event)):
         held += 1
         continue
     if row:

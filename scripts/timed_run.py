@@ -23,6 +23,8 @@ parser.add_argument("--plusargs", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--expect", choices=("pass", "read-capture", "ingress"), default="pass",
                     help="pass, or the failure that a fault run must show")
+parser.add_argument("--reader", required=True,
+                    help="command that turns the simulator's report into the table of violations")
 parser.add_argument("simulator", nargs=argparse.REMAINDER,
                     help="simulator command after --, with @FILES@, @TOP@, @SDF@ and @REPORT@")
 args = parser.parse_args()
@@ -60,7 +62,7 @@ if made.returncode:
 files = out / "files.f"
 files.write_text("".join(f"{path}\n" for path in (Path(args.netlist).resolve(), bench / "fep_model.sv",
                                                   bench / "neva_fep_tb.sv", monitor)))
-report = out / "violations.tsv"
+report = out / "timing_checks.tsv"
 command = [word.replace("@FILES@", str(files)).replace("@TOP@", "neva_fep_tb").replace("@REPORT@", str(report))
            .replace("@SDF@", f"{args.corner}:neva_fep_tb.dut={Path(args.sdf).resolve()}") for word in simulator]
 command += shlex.split(args.plusargs) + [f"+reset_settle_ns={settle_ns:.4f}"]
@@ -74,7 +76,16 @@ text = log.read_text(errors="replace")
 verdicts = [line for line in text.splitlines() if line.startswith("BENCH ")]
 bench_pass = result.returncode == 0 and verdicts[-1:] == ["BENCH PASS"] and "BENCH FAIL" not in text
 
-check = subprocess.run([sys.executable, str(ROOT / "scripts/timed_check.py"), "--report", str(report), "--log", str(log),
+table = out / "timing_violations.tsv"
+read = subprocess.run(shlex.split(args.reader) + ["violations", str(report), str(log)], cwd=ROOT,
+                      capture_output=True, text=True)
+if read.returncode:
+    print(f"FAIL  {args.name:<22} {seconds:6.0f} s  bench {'pass' if bench_pass else 'FAIL'}, "
+          f"violations not read: {read.stderr.strip() or read.stdout.strip()}")
+    sys.exit(1)
+table.write_text(read.stdout)
+
+check = subprocess.run([sys.executable, str(ROOT / "scripts/timed_check.py"), "--violations", str(table), "--log", str(log),
                         "--sdf", args.sdf, "--corner", args.corner, "--netlist", args.netlist, "--mode", args.mode,
                         "--scope", "neva_fep_tb.dut", "--summary", str(out / "summary.txt")],
                        capture_output=True, text=True)
