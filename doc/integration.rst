@@ -12,10 +12,10 @@ front-end board, and for the team that tests it. What the chip does at its
 pads and registers is in the Neva-FEP interface, and why it is built that
 way is in the Neva-FEP specification.
 
-The notes describe release 2.1.1, the low-power respin of release 1.1
-(release 2.0) signed off at two speed grades on one layout. Release 2.1.1
-is the layout of release 2.1 with hand-off views for each grade (section
-Hand-off views). At 115 MHz it
+The notes describe release 2.1.2, the low-power respin of release 1.1
+(release 2.0) signed off at two speed grades on one layout. Release 2.1.2
+is the layout of release 2.1 with hand-off views for each grade and delay
+views for timed simulation (section Hand-off views). At 115 MHz it
 is a drop-in replacement for a 1.x chip. The die, pad cells, pad order,
 bond pad positions, registers and board timing are those of 1.x, so the
 package, the board and the host software stay as they are. At 140 MHz the
@@ -695,6 +695,106 @@ constraints and are held to the Neva-FEP interface. The view fails on a
 chain list whose order differs from the netlist, which was seen with two
 flops of chain 0 swapped.
 
+Make targets
+------------
+
+``make`` builds the layout and every view above from a checkout with the
+installed tools, and ``make signoff`` then runs the sign-off command on
+both levels and every own check. Each step and check is also a target of
+its own. Results go to ``build/``, which is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``synth``
+     - gate netlist ``build/synth/neva_fep.v``
+   * - ``place``, ``cts``, ``route``, ``eco``, ``finish``
+     - one database a stage in ``build/layout/``
+   * - ``gds``
+     - ``final.gds`` with seal ring and fill
+   * - ``views``
+     - hand-off views in ``build/views/``: GDS, LEF, netlist, SPEF at
+       three corners, pad list and scan description for both grades, and
+       for each level (``neva_fep2``, ``neva_fep140``) plain SDC of each
+       mode and Liberty at three corners, and SDF at three corners for
+       timed simulation
+   * - ``check-views``, ``check-views-fault``
+     - every level's SDC read with the final netlist in the timer, its
+       clocks and crossing bound held to the specification; the same on a
+       copy with the other grade's period, which must fail
+   * - ``bench``, ``bench-verilator``, ``lane-bench``
+     - the testbench runs on the RTL in the simulator and in Verilator
+       (``BENCH_PERIOD=7.1427`` for the fast grade), and the lane-level
+       bench
+   * - ``bench-compare``, ``bench-compare-fault``
+     - every bench run at 8.6955 ns against the 2.0 bench with the read
+       index check, pad by pad, and the same on a bench with one planted
+       change
+   * - ``check-design-140``
+     - ``design_140.json`` against ``design.json`` with the core clock at
+       7.1427 ns
+   * - ``sram-enable-power``
+     - SRAM enable counts of the flood, and the macros' power counted and
+       weighted by independent duty cycles
+   * - ``equivalence-1.1``, ``equivalence-2.0`` and their ``-fault``
+       twins
+     - the RTL against release 1.1 or 2.0, and the same jobs on a
+       deliberate bug
+   * - ``equivalence``
+     - a netlist of the flow against the RTL (``EQ_NETLIST``, the
+       synthesis netlist by default)
+   * - ``check-power-grid``, ``power-supplies``, ``power-record``
+     - IR drop and current density from simulated activity at both grades;
+       power and current by supply; flood power by group and unit and the
+       enable banks, from a sign-off run
+   * - ``check-pins``, ``check-clocks``, ``check-clocks-fault``,
+       ``scan-sim-final``
+     - pad ring against 1.1; clock and reset trees and the SRAM clock pins;
+       the same report on a copy with one BIST clock pin on the late
+       branch, which must fail; scan flush and gated capture of the final
+       netlist
+   * - ``check-annotation``, ``timed-bist``, ``timed-function``,
+       ``reset-timed``, ``scan-timed`` and the fault twins
+       ``check-annotation-fault``, ``timed-bist-fault``,
+       ``timed-function-fault``, ``timed-ingress-fault``,
+       ``reset-timed-fault``, ``timed-reader-fault``
+     - the SDF of each corner held to the netlist and the kit's models;
+       the final netlist simulated with its delays and the kit's models:
+       BIST, the workload run, the reset releases and scan, each with its
+       violations held to ``tests/timed/exempt.tsv``
+   * - ``timed-ntc``, ``timed-ntc-fault``
+     - one macro of each kind alone with its SDF entries, each address
+       bit and ``DIN[0]`` moved just inside and just outside its setup and
+       hold window; the simulator must flag every change inside a window.
+       The same run with the timing checks off, which must fail
+   * - ``sram-models``, ``sram-models-fault``, ``bist-kit-models``
+     - the project's SRAM models against the kit's, and BIST on the final
+       netlist with the kit's models
+   * - ``check-clocks-cut-fault``
+     - the clock report on a copy with one register's clock pin cut, which
+       must fail
+   * - ``check-antenna-strict``
+     - the kit's antenna deck made stricter at run time, on the final GDS
+   * - ``release-build``
+     - an earlier release rebuilt from its commit (Neva-FEP releases,
+       section Rebuilding a release)
+   * - ``signoff``
+     - sign-off and every own check (``SIGNOFF_FLAGS=--release`` or
+       ``--record`` for a run of record)
+   * - ``ci``
+     - what CI runs: no placeholder left in the README, ``doc/`` and
+       ``runs/`` (``check-placeholders`` and its fault twin), the SRAM
+       model test and its fault twin, function
+       checks of ``neva_fep2``, ``lock``, ``design`` and ``bench`` of
+       ``neva_fep140``, lane bench, equivalence with 1.1 and 2.0 and their
+       fault runs, flow to placement with scan flush and capture,
+       equivalence of the placed netlist, early sign-off, floorplan check
+
+``scripts/timing_classes.py RUN`` gives the worst slack by path class of a
+sign-off run folder.
+
 Known limits
 ------------
 
@@ -708,7 +808,11 @@ Known limits
   of release 2.1.2). These runs have no derate and no clock uncertainty,
   and their timing checks count from the first release of ``rst_n``, so
   static timing stays the margin. The scan runs keep the bench's SRAM
-  stand-ins, so SRAM timing in shift is not simulated. The project's SRAM
+  stand-ins, so SRAM timing in shift is not simulated. At the slow corner
+  the simulator cannot meet the negative setup limits of the SRAM address
+  pins with one delay for both edges, and takes them as 0, so those checks
+  are stricter than the SDF (run record Timed simulations of release 2.1.2,
+  section Negative timing checks of the SRAMs). The project's SRAM
   models, which the zero-delay runs use, gave the same outputs as the
   kit's on random stimulus (run record SRAM models against the kit's).
 - The IR drop and current density figures rest on zero-delay activity,

@@ -881,6 +881,25 @@ itself is not changed.
        models, zero delay, at both grades.
      - the ``bist_faults`` run with the kit's models, which plant no fault
        (a trial, not a target)
+   * - ``make timed-ntc``
+     - One macro of each kind, alone with its SDF entries at the slow and
+       the fast corner, with each address bit of every port and side and
+       ``DIN[0]`` moved once in a read or write cycle, just inside and just
+       outside each end of its setup-hold window. Every change inside a
+       window is flagged, and every change outside one that is not flagged
+       gives the old or new value as the window says. Changes flagged
+       outside a window are counted as stricter (run record Timed
+       simulations of release 2.1.2, section Negative timing checks of the
+       SRAMs).
+     - the same run with the timing checks off (``make timed-ntc-fault``),
+       which must come out looser
+
+The simulator's output is read by a reader in ``tools/``, which hands
+the scripts the annotation summary as JSON and the violations as a table
+with times in ns, and fails on any line that it cannot read. ``make
+timed-reader-fault`` gives it copies of a real summary and report with
+one section renamed, one row cut short and one row taken out, and passes
+only when it refuses all three.
 
 The window for the BIST failure was found with the router at the slow
 corner without derate and clock uncertainty, which is how the simulation

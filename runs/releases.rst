@@ -1,7 +1,7 @@
 Earlier releases rebuilt
 ========================
 
-Releases 1.0, 1.1, 2.0, 2.1 and 2.1.1 stay buildable from their release
+Releases 1.0, 1.1, 2.0, 2.1, 2.1.1 and 2.1.2 stay buildable from their release
 commits.
 ``make release-build VERSION=1.1`` exports commit 172f076 with ``git
 archive`` into ``build/release-1.1/src``, runs ``make`` there with a build

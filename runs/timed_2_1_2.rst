@@ -96,9 +96,10 @@ entries itself. The 25 unapplied wires run from the output pads to the
 chip's own ports, where the simulator puts no delay.
 
 The fault twin writes the slow SDF without the table's first BIST read
-path: 12 macros lack 32 entries each, and the simulator reports
-``35028 of 35040 annotatable instances fully annotated (12 partial, 0 not,
-12 path rows at default)``. A trial with the ``DIN``/``BM`` condition row
+path: 12 macros lack 32 entries each, and the simulator's summary gives 12
+of the 35,040 instances as partly annotated, with 12 path rows at their
+default (its line is in the tools' log excerpts, section Timed
+simulation). A trial with the ``DIN``/``BM`` condition row
 left out instead was applied in full by the simulator (132,591 checks)
 and failed only in the check's comparison with the specify block, on the
 12 single-port macros.
@@ -337,12 +338,160 @@ The bench itself passed that run. The exemption list was also seen to fail
 on a copy in which one row names an instance that the netlist does not
 have (``u_adc_ack_sink``): the row matches 0 instances, not 1.
 
+Negative timing checks of the SRAMs
+-----------------------------------
+
+The kit's SRAM models check every input with ``$setuphold`` on delayed
+copies of the clock and the pin (``A_CLK_DELAY``, ``A_ADDR_DELAY`` and so
+on), and the memory core reads the delayed copies. Where a limit is
+negative, the simulator delays these copies so that each check window
+becomes positive, as IEEE 1800 section 31.9 describes. Its summary of the
+slow SDF gives 13 infeasible solutions, and those of the typical and fast
+SDF give none.
+
+The 13 are the 13 macros, and in each of them the address pins. A rising
+and a falling change of one address bit share one delayed net, so one
+delay against the clock must fall inside both windows. At the slow corner
+the address setup limits run from -0.768 to -0.363 ns and the holds from
+0.470 to 0.884 ns, and for most bits the two windows do not meet. Bit 0
+of ``A_ADDR`` of ``u_core.g_bias[0].u_bias.u_ram.u_ram`` must stay stable
+from 0.636 to 0.747 ns after the clock for a rising change and from 0.519
+to 0.622 ns for a falling one. ``scripts/ntc_probe.py`` counts such bits
+in every macro: 244 of the 252 address bits of the chip (7 to 9 on each
+port side) at the slow corner and none at the typical and fast corners.
+The windows of every data, mask and enable pin meet.
+
+``make timed-ntc`` (27 December, 08:18 UTC, on the SDF files of the
+release, with the scripts of commit 30199df) puts one macro of each kind
+alone in a small bench
+with its own SDF entries (``u_core.g_bias[0].u_bias.u_ram.u_ram`` and
+``u_core.u_fifo.u_ram``) and moves each address bit of every port and
+side, and ``DIN[0]`` as a control, once in a read and once in a write
+cycle: 10 ps before and after the window opens and 10 ps before and after
+it closes. A read shows which address the model used, and a write is read
+back from both addresses. Each change is flagged or not, and a change
+outside the window must give the value that the SDF says, the new address
+before the window and the old one after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro, corner
+     - Changes
+     - As the SDF says
+     - Flagged outside a window
+     - Inside a window and not flagged
+   * - 1P, slow
+     - 304
+     - 232
+     - 72
+     - 0
+   * - 2P, slow
+     - 608
+     - 468
+     - 140
+     - 0
+   * - 1P, fast
+     - 304
+     - 304
+     - 0
+     - 0
+   * - 2P, fast
+     - 608
+     - 608
+     - 0
+     - 0
+
+At the slow corner the report gives every flagged address setup with a
+limit of 0, and every address hold with the SDF's own value:
+
+.. code-block:: text
+
+   A_ADDR         posedge  SETUP  applied 0.0000 to 0.0000, SDF -0.6469 to -0.5620
+   A_ADDR         posedge  HOLD   applied 0.6730 to 0.7582, SDF 0.6730 to 0.7582
+   B_ADDR         negedge  SETUP  applied -0.5322 to 0.0000, SDF -0.6183 to -0.5322
+
+So for the bits whose windows do not meet, the simulator takes the
+negative setup of both edges as 0 and keeps the hold. The address must
+then be stable from the clock edge to the end of the hold, and a change in
+the first 0.36 to 0.77 ns after the clock, which the SDF allows, is
+flagged. Every flagged change of the table lies there, 10 ps before the
+window opens. A bit whose windows meet keeps its SDF setups: bit 6 of
+``B_ADDR`` in the FIFO macro (the -0.5322 ns above) was not flagged 10 ps
+before either window and gave the new address. In the flagged cases
+the model used the old address 84 times in 212, so the delayed address is
+sampled inside that span, but never without a flag. The ``DIN[0]``
+changes agree with the SDF everywhere, with its negative setup applied as
+written.
+
+The SRAM address checks of the timed runs are therefore stricter than the
+SDF at the slow corner and equal to it at the fast one, and no margin that
+the SDF gives is left unchecked. No timed run of the chip reported an
+SRAM violation, so no address changes in that span either. ``make
+timed-ntc-fault`` runs the 1P probe with the timing checks off: 228 of its
+304 changes come out looser, and the target passes only because the probe
+fails.
+
+Checks run again
+----------------
+
+After the release the scripts stopped reading the simulator's own output.
+A reader in ``tools/`` now turns the annotation summary into JSON and the
+violation report into a table with one violation a row, the check named as
+in SDF and times in ns, and ``scripts/check_annotation.py``,
+``scripts/timed_check.py``, ``scripts/timed_run.py`` and
+``scripts/reset_timed_check`` read only those. The reader fails on a
+section, header or row that it does not know and on a report whose rows
+differ in number from the run's count (``make timed-reader-fault``: a
+renamed summary section, a row cut to seven columns and a report one row
+short are each refused).
+
+On 27 December, from 08:17 to 08:35 UTC, the development build of main
+(``final.def`` 5c69589a and ``final.v`` e4eb68be, rebuilt with ``make``
+from 07:56 to 08:16, and the three SDF files byte for byte those of the
+release build) ran every check that uses the reader with the scripts and
+make includes of commit 30199df. Each gave the release run's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, equal to the release run
+   * - ``check-annotation``, three corners
+     - pass; 35,041 cells, 135,482 paths, 132,591 checks, 97,159
+       interconnects applied; each report equal byte for byte
+   * - ``check-annotation-fault``
+     - 13 failures, the SDF without row 10 fails
+   * - ``timed-bist``
+     - pass; 523, 183, 628 and 212 violations, 0 not exempt
+   * - ``timed-function``
+     - pass; 892, 1,079 and 314 violations, 0 not exempt
+   * - ``timed-bist-fault``, ``timed-function-fault``
+     - fail at 109 and 36 endpoints, all read data capture flops
+   * - ``timed-ingress-fault``
+     - the ingress monitor fails; 523 violations, 0 not exempt
+   * - ``reset-timed``
+     - pass; 2,855, 992, 3,456 and 1,225 violations, 0 not exempt
+   * - ``reset-timed-fault``
+     - both copies fail as they must (X check; 708 violations not exempt)
+   * - ``scan-timed``
+     - pass in all four runs; 0 violations; the SCE copy fails in each
+
+The summary of every timed and scan run and the check report of every
+reset run are equal byte for byte to the release build's. The reset runs'
+own tables name the checks as SDF does (``SETUP`` for ``$setup``) and are
+otherwise equal.
+
 What was not covered
 --------------------
 
 - The simulation has no derate and no clock uncertainty, so a pass shows
   the nominal corners only; sign-off's static timing stays the margin.
 - Timing checks before the first release of ``rst_n`` are not judged.
+- The negative check probe moves the address bits and ``DIN[0]`` of two
+  macros, one of each kind. The other macros, data bits, masks and enables
+  are covered only by the count of windows that do not meet, which finds
+  address bits alone.
 - The 25 wires from the output pads to the ports (1.6 ps) are not applied.
 - The fast SDF uses the SRAMs' -55 C Liberty with the cells' -40 C, as the
   fast timing views do.
