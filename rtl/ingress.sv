@@ -1,7 +1,8 @@
 // Read side of the ingress FIFO and the sample stream to the lanes.
 // We read one sample per cycle, give each sample set the delayed tag that
 // is current when its channel 0 sample is read, and put the sequencer's
-// marks into the stream between sample sets, each in a cycle of its own.
+// marks into the stream between sample sets: the marks of one step in a
+// cycle of their own, the steps in the order they began.
 // Column, row and frame counters follow the marks. After the pipeline
 // reset, samples and marks are dropped until the first frame mark.
 module ingress (
@@ -59,7 +60,16 @@ module ingress (
     assign head_channel = head[18:16];
     assign read_binary_next = read_binary + 4'd1;
 
-    // Pending marks
+    // Pending marks: a queue of steps, one entry for the marks of each step,
+    // the oldest at entry 0. A set takes 9.2 clk and a step at least 4, so
+    // at most three steps begin while one set is read and the queue never
+    // holds more than MARK_DEPTH. Were it full, a new step's marks would
+    // join the newest entry.
+    localparam int MARK_DEPTH = 4;
+
+    logic [MARK_DEPTH-1:0][2:0] mark_queue;
+    logic [MARK_DEPTH-1:0]      mark_queued;
+    logic [2:0] arriving;
     logic pending_pixel;
     logic pending_row;
     logic pending_frame;
@@ -69,7 +79,11 @@ module ingress (
     logic emit_mark;
     logic read_sample;
 
-    assign pending_any = pending_pixel | pending_row | pending_frame;
+    assign arriving = {seq_frame_mark, seq_row_mark, seq_pixel_mark};
+    assign pending_pixel = mark_queue[0][0];
+    assign pending_row = mark_queue[0][1];
+    assign pending_frame = mark_queue[0][2];
+    assign pending_any = mark_queued[0];
 
     // A mark waits for the end of the set being read. An early channel 0
     // at the head also ends a set.
@@ -77,15 +91,46 @@ module ingress (
     assign emit_mark = pending_any & set_boundary;
     assign read_sample = ~empty & ~emit_mark;
 
+    // The entry that was emitted leaves, the others move down one place, and
+    // a step that begins takes the first free place.
+    logic [MARK_DEPTH-1:0][2:0] queue_kept;
+    logic [MARK_DEPTH-1:0]      queued_kept;
+    logic [MARK_DEPTH-1:0][2:0] queue_next;
+    logic [MARK_DEPTH-1:0]      queued_next;
+    logic                       mark_placed;
+
+    always_comb begin
+        if (emit_mark) begin
+            queue_kept = {3'd0, mark_queue[MARK_DEPTH-1:1]};
+            queued_kept = {1'b0, mark_queued[MARK_DEPTH-1:1]};
+        end else begin
+            queue_kept = mark_queue;
+            queued_kept = mark_queued;
+        end
+        queue_next = queue_kept;
+        queued_next = queued_kept;
+        mark_placed = 1'b0;
+        if (arriving != 3'd0) begin
+            for (int i = 0; i < MARK_DEPTH; i++) begin
+                if (!mark_placed && !queued_kept[i]) begin
+                    queue_next[i] = arriving;
+                    queued_next[i] = 1'b1;
+                    mark_placed = 1'b1;
+                end
+            end
+            if (!mark_placed) begin
+                queue_next[MARK_DEPTH-1] = queue_kept[MARK_DEPTH-1] | arriving;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_pixel <= 1'b0;
-            pending_row <= 1'b0;
-            pending_frame <= 1'b0;
+            mark_queue <= '0;
+            mark_queued <= '0;
         end else begin
-            pending_pixel <= (pending_pixel & ~emit_mark) | seq_pixel_mark;
-            pending_row <= (pending_row & ~emit_mark) | seq_row_mark;
-            pending_frame <= (pending_frame & ~emit_mark) | seq_frame_mark;
+            mark_queue <= queue_next;
+            mark_queued <= queued_next;
         end
     end
 

@@ -159,6 +159,28 @@ module lane #(
         .gated_clk   (pixel_clock)
     );
 
+    // Ingress numbers every row from 1023 on as 1023, and every column from
+    // 511 on as 511. A pixel past them is marked here: a row mark on row 1023
+    // or a pixel mark on column 511 starts one, and the center one row or
+    // column back then saturates by itself.
+    logic row_past;
+    logic column_past;
+
+    always_ff @(posedge clk or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            row_past    <= 1'b0;
+            column_past <= 1'b0;
+        end else if (frame_mark) begin
+            row_past    <= 1'b0;
+            column_past <= 1'b0;
+        end else if (row_mark) begin
+            row_past    <= row_past | mark_row == 10'd1023;
+            column_past <= 1'b0;
+        end else if (pixel_mark) begin
+            column_past <= column_past | mark_column == 9'd511;
+        end
+    end
+
     always_ff @(posedge pixel_clock or negedge pipe_rst_n) begin
         if (!pipe_rst_n) begin
             pixel_column    <= '0;
@@ -169,8 +191,8 @@ module lane #(
             overscan_column <= 1'b0;
         end else begin
             pixel_column    <= mark_column;
-            center_column   <= mark_column - 9'd1;
-            center_row      <= mark_row - 10'd1;
+            center_column   <= column_past ? 9'd511 : mark_column - 9'd1;
+            center_row      <= row_past ? 10'd1023 : mark_row - 10'd1;
             pixel_frame     <= mark_frame;
             center_allowed  <= mark_row >= 10'd2 && mark_column >= 9'd2 && !(overscan_enable && overscan_reached);
             overscan_column <= overscan_enable && overscan_reached && (overscan_offset[8:0] & overscan_window) == 9'd0;
@@ -881,8 +903,10 @@ module lane #(
     end
 
     // Schedule checks
+    // Scan shift opens every clock gate, so the state there follows no pixel
+    // and is not checked.
     always @(posedge clk) begin
-        if (pipe_rst_n) begin
+        if (pipe_rst_n && !scan_en) begin
             assert (!(pixel_mark === 1'b1 && pipeline_active === 1'b1))
                 else $error("lane %0d: pixel mark before the previous pixel is finished", LANE_INDEX);
             assert (!(event_detected === 1'b1 && event_pending === 1'b1))

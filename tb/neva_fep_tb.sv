@@ -1806,8 +1806,8 @@ module neva_fep_tb;
   // the pixel rows are all row 1023. The line buffers still hold the last
   // frame's rows, so the threshold is set above every pixel of that frame
   // and of the first pixel row, and the only centers are in the middle
-  // row, reported as row 1022. The board counts one row for all the empty
-  // ones, since its row phase stays high through them.
+  // row, which is also numbered 1023. The board counts one row for all the
+  // empty ones, since its row phase stays high through them.
   task automatic saturated_rows_frame();
     int found;
     int tail [8];
@@ -1862,7 +1862,7 @@ module neva_fep_tb;
         packet = fep_model::expected[channel][index % fep_model::QUEUE_DEPTH];
         if (packet[186:177] != 2)
           fail($sformatf("model: saturated frame has a center on row %0d", packet[186:177]));
-        packet[186:177] = 10'd1022;
+        packet[186:177] = 10'd1023;
         packet[15:0] = fep_model::packet_crc(packet);
         fep_model::expected[channel][index % fep_model::QUEUE_DEPTH] = packet;
       end
