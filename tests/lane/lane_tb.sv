@@ -1,4 +1,4 @@
-// Lane-level testbench of the accumulate, mean and correction arithmetic
+// Lane-level testbench of the arithmetic, the saturated numbering and scan shift
 `timescale 1ns / 1ps
 
 module lane_tb;
@@ -12,12 +12,21 @@ module lane_tb;
   localparam int FRAMES = 4;
   localparam int MAX_STREAM = 512;
 
+  // Frame past both saturation points
+  localparam int TALL_ROWS = 1027;
+  localparam int FIRST_WIDE_ROW = 1020;
+  localparam int WIDE_COLUMNS = 518;
+  localparam int PEAK = 30000;
+
+  localparam int SCAN_CYCLES = 600;
+
   // The lane finishes a pixel in 4 x 36 launch cycles plus its 9 stages
   localparam int PIXEL_CYCLES = 160;
 
   logic clk;
   logic rst_n;
   logic pipe_rst_n;
+  logic scan_en;
 
   logic        in_sample_valid;
   logic [2:0]  in_channel;
@@ -50,7 +59,7 @@ module lane_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .pipe_rst_n      (pipe_rst_n),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .in_sample_valid (in_sample_valid),
     .in_channel      (in_channel),
     .in_sample       (in_sample),
@@ -86,6 +95,7 @@ module lane_tb;
   );
 
   int errors;
+  int max_reports;
   int unsigned random_state;
 
   function automatic int unsigned random_word();
@@ -101,7 +111,7 @@ module lane_tb;
 
   task automatic fail(string message);
     errors++;
-    if (errors <= 20)
+    if (errors <= max_reports)
       $display("LANE FAIL %.1f ns: %s", $realtime, message);
   endtask
 
@@ -111,7 +121,7 @@ module lane_tb;
   end
 
   initial begin
-    #2.0e6;
+    #1.0e7;
     fail("watchdog expired");
     $display("LANE FAIL %0d errors", errors);
     $finish;
@@ -151,22 +161,9 @@ module lane_tb;
   int expected_events;
   int received_events;
 
-  function automatic void expect_event(int frame, int channel, int row, int column);
-    int center;
-    int window [9];
+  function automatic void push_event(int frame, int channel, int row, int column, int window [9]);
     logic [7:0] split;
     int index;
-    center = pixel[channel][row][column];
-    if (row < 1 || column < 1 || center <= int'(event_threshold))
-      return;
-    index = 0;
-    for (int dr = -1; dr <= 1; dr++)
-      for (int dc = -1; dc <= 1; dc++) begin
-        window[index] = pixel[channel][row + dr][column + dc];
-        if (window[index] > center)
-          return;
-        index++;
-      end
     split = 0;
     index = 7;
     for (int position = 0; position < 9; position++)
@@ -183,6 +180,77 @@ module lane_tb;
     expected_events++;
   endfunction
 
+  function automatic void expect_event(int frame, int channel, int row, int column);
+    int center;
+    int window [9];
+    int index;
+    center = pixel[channel][row][column];
+    if (row < 1 || column < 1 || center <= int'(event_threshold))
+      return;
+    index = 0;
+    for (int dr = -1; dr <= 1; dr++)
+      for (int dc = -1; dc <= 1; dc++) begin
+        window[index] = pixel[channel][row + dr][column + dc];
+        if (window[index] > center)
+          return;
+        index++;
+      end
+    push_event(frame, channel, row, column, window);
+  endfunction
+
+  // Window as the lane forms it, for the frame past saturation. The line
+  // buffer is addressed by the column number, which stops at 511, so from
+  // column 511 on its words no longer hold the rows above. Below that this
+  // is the window of the interface. Centers are numbered as ingress numbers
+  // rows and columns, saturating at 1023 and 511.
+  int line_older [CHANNELS][512];
+  int line_newer [CHANNELS][512];
+  int window_west [CHANNELS][3];
+  int window_middle [CHANNELS][3];
+
+  // Centers found in rows 1021 to 1025 and columns 509 to 513
+  bit row_found [5];
+  bit column_found [5];
+  bit corner_found;
+
+  function automatic void finish_pixel(int frame, int channel, int row, int column, int value);
+    int address;
+    int east [3];
+    int window [9];
+    bit found;
+
+    address = column > 511 ? 511 : column;
+    east[0] = line_older[channel][address];
+    east[1] = line_newer[channel][address];
+    east[2] = value;
+    for (int level = 0; level < 3; level++) begin
+      window[3 * level] = window_west[channel][level];
+      window[3 * level + 1] = window_middle[channel][level];
+      window[3 * level + 2] = east[level];
+    end
+
+    found = row >= 2 && column >= 2 && window[4] > int'(event_threshold);
+    for (int position = 0; position < 9; position++)
+      if (window[position] > window[4])
+        found = 0;
+    if (found) begin
+      push_event(frame, channel, row - 1 > 1023 ? 1023 : row - 1, column - 1 > 511 ? 511 : column - 1, window);
+      if (row - 1 >= 1021 && row - 1 <= 1025)
+        row_found[row - 1 - 1021] = 1;
+      if (column - 1 >= 509 && column - 1 <= 513)
+        column_found[column - 1 - 509] = 1;
+      if (row - 1 >= 1023 && column - 1 >= 511)
+        corner_found = 1;
+    end
+
+    line_older[channel][address] = line_newer[channel][address];
+    line_newer[channel][address] = value;
+    for (int level = 0; level < 3; level++) begin
+      window_west[channel][level] = window_middle[channel][level];
+      window_middle[channel][level] = east[level];
+    end
+  endfunction
+
   // --------------------------------------------------------- event port
 
   // Pops as the packetizer does: six pops in a row, then two idle cycles
@@ -190,12 +258,14 @@ module lane_tb;
   int          busy;
   logic [31:0] packet [6];
   int          packet_words;
+  bit          scan_phase;
 
   initial begin
     event_pop = 0;
     pending_seen = 0;
     busy = 0;
     packet_words = 0;
+    scan_phase = 0;
   end
 
   task automatic check_packet();
@@ -231,26 +301,34 @@ module lane_tb;
       end
   endtask
 
+  // Pops are random in scan shift and nothing is taken
   always @(posedge clk) begin
-    if (event_pop) begin
-      packet[packet_words] = event_word;
-      packet_words++;
-      if (packet_words == 6) begin
-        check_packet();
-        packet_words = 0;
-      end
-    end
-    if (busy == 0) begin
-      if (pending_seen) begin
-        busy <= 8;
-        event_pop <= 1;
-      end
+    if (scan_phase) begin
+      event_pop <= scan_en && random_word() % 2 == 1;
+      busy <= 0;
+      packet_words = 0;
+      pending_seen <= 0;
     end else begin
-      busy <= busy - 1;
-      if (busy == 3)
-        event_pop <= 0;
+      if (event_pop) begin
+        packet[packet_words] = event_word;
+        packet_words++;
+        if (packet_words == 6) begin
+          check_packet();
+          packet_words = 0;
+        end
+      end
+      if (busy == 0) begin
+        if (pending_seen) begin
+          busy <= 8;
+          event_pop <= 1;
+        end
+      end else begin
+        busy <= busy - 1;
+        if (busy == 3)
+          event_pop <= 0;
+      end
+      pending_seen <= event_pending;
     end
-    pending_seen <= event_pending;
   end
 
   // ------------------------------------------------------------ stimulus
@@ -457,10 +535,164 @@ module lane_tb;
 
   real last_mark_time;
 
+  // Samples of a pixel whose channels read the target values, equal within
+  // each window so that every mean is exact
+  int target [CHANNELS];
+  bit target_valid [CHANNELS];
+  int finished [CHANNELS];
+
+  function automatic void build_level_pixel(int column, logic [7:0] hot);
+    stream_length = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int bias;
+      bit masked;
+      int difference;
+      int signal;
+
+      finished[channel] = 0;
+      if (!target_valid[channel])
+        continue;
+      bias = column < COLUMNS ? int'($signed(bias_entry[channel][column][14:0])) : 0;
+      masked = (column < COLUMNS && bias_entry[channel][column][15]) || hot[FIRST_CHANNEL + channel];
+      difference = target[channel] + bias;
+      signal = random_range(difference < 0 ? -difference : 0, difference > 0 ? 65535 - difference : 65535);
+      repeat (random_range(1, 4)) begin
+        pending_channel.push_back(channel);
+        pending_tag.push_back(1);
+        pending_value.push_back(signal + difference);
+      end
+      repeat (random_range(1, 4)) begin
+        pending_channel.push_back(channel);
+        pending_tag.push_back(2);
+        pending_value.push_back(signal);
+      end
+      finished[channel] = masked ? 0 : target[channel];
+    end
+    shuffle_into_stream();
+  endfunction
+
+  // Empty rows up to FIRST_WIDE_ROW, then rows of WIDE_COLUMNS pixels. The
+  // pixels are small but for peaks at the columns of interest and at the end
+  // of each row, so that centers are found there whatever the line buffer
+  // holds past column 511.
+  task automatic run_saturation_frame(int frame);
+    int threshold;
+    threshold = event_threshold;
+    for (int index = 0; index < 5; index++) begin
+      row_found[index] = 0;
+      column_found[index] = 0;
+    end
+    corner_found = 0;
+
+    in_frame_mark = 1;
+    @(negedge clk);
+    idle();
+    for (int row = 0; row < TALL_ROWS; row++) begin
+      if (row > 0) begin
+        repeat (random_range(4, 20))
+          next_cycle();
+        in_row_mark = 1;
+        in_row = row - 1 > 1023 ? 10'd1023 : 10'(row - 1);
+        in_column = row - 1 >= FIRST_WIDE_ROW ? 9'd511 : 9'd0;
+        @(negedge clk);
+        idle();
+      end
+      if (row < FIRST_WIDE_ROW)
+        continue;
+
+      for (int column = 0; column < WIDE_COLUMNS; column++) begin
+        logic [7:0] hot;
+        bit peak;
+        peak = column == 100 + 3 * (row - FIRST_WIDE_ROW) || (column >= 509 && column <= 514) ||
+               column == WIDE_COLUMNS - 1;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          target_valid[channel] = peak || random_range(0, 15) != 0;
+          target[channel] = peak ? PEAK : random_range(-3000, 3000);
+        end
+        hot = random_range(0, 15) == 0 ? 8'(1 << random_range(0, 7)) : 8'd0;
+        build_level_pixel(column, hot);
+        send_stream();
+        while ($realtime - last_mark_time < PIXEL_CYCLES * 8.696)
+          next_cycle();
+        last_mark_time = $realtime;
+
+        // The line buffers still hold the rows of earlier frames, so no
+        // center may be found in the first two rows. The threshold changes
+        // only here, where the previous pixel has left the pipeline.
+        event_threshold = row < FIRST_WIDE_ROW + 2 ? 15'h7fff : 15'(threshold);
+        pixel_mark(frame, row > 1023 ? 1023 : row, column > 511 ? 511 : column, hot);
+        for (int channel = 0; channel < CHANNELS; channel++)
+          finish_pixel(frame, channel, row, column, finished[channel]);
+      end
+    end
+    for (int cycle = 0; cycle < PIXEL_CYCLES; cycle++)
+      next_cycle();
+
+    for (int index = 0; index < 5; index++) begin
+      if (!row_found[index])
+        fail($sformatf("no center found in row %0d", 1021 + index));
+      if (!column_found[index])
+        fail($sformatf("no center found in column %0d", 509 + index));
+    end
+    if (!corner_found)
+      fail("no center found from row 1023 and column 511 on");
+  endtask
+
+  // Scan shift with the pipeline out of reset: every clock gate is open and
+  // the inputs are random, with a mark in nearly every cycle
+  task automatic scan_shift();
+    int threshold;
+    int split;
+    threshold = event_threshold;
+    split = split_threshold;
+    scan_phase = 1;
+    @(negedge clk);
+    scan_en = 1;
+    repeat (SCAN_CYCLES) begin
+      {in_frame_mark, in_row_mark, in_pixel_mark} = 3'(random_word());
+      in_sample_valid = 1'(random_word());
+      in_channel = 3'(random_word());
+      in_tag = 2'(random_word());
+      in_sample = 16'(random_word());
+      in_column = 9'(random_word());
+      in_row = 10'(random_word());
+      in_frame = 2'(random_word());
+      in_hot = 8'(random_word());
+      event_threshold = 15'(random_word());
+      split_threshold = 16'(random_word());
+      @(negedge clk);
+    end
+
+    // Reset comes while scan_en is still high. A cycle with scan_en low on
+    // the shifted state is a capture, which the checks would see as well.
+    pipe_rst_n = 0;
+    idle();
+    @(negedge clk);
+    scan_en = 0;
+    event_threshold = 15'(threshold);
+    split_threshold = 16'(split);
+    repeat (4) @(negedge clk);
+    pipe_rst_n = 1;
+    repeat (4) @(negedge clk);
+    scan_phase = 0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic check_drained(string phase);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (expected_words[channel].size() != 0) begin
+        fail($sformatf("channel %0d: %0d expected events never came %s", FIRST_CHANNEL + channel,
+                       expected_words[channel].size() / 6, phase));
+        expected_words[channel].delete();
+      end
+  endtask
+
   initial begin
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    max_reports = 20;
+    void'($value$plusargs("max_reports=%d", max_reports));
     random_state = 32'h1B873593 ^ (seed * 32'h85EBCA6B);
     errors = 0;
     expected_events = 0;
@@ -478,6 +710,7 @@ module lane_tb;
 
     rst_n = 0;
     pipe_rst_n = 0;
+    scan_en = 0;
     idle();
     in_column = 0;
     in_row = 0;
@@ -490,12 +723,20 @@ module lane_tb;
 
     for (int frame = 0; frame < FRAMES; frame++)
       run_frame(frame);
-    repeat (100) @(negedge clk);
 
-    for (int channel = 0; channel < CHANNELS; channel++)
-      if (expected_words[channel].size() != 0)
-        fail($sformatf("channel %0d: %0d expected events never came", FIRST_CHANNEL + channel,
-                       expected_words[channel].size() / 6));
+    // Saturated numbering, then a frame that counts from row 0 again
+    run_saturation_frame(FRAMES);
+    run_frame(FRAMES + 1);
+    repeat (100) @(negedge clk);
+    check_drained("before scan shift");
+
+    // Frames again after scan shift and a pipeline reset
+    scan_shift();
+    for (int frame = 0; frame < FRAMES; frame++)
+      run_frame(frame);
+    repeat (100) @(negedge clk);
+    check_drained("at the end");
+
     coverage_check();
     $display("lane %0d: %0d events expected, %0d received, %0d errors", LANE_INDEX, expected_events,
              received_events, errors);
