@@ -186,12 +186,20 @@ equivalence: $(EQ_NETLIST)
 # ---- equivalence with earlier releases ----
 # The RTL against the RTL of an earlier release, which reference/RELEASE/rtl
 # holds, registers paired by name, scan_en and test_mode held at 0, and each
-# clock gate read as the enable of its bank. The checker takes no word-level
-# candidate, so each side also goes in as flat generic gates from the first
-# bit-level stage of synthesis, and three jobs make the chain:
-#   release_X_Y  reference of the release against its gates
+# clock gate read as the enable of its bank. The golden side is a copy of the
+# release RTL with its EQ_CHANGES patch applied at fuzz 0, and any reject
+# fails. The patch carries the RTL's two function changes (the mark queue of
+# ingress and the lane's saturated event center) into the release, so the
+# jobs prove everything else equal, and the changes themselves are tested by
+# the benches. The patched code must keep the RTL's register names, or its
+# registers find no partner.
+#
+# The checker takes no word-level candidate, so each side also goes in as
+# flat generic gates from the first bit-level stage of synthesis, and three
+# jobs make the chain:
+#   release_X_Y  reference of the patched release against its gates
 #   rtl          reference of the RTL against its gates
-#   releases     gates of the release against the gates of the RTL
+#   releases     gates of the patched release against the gates of the RTL
 # The releases are compared gate against gate because the reference still
 # reads the low product bits of the lane multiplier in its word-level sum,
 # where the gates have dropped the read. Against a reference, a real
@@ -200,13 +208,17 @@ equivalence: $(EQ_NETLIST)
 #
 # `make equivalence-1.1` and `make equivalence-2.0` run the jobs on the RTL.
 # Each -fault twin runs them on a copy of the RTL with the deliberate bug of
-# its patch in tests/equivalence, and passes only when both sides still equal
-# their own references and the releases differ (exit 1).
+# its patch in EQ_FAULT, against the same patched release, and passes only
+# when both sides still equal their own references and the releases differ
+# (exit 1).
 EQ_RELEASES     := 1.1 2.0
 EQ_FAULT_1.1    := tests/equivalence/overscan_gate_frame_update.patch
 EQ_FAULT_2.0    := tests/equivalence/overscan_round_log2_zero.patch
+EQ_CHANGES_1.1  := tests/equivalence/function_changes_1_1.patch
+EQ_CHANGES_2.0  := tests/equivalence/function_changes_2_0.patch
 EQ_RELEASE_WALL ?= 120
 release_name     = $(subst .,_,$(1))
+EQ_PATCH        := patch --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=-
 
 # Reference and gates of the sources $(2) in folder $(1), with the input pads
 # that job file $(3) holds made wires
@@ -233,14 +245,16 @@ define equivalence_job
 	  || { echo "no verdict"; tail -n 20 $(1)/$(2)/eqcheck.out; }
 endef
 
-# All three jobs in folder $(1) against release $(2), with the sources $(3)
-# as the candidate
+# All three jobs in folder $(1) against release $(2) with its function
+# changes, and the sources $(3) as the candidate
 define equivalence_release
 	rm -rf $(1)
-	mkdir -p $(1)
+	mkdir -p $(1)/$(2)
+	cp -r reference/$(2)/rtl $(1)/$(2)/rtl
+	$(EQ_PATCH) -d $(1)/$(2)/rtl -p1 < $(EQ_CHANGES_$(2))
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_RELEASE_WALL)|' \
 	  -e 's|@LIBS@|$(shell echo $(EQ_LIBS) | sed 's/ /, /g')|' tools/eqcheck/release.yaml > $(1)/job.yaml
-	$(call equivalence_side,$(1)/$(2),$(sort $(wildcard reference/$(2)/rtl/*.sv)),$(1)/job.yaml)
+	$(call equivalence_side,$(1)/$(2),$(addprefix $(1)/$(2)/rtl/,$(notdir $(sort $(wildcard reference/$(2)/rtl/*.sv)))),$(1)/job.yaml)
 	$(call equivalence_side,$(1)/rtl,$(3),$(1)/job.yaml)
 	$(call equivalence_job,$(1)/jobs,release_$(call release_name,$(2)),$(1)/$(2)/ref.v,$(1)/$(2)/flat.gates.v,$(1)/$(2)/ref.v.boxes)
 	$(call equivalence_job,$(1)/jobs,rtl,$(1)/rtl/ref.v,$(1)/rtl/flat.gates.v,$(1)/rtl/ref.v.boxes)
@@ -264,8 +278,7 @@ equivalence-$(1)-fault:
 	rm -rf $(BUILD)/eqcheck_$(2)_fault
 	mkdir -p $(BUILD)/eqcheck_$(2)_fault
 	cp -r rtl $(BUILD)/eqcheck_$(2)_fault/rtl
-	patch -d $(BUILD)/eqcheck_$(2)_fault -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < $(EQ_FAULT_$(1))
+	$(EQ_PATCH) -d $(BUILD)/eqcheck_$(2)_fault -p1 < $(EQ_FAULT_$(1))
 	$$(call equivalence_release,$(BUILD)/eqcheck_$(2)_fault/run,$(1),$(patsubst rtl/%,$(BUILD)/eqcheck_$(2)_fault/rtl/%,$(RTL)))
 	@test "$$(call equivalence_exit,$(BUILD)/eqcheck_$(2)_fault/run,release_$(2))" = 0 \
 	  && test "$$(call equivalence_exit,$(BUILD)/eqcheck_$(2)_fault/run,rtl)" = 0 \
