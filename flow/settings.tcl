@@ -375,6 +375,8 @@ set sram_clock_classes {fifo u_core.u_fifo.* bias u_core.g_bias* line u_core.g_l
 # trials are timed.
 set sram_branch_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set sram_branch_trials 6
+# A branch adds one load to its tree net, so a net at the fanout limit is no tap
+set sram_branch_max_fanout 8
 array set sram_branch_window {low 0.08 high 0.6}
 set sram_branch_delay 0.18
 set sram_branch_delay_per_um 0.0002

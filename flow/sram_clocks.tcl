@@ -175,6 +175,11 @@ foreach inst [sram_macros] {
         lassign $entry net arrival x y
         if {$arrival eq "" || $arrival > $target - $sram_branch_window(low)} continue
         if {$arrival < $target - $sram_branch_window(high)} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { incr loads }
+        }
+        if {$loads >= $sram_branch_max_fanout} continue
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
         set guess [expr {$arrival + $sram_branch_delay + $distance * $sram_branch_delay_per_um}]
         lappend candidates [list [expr {abs($guess - $target)}] $net $x $y $arrival]
