@@ -6,7 +6,7 @@ BENCH_VERILATOR     := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-sty
 BENCH_COMPARE_REV   ?= b508794
 BENCH_COMPARE_DIR   ?= $(BUILD)/bench_compare
 BENCH_COMPARE_FAULT ?= $(BUILD)/bench_compare_fault
-BENCH_COMPARE_PATCH ?= tests/bench_compare/ingress_read_reset.patch
+BENCH_COMPARE_PATCH ?= tests/bench_compare/ingress_read_reset.patch tests/bench_compare/saturated_row_1023.patch
 BENCH_COMPARE       := tests/bench_compare/compare --reference $(BENCH_COMPARE_REV) \
                        $(addprefix --reference-patch ,$(BENCH_COMPARE_PATCH)) --period $(BENCH_PERIOD) --jobs 4
 
