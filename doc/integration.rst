@@ -315,9 +315,10 @@ order:
    offsets of each channel. One burst of all 2,048 words takes about
    6.6 ms.
 
-Tables and bias maps can also be written while frames run. A new table
-entry is used from the next pixel or step, and a bias write waits for a
-free cycle of its map.
+Tables and bias maps can also be written while frames run. The Neva-FEP
+interface, section Shared resources, gives the first pixel or step that
+uses a new table entry, and a bias write waits for a free cycle of its
+map.
 
 Starting frames
 ---------------

@@ -204,15 +204,20 @@ CCD port
 --------
 
 ``ccd_phase[11:0]`` carries bits 11 to 0 of the current sequencer step.
-The bits change only on a rising edge of ``ccd_clk``. During ``rst_n`` and
-while the sequencer is stopped they hold the phases of step 0.
+The bits change only on a rising edge of ``ccd_clk``. During ``rst_n`` they
+hold the phases of step 0. While the sequencer is stopped they follow the
+current entry of step 0, so a write to ``SEQ_STEP[0]`` shows on the pins
+within 12 clk cycles (three ``ccd_clk`` periods) of the word's last bit.
 
 Status pins
 -----------
 
 ``frame_sync`` is synchronized to clk by two flip-flops. A rising edge
-starts a frame when the sequencer waits for one (``CTRL.wait_sync``). A
-high or low time must last at least three clk cycles (26 ns) to be seen.
+starts a frame when the sequencer waits for one (``CTRL.wait_sync``). The
+wait begins one clk cycle before the last period of the end-of-frame step
+(``loop`` 3) starts on ``ccd_phase``, and a rising edge that comes before
+the wait has begun is ignored. A high or low time must last at least three
+clk cycles (26 ns) to be seen.
 
 ``overflow`` is the ``STATUS.overflow`` bit: it rises when the first whole
 event is dropped and stays high until the host clears it or a soft reset
@@ -239,7 +244,8 @@ All fields are sent most significant bit first.
    * - 24 to 55
      - data word at the address
    * - 56 to 87, ...
-     - further data words at the address plus 1, plus 2, ...
+     - further data words at the address plus 1, plus 2, ..., with 0x7FFF
+       followed by 0x0000 in reads and writes alike
 
 A write takes effect when the 32nd bit of a word has been received; a frame
 that ends earlier leaves that word unwritten and keeps the words before it.
@@ -282,7 +288,8 @@ Addresses are word addresses. Fields not listed read as 0.
      - WO
      - 
      - [0] ``bist_start``, [1] ``clear_status``; each bit acts when written
-       as 1, reads 0
+       as 1, reads 0. With both bits in one word, ``clear_status`` acts
+       first, so a refused ``bist_start`` leaves ``refused`` set.
    * - 0x0003
      - ``STATUS``
      - RO
@@ -407,15 +414,17 @@ Sequencer step
      - 0 next step, 1 pixel loop, 2 row loop, 3 end of frame
 
 The sequencer stands at step 0 while ``CTRL.seq_run`` is 0. When it is set,
-the sequencer runs the table from step 0. At the end of each step it goes
-on as ``loop`` says:
+the sequencer runs the table from step 0, whose first period begins on
+``ccd_phase`` within 13 clk cycles of the last bit of the ``CTRL`` write.
+At the end of each step it goes on as ``loop`` says:
 
 - 0: to the next step (step 31 is followed by step 0).
 - 1: if the pixel counter is below ``PIXEL_LOOP``, it adds one and jumps to
   ``target``; otherwise it clears the counter and goes to the next step.
 - 2: the same with the row counter and ``ROW_LOOP``.
 - 3: to ``target``, and if ``CTRL.wait_sync`` is 1, it first holds the
-  step's phases until a rising edge of ``frame_sync``.
+  step's phases until a rising edge of ``frame_sync``. The target step then
+  begins on ``ccd_phase`` within 10 clk cycles of the edge.
 
 Each time a step with ``stretch`` set starts, the stretch accumulator adds
 ``STRETCH.add``. If the sum reaches ``STRETCH.modulus`` or more, the
@@ -423,7 +432,10 @@ modulus is subtracted and the step lasts one period longer. With add 4 and
 modulus 5, four pixels of every five get the extra period, so a 36-period
 pixel averages 36.8 periods (1,280 ns). A modulus of 0 turns stretching
 off. Clearing ``seq_run`` stops the table at the end of the current step,
-returns it to step 0 and clears the counters and the accumulator.
+returns it to step 0 and clears the counters and the accumulator. During a
+``frame_sync`` wait, clearing ``seq_run`` returns the table to step 0 at
+once, and step 0 is on ``ccd_phase`` within 13 clk cycles of the last bit
+of the write. Clearing ``wait_sync`` does not end the wait.
 
 Tags and marks
 ~~~~~~~~~~~~~~
@@ -512,7 +524,11 @@ Event FIFO and overflow
 Lanes hand finished events to the packetizer, which takes them round robin
 and writes each into the event FIFO as six 32-bit words. The FIFO holds 85
 events. When a lane's event finds fewer than six free words, the whole event
-is dropped, ``DROP_COUNT`` adds one and ``overflow`` is set. A packet is
+is dropped, ``DROP_COUNT`` adds one and ``overflow`` is set. Which lane's
+events are dropped while the FIFO is full is not defined, and the lanes
+need not get equal shares of the port. In the flood workload (Neva-FEP
+specification, section Throughput), once the FIFO has filled, channels 4
+to 7 get about half as many packets as channels 0 to 3. A packet is
 started only when all six of its words are in the FIFO, and it is sent
 whole.
 
@@ -558,7 +574,10 @@ first frame works.
 
 1. ADC capture stops at once and the lanes, ingress and packetizer clear.
 2. The event transmitter finishes the packet in flight with its own data,
-   then clears the event FIFO.
+   then clears the event FIFO. A packet whose first byte leaves within
+   7 clk cycles of the last bit of the ``CTRL`` write can still be the
+   packet in flight, and it is sent whole. No later packet from before the
+   reset starts.
 3. The pipeline stays in reset (``STATUS.pipe_reset`` = 1) while the bit is
    1, while BIST runs, and until both the ADC side and the event side have
    acknowledged their reset.
@@ -571,7 +590,8 @@ Memory BIST
 Writing ``COMMAND.bist_start`` while ``STATUS.pipe_reset`` is 1 and no BIST
 runs starts a March C- test on all 13 SRAMs at once: {up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0}, with data words 0x00000000 and
-0xFFFFFFFF, 5,120 clk cycles. ``bist_busy`` is 1 while it runs; at the end
+0xFFFFFFFF, 5,120 clk cycles. ``bist_busy`` is 1 for 5,125 clk cycles, the
+5,120 of the test with one cycle before it and four after it. At the end
 ``bist_done`` is set, ``BIST_RESULT`` holds a fail bit for each SRAM and
 ``bist_fail`` is their OR. Writing ``bist_start`` at any other time sets
 ``refused`` and changes nothing.
@@ -595,11 +615,19 @@ Shared resources
        within 4 clk cycles
    * - SPI write and read of one register in consecutive frames
      - in order: a read returns the last write
-   * - SPI write to a hot-pixel or sequencer entry in use
-     - the new entry is used from the next pixel or step that starts after
-       the write
+   * - SPI write to a hot-pixel entry in use
+     - the new entry is used for every pixel whose pixel-mark step begins on
+       ``ccd_phase`` after the word's last bit, the pixel in progress
+       included. A pixel that ends up to ``TAG_DELAY`` plus 10 clk cycles
+       earlier (11 at 140 MHz) can use either entry, or be masked on the new
+       entry's channel at the old entry's row and column.
+   * - SPI write to a sequencer entry in use
+     - a step whose first period begins 9 clk cycles or more after the
+       word's last bit uses the new entry, and an earlier step either entry,
+       always whole
    * - two lanes with an event in one cycle
-     - round robin; both are kept if the FIFO has room
+     - round robin; both are kept if the FIFO has room, and otherwise either
+       can be dropped
    * - an event and a full FIFO
      - the event is dropped whole and counted
    * - ``bist_start`` with the pipeline running, or during BIST

@@ -562,7 +562,7 @@ of the 75,619 timed (22,793 in ``func``, 30,033 in ``shift`` and 22,793 in
      - Covers
      - Endpoints
      - Shown safe by
-   * - ``func.sdc`` 4, ``bist.sdc`` 6, ``shift.sdc`` 4
+   * - ``func.sdc`` 4, ``bist.sdc`` 6, ``shift.sdc`` 6
      - all
      - ``test_mode`` at 0, or at 1 in ``shift``, which sets every clock mux
        and reset bypass
@@ -581,13 +581,13 @@ of the 75,619 timed (22,793 in ``func``, 30,033 in ``shift`` and 22,793 in
      - none held
      - the macro views give ``BIST_EN`` no timing arc, so the value changes
        no path, and ``bist`` leaves the pins free
-   * - ``asynchronous.sdc`` 7, 8
+   * - ``asynchronous.sdc`` 4, 5
      - all
      - ``frame_sync`` pad into its synchronizer
      - 2
      - ``sync_2ff`` ``u_seq.u_frame_sync``, and the synchronizer crossing
        entry for ``frame_sync`` in the sign-off configuration
-   * - ``asynchronous.sdc`` 11, 12
+   * - ``asynchronous.sdc`` 8, 9
      - all
      - ``STATUS.overflow`` register to the ``overflow`` pad
      - 1
