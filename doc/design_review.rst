@@ -23,7 +23,9 @@ of 1.1 (run record Sign-off runs, section Release 1.1). Results of F1 to
 F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout,
 and those of G1 to G3 from the 2.1 RTL and layout and its recorded
 sign-off runs at both grades. Results of H1 to H5 are from the timed runs
-of the 2.1 layout (run record Timed simulations of release 2.1.2).
+of the 2.1 layout (run record Timed simulations of release 2.1.2). The
+result of S5 is from the 2.2 layout and its recorded sign-off runs at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +179,14 @@ of the 2.1 layout (run record Timed simulations of release 2.1.2).
      - medium
      - The ``bist`` timing mode set ``BIST_EN`` to a constant, so the paths
        from ``mbist`` to the SRAMs' BIST pins were never timed at 115 MHz.
+       With it free, ``BIST_EN`` itself stays untimed, because the macro
+       views give that pin no check.
      - The ``bist`` mode sets no value on ``BIST_EN``, so those paths are
-       timed at both corners.
-     - Sign-off timing in ``bist`` mode at the slow and fast corners:
-       met.
+       timed at both corners. The path to the 14 ``BIST_EN`` pins has its
+       own maximum delay in ``bist``, one clk period less 1 ns, so that a
+       change arrives within the guard cycle of ``mbist``.
+     - Sign-off timing in ``bist`` mode at the slow and fast corners and
+       both grades, with every ``BIST_EN`` path timed: met.
    * - C1
      - medium
      - The own IR drop and current density checks gave every net one

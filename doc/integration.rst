@@ -12,10 +12,13 @@ front-end board, and for the team that tests it. What the chip does at its
 pads and registers is in the Neva-FEP interface, and why it is built that
 way is in the Neva-FEP specification.
 
-The notes describe release 2.1.2, the low-power respin of release 1.1
-(release 2.0) signed off at two speed grades on one layout. Release 2.1.2
-is the layout of release 2.1 with hand-off views for each grade and delay
-views for timed simulation (section Hand-off views). At 115 MHz it
+The notes describe release 2.2, the low-power respin of release 1.1
+(release 2.0) signed off at two speed grades on one layout, with hand-off
+views for each grade and delay views for timed simulation (section
+Hand-off views). Release 2.2 is a new layout in the floorplan of 2.1, and
+its processing differs from earlier releases in two points, the order of
+marks of one-period steps and the row and column of event centers past
+row 1023 or column 511 (Neva-FEP interface, opening section). At 115 MHz it
 is a drop-in replacement for a 1.x chip. The die, pad cells, pad order,
 bond pad positions, registers and board timing are those of 1.x, so the
 package, the board and the host software stay as they are. At 140 MHz the
@@ -483,10 +486,9 @@ its chains from the 2.0 view.
 Hand-off views
 --------------
 
-``make`` builds the layout of release 2.1.2 and its views in
-``build/views/``. Release 2.1.2 is the layout of release 2.1 unchanged
-(the same ``final.def``) with views for each speed grade and delay views
-for timed simulation. One layout serves both grades, so the layout,
+``make`` builds the layout of release 2.2 and its views in
+``build/views/``, with views for each speed grade and delay views for
+timed simulation. One layout serves both grades, so the layout,
 abstract, netlist, parasitics, delays, pad list and scan description are
 one set. The constraints and timing models are
 written for each level and named by it: ``neva_fep2`` is the 115 MHz grade
@@ -729,6 +731,10 @@ its own. Results go to ``build/``, which is not part of the repository.
      - the testbench runs on the RTL in the simulator and in Verilator
        (``BENCH_PERIOD=7.1427`` for the fast grade), and the lane-level
        bench
+   * - ``ingress-bench``, ``ingress-bench-fault``
+     - the unit bench of ingress at both core periods, and the same on a
+       copy whose ingress emits the marks of several steps together, which
+       must fail
    * - ``bench-compare``, ``bench-compare-fault``
      - every bench run at 8.6955 ns against the 2.0 bench with the read
        index check, pad by pad, and the same on a bench with one planted

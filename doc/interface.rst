@@ -5,12 +5,18 @@ This page gives what a board, a host and a receiver see of Neva-FEP at its
 pads and registers. It is complete enough to write a testbench from. Sizes
 and rates are derived in the Neva-FEP specification.
 
-Releases 1.0, 1.1, 2.0, 2.1 and 2.1.1 have the same pads, pad positions,
-registers and behaviour, apart from the SRAMs in scan test (section Test
-mode). ``ID`` reads the same value in all of them. Since release 2.1 the
+Releases 1.0, 1.1, 2.0, 2.1, 2.1.1, 2.1.2 and 2.2 have the same pads, pad
+positions and registers, and behave alike apart from the SRAMs in scan test
+(section Test mode) and two points of processing, which release 2.2 alone
+does as this page says: the order of marks of steps that begin while one
+sample set is read (section Tags and marks), and the row and column of an
+event center at row 1023 or column 511 and beyond (section Row, column and
+frame numbers). Earlier releases take such marks in one cycle, which can
+lose a row or a column step, and report such a center one row or column
+back. ``ID`` reads the same value in all of them. Since release 2.1 the
 same chip is also signed off with a 140 MHz core clock (level
-``neva_fep140``), where ``evt_clk`` and ``ccd_clk`` follow at 70 and
-35 MHz. Clock rates on this page are those of the 115 MHz grade
+``neva_fep140``), where ``evt_clk`` and ``ccd_clk`` follow at 70 and 35
+MHz. Clock rates on this page are those of the 115 MHz grade
 (``neva_fep2``), and the Neva-FEP specification, section Clocks, gives
 those of the other grade.
 
@@ -444,7 +450,15 @@ The tag of the current step and its marks are delayed by ``TAG_DELAY`` clk
 cycles, to match the board's latency from a phase change to the sample at
 the ADC port. A sample set takes the delayed tag that is current when its
 channel 0 sample is read from the ingress FIFO. A mark applies between the
-sample sets before and after it.
+sample sets before and after it. Marks of different steps apply in the
+order of the steps, also when several steps of one period begin while one
+sample set is read. Each step with marks takes one clk cycle of the sample
+stream, so at 115 MHz no more than five steps with marks may follow each
+other at one period each, and a longer run of them must average two periods
+a step, or the ingress FIFO overflows and samples are lost. At 140 MHz
+one-period steps with marks may follow each other without limit. The marks
+of one step apply together, and a pixel mark then ends its pixel before a
+row or frame mark of the same step starts a row or frame.
 
 Processing
 ----------
@@ -477,7 +491,8 @@ frame mark, counted from 0. The row is the number of row marks since the
 last frame mark, counted from 0. The frame number is the number of frame
 marks since the pipeline left reset, minus one, modulo 4, so the first frame
 after a reset is frame 0. Column and row numbers saturate at 511 and
-1023.
+1023, for the pixels and for the event centers alike, so a center at row
+1023 or later is reported at row 1023.
 
 Overscan and correction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,8 +633,8 @@ Shared resources
    * - SPI write to a hot-pixel entry in use
      - the new entry is used for every pixel whose pixel-mark step begins on
        ``ccd_phase`` after the word's last bit, the pixel in progress
-       included. A pixel that ends up to ``TAG_DELAY`` plus 10 clk cycles
-       earlier (11 at 140 MHz) can use either entry, or be masked on the new
+       included. A pixel that ends up to ``TAG_DELAY`` plus 12 clk cycles
+       earlier (13 at 140 MHz) can use either entry, or be masked on the new
        entry's channel at the old entry's row and column.
    * - SPI write to a sequencer entry in use
      - a step whose first period begins 9 clk cycles or more after the

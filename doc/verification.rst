@@ -457,7 +457,7 @@ its minimum of 100 ns and writes ``EVENT_THRESHOLD`` in the first SPI frame,
        pixels are rewritten while the sequencer holds between frames. Last,
        after ``rst_n``, a frame of 1,024 empty rows and three rows of six
        pixels: the pixel rows are all row 1023, and the events of the
-       middle row must give row 1022. The line buffers still hold the rows
+       middle row must give row 1023. The line buffers still hold the rows
        of the frame before, so the threshold (20,000) lies above every
        pixel of that frame and of the first pixel row, and the board's row
        phase stays high through the empty rows, so that the model sees
@@ -575,9 +575,9 @@ Lane bench
 
 ``tests/lane/lane_tb.sv`` instantiates ``lane`` alone (``LANES`` = 2, lane
 1, channels 4 to 7) and plays the ingress stream, the bias maps and the
-packetizer around it. ``make lane-bench`` builds it in Verilator and runs
-it in well under a second, and it passes when its last line is
-``LANE PASS``.
+packetizer around it. ``make lane-bench`` builds it in Verilator in about
+half a minute and runs it in about two seconds, and it passes when its last
+line is ``LANE PASS``.
 
 Four frames of 6 rows by 12 columns are sent. Every cycle carries a sample
 of another channel than the cycle before, or a mark, or now and then an
@@ -600,6 +600,66 @@ and every window count from 0 to 20 must have been shown by some event.
 With the reciprocal truncated instead of rounded, a change made by hand to
 a copy of the bench, it reports 17 wrong words and ends with ``LANE
 FAIL``.
+
+A fifth frame runs past both saturation points of the Neva-FEP interface,
+section Row, column and frame numbers. It has 1027 rows. The first 1020
+hold no pixel, and the last seven hold 518 pixels each, with one to four
+equal samples in each window, so every mean is exact. The pixels are small
+random values except for peaks of 30000 in columns 509 to 514 and in the
+last column of every row, and one more peak a row in columns 100 to 118.
+Centers must be found in rows 1021 to 1025 and columns 509 to 513. A center
+reads its true row up to 1022 and 1023 beyond, and its true column up to
+510 and 511 beyond. From column 511 on the line buffer address stays at
+511, so the window there no longer holds the rows above, and the bench
+forms it as the lane does. The first two pixel rows run with the threshold
+at 32767, because the line buffers still hold earlier frames' rows there. A
+frame of 6 by 12 follows and must number its rows from 0 again.
+
+Then ``scan_en`` is held at 1 for 600 cycles with the pipeline out of
+reset, with random inputs, random pops and a mark in nearly every cycle.
+The lane's schedule checks must stay quiet, and because Verilator stops at
+the first ``$error`` the run would end there. The pipeline reset is
+asserted before ``scan_en`` falls, since a capture cycle on the shifted
+state would be checked as well, and four more frames of 6 by 12 must then
+pass. On a copy of the lane that takes the center from the saturated
+numbers of ingress and runs its checks in shift, the bench reports wrong
+first words for the centers from row 1023 or column 511 on, which read 1022
+or 510, and then stops in scan shift on "pixel mark before the previous
+pixel is finished".
+
+Ingress bench
+-------------
+
+``tests/ingress/ingress_tb.sv`` instantiates ``ingress`` alone between a
+model of the ADC side, written as ``adc_rx`` writes the FIFO (Gray write
+pointer, a free-running ``adc_clk`` of 10 ns with a random phase and up to
+4,000 ppm of offset), and the sequencer's marks, sent as one-clk pulses at
+the start of steps on a grid of four clk cycles. ``make ingress-bench``
+runs it at both core periods with four seeds, in about half a minute with
+the Verilator build, and each run must end with ``INGRESS PASS``.
+
+Each run sends 64 short frames, a reset, one row of 517 pixels, one frame
+of 1,027 rows and six more short frames. Steps of one period with marks
+fall within sample sets and between them at random phases, among them a
+frame mark followed by a row mark, a row mark followed by an empty pixel,
+and a frame mark followed by a pixel mark, each at least once within one
+gap between sets and once across two. The bench checks that every sample
+passes once and in order, that the marks of each step leave together in a
+cycle of their own and the steps in the order they began, that each mark
+lies between the sets before and after it, the column, row and frame
+numbers with their saturation at 511 and 1023, the tag of each set, and
+that nothing passes before the first frame mark after a reset. Every run
+also sends five one-period mark steps in a row (frame, row, pixel, row and
+the next frame), which at 115 MHz fill at most 7 of the FIFO's 8 entries.
+At most three steps were seen waiting in the mark queue of four.
+
+``make ingress-bench-fault`` runs the same seeds on a copy of the RTL with
+``tests/ingress/pending_flags.patch`` applied, whose ingress keeps one
+pending flag per kind of mark and emits them together. Every run must fail
+by the bench's own checks. It does, with 176 to 417 errors a run, such as
+a frame step and a row step that left in one cycle and the row that then
+reads 0. CI runs both targets. The bench does not check ``out_hot`` or the
+position outputs to ``regs``, and holds ``scan_en`` at 0.
 
 Mutants
 -------
@@ -716,13 +776,34 @@ first row of the next frame is corrected with an old mean. The sign-off
 checks ``equiv`` and ``rtl`` compare the 2.0 netlists with the 2.0 RTL
 only, so the project makes the comparison with 1.1 itself.
 
-``make equivalence-1.1`` proves the RTL equal to the RTL of release 1.1 as
+``make equivalence-1.1`` compares the RTL with the RTL of release 1.1 as
 it was folded into the main line, which ``reference/1.1/rtl`` holds as
-exported from commit 9260f8c. Registers are paired by name, ``scan_en``
-and ``test_mode`` are held at 0, and each clock gate is read as the enable
-of its bank. The checker takes no word-level candidate, so each release
-also goes in as flat generic gates from the first bit-level stage of
-synthesis, and three jobs make the chain:
+exported from commit 9260f8c. The function of the RTL differs from 1.1 in
+two places:
+
+- Ingress queues the marks of different sequencer steps (``MARK_DEPTH`` =
+  4 entries) and emits one step's marks per cycle in the order the steps
+  began. Release 1.1 holds one pending flag per kind of mark and emits all
+  pending marks together.
+- The lane saturates the event center's row and column by itself
+  (``row_past`` and ``column_past``). Release 1.1 takes ``mark_row - 1``
+  and ``mark_column - 1`` from the saturated numbers of ingress, so a
+  center on row 1023 or later reads 1022.
+
+``tests/equivalence/function_changes_1_1.patch`` carries both changes into
+a copy of the 1.1 RTL in the build folder, in the RTL's own code and with
+its register names, so that every register finds its partner. The patch
+is applied without fuzz, and a hunk that does not apply fails the run. The
+patched copy is the golden side, so the run proves everything but the two
+changes equal to 1.1. The changes themselves are tested by the benches:
+the saturated-rows frame at the end of the processing runs (section Runs),
+the lane bench (section Lane bench) and the unit bench of ingress
+(``make ingress-bench``).
+
+Registers are paired by name, ``scan_en`` and ``test_mode`` are held at 0,
+and each clock gate is read as the enable of its bank. The checker takes no
+word-level candidate, so each side also goes in as flat generic gates from
+the first bit-level stage of synthesis, and three jobs make the chain:
 
 .. list-table::
    :header-rows: 1
@@ -731,13 +812,13 @@ synthesis, and three jobs make the chain:
      - Golden
      - Candidate
    * - ``release_1_1``
-     - 1.1 RTL reference
-     - 1.1 generic gates
+     - patched 1.1 RTL reference
+     - patched 1.1 generic gates
    * - ``rtl``
      - RTL reference
      - generic gates of the RTL
    * - ``releases``
-     - 1.1 generic gates
+     - patched 1.1 generic gates
      - generic gates of the RTL
 
 The releases are compared gate against gate because the reference still
@@ -745,31 +826,39 @@ reads the low product bits of the lane multiplier in its word-level sum,
 where the gates have dropped that read. Against a reference a real
 difference then ends without an answer instead of as a difference. Every
 job must end equal, and a job without an answer fails like a difference.
-On the 2.0 RTL all three end equal, with 7,212 registers paired, in about
-15 s.
+All three end equal, with 7,229 registers paired between the releases, in
+about 23 s. Without the patch the ``releases`` job ends without an answer,
+because the pending flags of 1.1 and the mark queue and saturation flags of
+the RTL find no partner.
 
 ``make equivalence-1.1-fault`` applies
 ``tests/equivalence/overscan_gate_frame_update.patch`` to a copy of the
 RTL, which drops ``frame_update`` from the overscan gate's enable, and
-runs the same jobs on the copy. Each release must still equal its own
-reference, and the releases must differ. They do, so the proof sees a
-lost enable term. CI runs both targets.
+runs the same jobs on the copy against the same patched 1.1 RTL. Each side
+must still equal its own reference, and the releases must differ. They do,
+so the proof sees a lost enable term. CI runs both targets.
 
 The comparison of the releases rests on synthesis's translation of each
 RTL into bit-level gates, which only the two jobs within a release tie
 back to the references. A fault in that translation that both jobs
-missed would reach the comparison unseen. Data gating would fail this
-run, because holding an operand register changes a paired register, and
+missed would reach the comparison unseen. The two changes are compared
+with themselves, so a fault within them is left to the benches, and any
+other difference that a patch carried would be hidden the same way. The
+patches are therefore kept to the two changes. Data gating would fail this run,
+because holding an operand register changes a paired register, and
 release 2.0 has none (Neva-FEP specification, section Clock gating).
 
 Equivalence with release 2.0
 ----------------------------
 
 Release 2.1 rewrites three lane expressions for the 140 MHz grade and
-keeps every register, and ``make equivalence-2.0`` runs the same three jobs
+keeps every register. ``make equivalence-2.0`` runs the same three jobs
 against the 2.0 RTL in ``reference/2.0/rtl``, which
-``scripts/reference_2_0.sh`` writes from commit d01d133. All three end
-equal, with 7,212 registers paired between the releases, in about 13 s.
+``scripts/reference_2_0.sh`` writes from commit d01d133, with
+``tests/equivalence/function_changes_2_0.patch`` applied to a copy. The
+patch carries the same two changes, and the patched 2.0 ingress equals the
+ingress of the RTL apart from its header line. All three jobs end equal,
+with 7,229 registers paired between the releases, in about 20 s.
 ``make equivalence-2.0-fault`` runs them on a copy without the guard that
 keeps the rounding of the overscan mean off for ``log2_length`` = 0, and the
 releases differ in ``overscan_level``, as they must. CI runs both targets.
@@ -1041,8 +1130,9 @@ Running the bench
 ``make bench-verilator`` builds and runs the bench in Verilator, which
 sign-off uses. Both print one line for each run with its time, and keep the
 logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
-bench, with its log in ``build/lane_bench/``, and CI runs it after the
-sign-off command's function checks. The commands are in ``tools/``.
+bench, with its log in ``build/lane_bench/``, and ``make ingress-bench``
+the ingress bench, with its logs in ``build/ingress_bench/``. CI runs both
+after the sign-off command's function checks. The commands are in ``tools/``.
 
 ``tb/`` holds the bench of release 1.1, which is the 1.0 bench with both
 bench patches of 1.1 applied, with the read index check and the timing
@@ -1064,8 +1154,9 @@ makes gate simulation and mutants slow, and passes.
 Not covered
 -----------
 
-- Column numbers saturating at 511, since rows are at most 16 columns
-  long. Row numbers saturate in the last frame of the processing runs.
+- Column numbers saturating at 511 in the top-level bench, since its rows
+  are at most 16 columns long. Row numbers saturate in the last frame of
+  the processing runs, and the lane and ingress benches cover both.
 - An early ``adc_sync`` (only missing ones are sent).
 - The exact instant at which a read samples its register (bit 15).
 - ``clear_status`` and a drop in the same cycle, which the pads cannot
