@@ -211,7 +211,7 @@ check-design-140:
 ci: check-design-140 check-placeholders check-placeholders-fault sram-models sram-models-fault
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 	signoff run $(GRADE_140_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)140_function
-	$(MAKE) lane-bench ingress-bench ingress-bench-fault
+	$(MAKE) lane-bench lane-bench-fault ingress-bench ingress-bench-fault ingress-bench-reset-fault
 	$(MAKE) equivalence-1.1 equivalence-1.1-fault
 	$(MAKE) equivalence-2.0 equivalence-2.0-fault
 	$(MAKE) place check-floorplan

@@ -731,10 +731,12 @@ its own. Results go to ``build/``, which is not part of the repository.
      - the testbench runs on the RTL in the simulator and in Verilator
        (``BENCH_PERIOD=7.1427`` for the fast grade), and the lane-level
        bench
-   * - ``ingress-bench``, ``ingress-bench-fault``
-     - the unit bench of ingress at both core periods, and the same on a
-       copy whose ingress emits the marks of several steps together, which
-       must fail
+   * - ``ingress-bench``, ``ingress-bench-fault``,
+       ``ingress-bench-reset-fault``, ``lane-bench-fault``
+     - the unit bench of ingress at both core periods, the same on a copy
+       whose ingress emits the marks of several steps together and on one
+       whose mark queue is never reset, and the lane bench on a copy whose
+       column flag is never set, each of which must fail
    * - ``bench-compare``, ``bench-compare-fault``
      - every bench run at 8.6955 ns against the 2.0 bench with the read
        index check, pad by pad, and the same on a bench with one planted

@@ -625,7 +625,12 @@ pass. On a copy of the lane that takes the center from the saturated
 numbers of ingress and runs its checks in shift, the bench reports wrong
 first words for the centers from row 1023 or column 511 on, which read 1022
 or 510, and then stops in scan shift on "pixel mark before the previous
-pixel is finished".
+pixel is finished". ``make lane-bench-fault`` runs the bench on a copy of
+the lane whose pixel mark never sets the column flag
+(``tests/lane/column_past_stuck.patch``, sign-off's mutant 90 of the
+control draw, which the top-level testbench cannot see because its rows
+are at most 16 columns long), and passes only when the bench fails on a
+first event word. CI runs it.
 
 Ingress bench
 -------------
@@ -653,13 +658,21 @@ also sends five one-period mark steps in a row (frame, row, pixel, row and
 the next frame), which at 115 MHz fill at most 7 of the FIFO's 8 entries.
 At most three steps were seen waiting in the mark queue of four.
 
+Every register starts at a random value, and the bench also checks that a
+free entry of the mark queue holds 0, its one look inside ingress, since
+no output shows a free entry.
+
 ``make ingress-bench-fault`` runs the same seeds on a copy of the RTL with
 ``tests/ingress/pending_flags.patch`` applied, whose ingress keeps one
 pending flag per kind of mark and emits them together. Every run must fail
 by the bench's own checks. It does, with 176 to 417 errors a run, such as
 a frame step and a row step that left in one cycle and the row that then
-reads 0. CI runs both targets. The bench does not check ``out_hot`` or the
-position outputs to ``regs``, and holds ``scan_en`` at 0.
+reads 0. ``make ingress-bench-reset-fault`` does the same with
+``tests/ingress/queue_not_reset.patch``, whose queue entries are never
+reset (sign-off's mutant 7 of the full draw, which no output can show),
+and every run fails on a free entry that is not 0. CI runs all three
+targets. The bench does not check ``out_hot`` or the position outputs to
+``regs``, and holds ``scan_en`` at 0.
 
 Mutants
 -------

@@ -41,10 +41,10 @@ INGRESS_MODELS  := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ingress_rtl      = $(1)/clock_gate.sv $(1)/sync_2ff.sv $(1)/ingress.sv
 
-# Bench in folder $(1) on the RTL in folder $(2)
+# Bench in folder $(1) on the RTL in folder $(2), with defines $(3)
 define ingress_build
 	@mkdir -p $(1)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY $(BENCH_ARGS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY $(BENCH_ARGS) $(3) \
 	  --top-module ingress_tb $(INGRESS_MODELS) $(call ingress_rtl,$(2)) $(INGRESS_SRC) -Mdir $(1)/obj -j 4 \
 	  > $(1)/build.log 2>&1 || { grep -A4 '%Error' $(1)/build.log | head -n 40; exit 1; }
 endef
@@ -56,7 +56,8 @@ define ingress_runs
 	@rm -f $(1)/verdicts; \
 	for period in $(INGRESS_PERIODS); do for seed in $(INGRESS_SEEDS); do \
 	  log=$(1)/period$$period.seed$$seed.log; \
-	  $(1)/obj/Vingress_tb +period_ns=$$period +seed=$$seed > $$log 2>&1; rc=$$?; \
+	  $(1)/obj/Vingress_tb +period_ns=$$period +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $$log 2>&1; rc=$$?; \
 	  last=$$(grep -v -e '^[[:space:]]*$$' -e '^- ' $$log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "INGRESS PASS" ]; then verdict=pass; \
 	  elif [ $$rc -ne 0 ] && grep -qE '^INGRESS FAIL [0-9]+ errors$$' $$log; then verdict=fail; \
@@ -77,16 +78,46 @@ ingress-bench: $(INGRESS_DIR)/obj/Vingress_tb
 	@test "$$(grep -c '^pass$$' $(INGRESS_DIR)/verdicts)" = $(INGRESS_RUNS) \
 	  && echo "INGRESS PASS" || { echo "ingress bench failed, logs in $(INGRESS_DIR)"; exit 1; }
 
-# The same runs on a copy of rtl/ whose ingress keeps one pending flag per
-# kind of mark. Every run must fail by the bench's own checks.
+# The same runs on a copy of rtl/ in folder $(1) with patch $(2) applied,
+# built with defines $(4). Every run must fail by the bench's own checks;
+# $(3) names the fault.
+define ingress_fault
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	patch -d $(1) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- < $(2)
+	$(call ingress_build,$(1),$(1)/rtl,$(4))
+	$(call ingress_runs,$(1))
+	@test "$$(grep -c '^fail$$' $(1)/verdicts)" = $(INGRESS_RUNS) \
+	  && echo "every run fails with $(3), as it must" \
+	  || { echo "the bench did not fail every run with $(3)"; exit 1; }
+endef
+
+# One pending flag per kind of mark, sent together
 ingress-bench-fault:
-	rm -rf $(INGRESS_FAULT)
-	mkdir -p $(INGRESS_FAULT)
-	cp -r rtl $(INGRESS_FAULT)/rtl
-	patch -d $(INGRESS_FAULT) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < tests/ingress/pending_flags.patch
-	$(call ingress_build,$(INGRESS_FAULT),$(INGRESS_FAULT)/rtl)
-	$(call ingress_runs,$(INGRESS_FAULT))
-	@test "$$(grep -c '^fail$$' $(INGRESS_FAULT)/verdicts)" = $(INGRESS_RUNS) \
-	  && echo "ingress-bench-fault: every run fails with one pending flag per kind of mark, as it must" \
-	  || { echo "ingress-bench-fault: the bench did not fail every run on the pending flags"; exit 1; }
+	$(call ingress_fault,$(INGRESS_FAULT),tests/ingress/pending_flags.patch,one pending flag per kind of mark,-DNO_MARK_QUEUE)
+
+# Queue entries never reset (sign-off's mutant 7 of the full draw)
+.PHONY: ingress-bench-reset-fault
+ingress-bench-reset-fault:
+	$(call ingress_fault,$(INGRESS_FAULT)_reset,tests/ingress/queue_not_reset.patch,queue entries never reset)
+
+# ---- lane bench fault ----
+# The lane bench on a copy of the lane whose pixel mark never sets
+# column_past (sign-off's mutant 90 of the control draw, which the top-level
+# testbench cannot see). It must fail on a wrong first event word.
+LANE_FAULT ?= $(BUILD)/lane_bench_fault
+
+.PHONY: lane-bench-fault
+lane-bench-fault:
+	rm -rf $(LANE_FAULT)
+	mkdir -p $(LANE_FAULT)
+	cp -r rtl $(LANE_FAULT)/rtl
+	patch -d $(LANE_FAULT) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/lane/column_past_stuck.patch
+	@if $(MAKE) --no-print-directory lane-bench LANE_DIR=$(LANE_FAULT)/bench \
+	    LANE_RTL="rtl/clock_gate.sv rtl/sram_1p.sv $(LANE_FAULT)/rtl/lane.sv" > $(LANE_FAULT)/make.log 2>&1; then \
+	  echo "lane-bench-fault: the lane bench passed with column_past never set"; exit 1; fi
+	@grep -m 3 '^LANE FAIL .* word 0: ' $(LANE_FAULT)/bench/lane.log \
+	  && echo "lane-bench-fault: the lane bench fails with column_past never set, as it must" \
+	  || { echo "lane-bench-fault: the lane bench did not fail on an event word, see $(LANE_FAULT)"; exit 1; }

@@ -283,6 +283,7 @@ module ingress_tb;
   // Observed after each edge, at the falling edge that follows it
   always @(negedge clk) begin
     if (rst_n && edge_live) begin
+      check_free_entries();
       observe_read();
       while (steps_taken < steps.size() && steps[steps_taken].edge_index <= edge_count)
         steps_taken++;
@@ -291,6 +292,17 @@ module ingress_tb;
         observe_backlog();
     end
   end
+
+  // A free entry of the mark queue holds 0. No output shows a free entry,
+  // so this is the bench's one look inside ingress. A copy of ingress
+  // without the queue is built with NO_MARK_QUEUE.
+  function automatic void check_free_entries();
+`ifndef NO_MARK_QUEUE
+    for (int index = 0; index < 4; index++)
+      if (!dut.mark_queued[index] && dut.mark_queue[index] !== 3'd0)
+        fail($sformatf("free mark queue entry %0d holds %b", index, dut.mark_queue[index]));
+`endif
+  endfunction
 
   function automatic void observe_read();
     if (read_gray == last_read_gray)
