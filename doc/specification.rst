@@ -312,10 +312,15 @@ of the level (section Clock-domain crossings).
      - func, shift, bist
      - 8.696
      - 7.143
+   * - ``BIST_EN`` bound
+     - bist
+     - 7.695
+     - 6.143
 
 ``evt_clk_out`` and ``ccd_clk_out`` are the forwarded clocks at the
 ``evt_clk`` and ``ccd_clk`` pads. In ``shift`` the tester's ``clk`` is the
-only clock.
+only clock. Every maximum delay is the crossing bound, except the one to
+the SRAMs' ``BIST_EN`` pins in ``bist`` (section Timing exceptions).
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock.
 Setup and hold are signed off at the slow corner (slow_1p08V_125C) and
@@ -1102,6 +1107,29 @@ flight ends, is given in the Neva-FEP interface, section Resets.
 
 Releases
 --------
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is a new layout of the floorplan of 2.1, with its pads, macro
+places, power grid, clock branches and flow settings, of RTL that differs
+from 2.1 in four points:
+
+- Ingress sends the marks of each sequencer step in a cycle of its own and
+  the steps in the order they began, from a queue of four steps, where
+  earlier releases sent every pending mark in one cycle (section Data
+  flow; Neva-FEP interface, section Tags and marks).
+- The lane saturates an event center's row and column by itself, so a
+  center from row 1023 or column 511 on reads 1023 or 511, where earlier
+  releases reported it one row or column back.
+- The lane's simulation checks are held off while ``scan_en`` is 1. This
+  changes no netlist.
+- The path from ``mbist`` to the ``BIST_EN`` pins carries its own maximum
+  delay in ``bist`` mode (section Timing exceptions).
+
+The SRAM clock branches tap only tree nets below the fanout limit of 8.
+Each mark step costs one cycle of the ingress spare cycles (section
+Throughput), so at 115 MHz runs of one-period mark steps are limited.
 
 Release 2.1.2
 ~~~~~~~~~~~~~

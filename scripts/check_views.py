@@ -6,10 +6,13 @@ SDC file to the specification's table of clocks by level.
 
 The report is the one scripts/views_clocks.tcl writes. The check fails on a
 clock that differs in period or edges, on a clock that is missing or not in
-the table, on a maximum delay other than the crossing bound, on no maximum
-delay at all, and on any line of the report or the table that it cannot read.
-With --sdc it also fails on a line of the file that is not a plain SDC
-command (a variable, an environment read, a condition or a source).
+the table, on a maximum delay that is none of the table's bounds for the
+mode (the crossing bound, and in bist the BIST_EN bound), on a bound that no
+maximum delay has, and on any line of the report or the table that it cannot
+read. With --sdc it also fails on a line of the file that is not a plain SDC
+command (a variable, an environment read, a condition or a source). A dollar
+sign inside braces is part of a name, as the netlist's register names have
+it, and not a variable.
 """
 import argparse
 import re
@@ -75,18 +78,18 @@ if args.level not in levels:
 column = 2 + levels.index(args.level)
 
 expected = {}
-bound = None
+bounds = {}
 for row in rows[1:]:
     if len(row) != len(header):
         fail(f"{args.spec}: row {row} has {len(row)} cells, not {len(header)}")
     modes = [mode.strip() for mode in row[1].split(",")]
     if args.mode not in modes:
         continue
-    if row[0] == "crossing bound":
-        bound = float(row[column])
+    if row[0].endswith(" bound"):
+        bounds[row[0].replace("`", "")] = float(row[column])
     else:
         expected[row[0].strip("`")] = clock_value(row[column])
-if not expected or bound is None:
+if not expected or "crossing bound" not in bounds:
     fail(f"{args.spec}: no clock or no crossing bound for {args.level} in mode {args.mode}")
 
 found = {}
@@ -106,7 +109,8 @@ if args.sdc:
         if not line.strip() or line.startswith("#"):
             continue
         command = line.split()[0]
-        if command not in SDC_COMMANDS or "$" in line or "env(" in line:
+        outside_braces = re.sub(r"\{[^{}]*\}", "", line)
+        if command not in SDC_COMMANDS or "$" in outside_braces or "env(" in line:
             failures.append(f"{args.sdc.name}:{number}: not plain SDC: {line[:60]}")
 
 for name, (period, rise, fall) in expected.items():
@@ -123,12 +127,18 @@ for name in sorted(set(found) - set(expected)):
     failures.append(f"clock {name}: not in the specification for mode {args.mode}")
 if not delays:
     failures.append("no maximum delay read")
-wrong = [delay for delay in delays if abs(delay - bound) > TOLERANCE]
+named = ", ".join(f"{name} {value:g} ns" for name, value in bounds.items())
+wrong = [delay for delay in delays if all(abs(delay - value) > TOLERANCE for value in bounds.values())]
 if wrong:
-    failures.append(f"{len(wrong)} of {len(delays)} maximum delays differ from the crossing bound "
-                    f"{bound:g} ns: {', '.join(f'{delay:g}' for delay in sorted(set(wrong)))}")
-elif delays:
-    print(f"maximum delays: {len(delays)}, each the crossing bound {bound:g} ns")
+    failures.append(f"{len(wrong)} of {len(delays)} maximum delays are none of the bounds ({named}): "
+                    f"{', '.join(f'{delay:g}' for delay in sorted(set(wrong)))}")
+for name, value in bounds.items():
+    if delays and not any(abs(delay - value) <= TOLERANCE for delay in delays):
+        failures.append(f"no maximum delay has the {name} {value:g} ns")
+if delays and not failures:
+    counts = ", ".join(f"{sum(abs(delay - value) <= TOLERANCE for delay in delays)} the {name} {value:g} ns"
+                       for name, value in bounds.items())
+    print(f"maximum delays: {len(delays)}, {counts}")
 
 for failure in failures:
     print(f"FAIL {failure}")
