@@ -494,7 +494,8 @@ macro clock pins come off the clock net before the tree is built, so that
 the tree balances the registers alone. Afterwards each macro gets one
 buffer at the driver of a net of the free-running tree, which drives all
 of its clock pins. The tree nets that arrive 0.08 to 0.6 ns ahead of the
-aim are ranked by a guess of the branch delay, and the six best are tried
+aim and drive fewer than eight loads, the kit's fanout limit, are ranked
+by a guess of the branch delay, and the six best are tried
 with two buffer sizes, each timed at the slow corner with placement
 estimates. The closest to the aim is kept and marked dont-touch, so that
 repair leaves it alone. The cost falls on the SRAM inputs, whose setup

@@ -112,16 +112,17 @@ that grid.
 At 115 MHz the chip must draw at most 57.5 mW in the flood at the fast
 corner, pads included, against 63.85 mW for 1.1. The 28.3 mW of the pads
 are set by the board's loads and stay, so the core may draw at most
-29.2 mW. Release 2.1 draws 48.17 mW in the flood at 115 MHz, 19.85 mW of it
-in the core and 28.32 mW in the pads, and 56.84 mW at 140 MHz (23.14 and
-33.70 mW), against a goal of 63.8 mW for that grade (sign-off, recorded
+29.2 mW. Release 2.2 draws 48.33 mW in the flood at 115 MHz, 20.03 mW of it
+in the core and 28.30 mW in the pads, and 57.04 mW at 140 MHz (23.36 and
+33.68 mW), against a goal of 63.8 mW for that grade (sign-off, recorded
 runs). Sign-off weighs the SRAMs' accesses as if their enables were
 independent; charged at their full energy, the SRAMs add about 1.8 mW, so
 a board should allow about 50 mW at 115 MHz (run record Power of release
 2.0, section SRAM power against sign-off). The core alone, from zero-delay
-simulations of the 2.1 final netlist at the fast corner, with drop and
-current density at 1.25 times each workload's power (run record Power of
-release 2.1):
+simulations of the 2.2 final netlist at the fast corner, with drop and
+current density at 1.25 times each workload's power (own power-grid check
+of the recorded runs, run record Sign-off runs, section Release 2.2,
+recorded runs):
 
 .. list-table::
    :header-rows: 1
@@ -131,25 +132,25 @@ release 2.1):
      - Drop VDD / VSS at 1.25 x
      - Worst current density at 1.25 x
    * - flood, 115 MHz
-     - 22.1 mW (SRAMs 2.1 mW)
-     - 3.67 / 2.51 mV (0.28%)
-     - 22.0% (Metal1, VDD)
+     - 22.3 mW (SRAMs 2.1 mW)
+     - 3.46 / 2.54 mV (0.26%)
+     - 22.4% (Metal1, VDD)
    * - flood, 140 MHz
-     - 25.7 mW (SRAMs 2.3 mW)
-     - 4.37 / 2.98 mV (0.33%)
-     - 26.7% (Metal1, VDD)
+     - 25.9 mW (SRAMs 2.3 mW)
+     - 4.13 / 3.04 mV (0.31%)
+     - 27.2% (Metal1, VDD)
    * - scan shift, 25 MHz
-     - 31.5 mW (SRAMs 2.0 mW)
-     - 2.27 / 1.78 mV (0.17%)
-     - 9.7% (Metal1, VDD)
+     - 31.7 mW (SRAMs 1.9 mW)
+     - 2.21 / 1.74 mV (0.17%)
+     - 8.8% (Metal1, VSS)
    * - memory BIST, 115 MHz
-     - 99.1 mW (SRAMs 81.2 mW)
-     - 8.77 / 6.39 mV (0.66%)
-     - 26.4% (Metal1, VDD)
+     - 99.2 mW (SRAMs 81.2 mW)
+     - 8.69 / 6.34 mV (0.66%)
+     - 25.8% (Metal1, VDD)
    * - memory BIST, 140 MHz (the peak)
-     - 120.5 mW (SRAMs 98.9 mW)
-     - 10.67 / 7.78 mV (0.81%)
-     - 32.1% (Metal1, VDD)
+     - 120.7 mW (SRAMs 98.9 mW)
+     - 10.57 / 7.71 mV (0.80%)
+     - 31.4% (Metal1, VDD)
 
 These figures count the power of the SRAMs' address, data and byte-mask
 pins, which the 1.1 figures below leave out (about 1.8 mW in scan shift
@@ -203,8 +204,8 @@ flood, because the forwarded clocks and the event data toggle at a rate set
 by the core clock into the board's 10 pF on each pad, and more core current
 in BIST. These notes make no claim that a 1.x board can supply the fast
 grade. Each supply's power and current at the fast corner (VDD 1.32 V,
-IOVDD 3.6 V) is given below, for the 2.1 layout (run record Power of
-release 2.1, section Power by supply).
+IOVDD 3.6 V) is given below, for the 2.2 layout (``make power-supplies``
+after the own power-grid check of the recorded runs).
 
 .. list-table::
    :header-rows: 1
@@ -214,19 +215,19 @@ release 2.1, section Power by supply).
      - Pad ``IOVDD``
      - Source
    * - flood, 115 MHz
-     - 20.0 mW, 15.1 mA
+     - 20.1 mW, 15.2 mA
      - 28.2 mW, 7.8 mA
      - sign-off
    * - flood, 140 MHz
-     - 23.3 mW, 17.6 mA
+     - 23.4 mW, 17.8 mA
      - 33.6 mW, 9.3 mA
      - sign-off
    * - memory BIST, 115 MHz
-     - 99.2 mW, 75.2 mA
+     - 99.3 mW, 75.2 mA
      - 13.9 mW, 3.9 mA
      - netlist simulation
    * - memory BIST, 140 MHz
-     - 120.6 mW, 91.4 mA
+     - 120.7 mW, 91.5 mA
      - 17.0 mW, 4.7 mA
      - netlist simulation
 
@@ -245,8 +246,8 @@ it counts the bond pads' own capacitance on top of the 10 pF.
 Against release 1.1, which drew 28.3 mW in its pads in the flood and
 110.2 mW in the core in BIST (about 116.5 mW with the SRAM bus pins
 counted), the 140 MHz grade draws 19% more IOVDD current in the flood and
-91.4 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
-1.25 times the 140 MHz BIST power, with a drop of 0.81% and at most 32.1%
+91.5 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
+1.25 times the 140 MHz BIST power, with a drop of 0.80% and at most 31.4%
 of the DC limit in any supply wire or via.
 
 Power-up and reset
@@ -433,8 +434,8 @@ Scan test
 ---------
 
 Every flop is a scan flop on one of eight chains. Chain i enters at
-``adc_data[i]`` and leaves at ``evt_data[i]``, and the chains hold 897 or
-898 flops, 7,178 in all. The tester sets up the chip as follows:
+``adc_data[i]`` and leaves at ``evt_data[i]``, and the chains hold 899 or
+900 flops, 7,195 in all. The tester sets up the chip as follows:
 
 .. list-table::
    :header-rows: 1
@@ -477,11 +478,13 @@ has no such gates. Its shift reads and writes the macros at random, so
 after scan test of a 1.0 chip the host reloads the bias maps, as after BIST
 (Neva-FEP interface, section Test mode).
 
-A full load or unload of the longest chain takes 898 shift clocks, 35.9 us
+A full load or unload of the longest chain takes 900 shift clocks, 36.0 us
 at 25 MHz. The scan description view lists each chain's flops in shift
 order. The chains of 2.0 are stitched by location in its own layout, so
 their order is not that of 1.x, and a scan test of a 2.0 chip must take
-its chains from the 2.0 view.
+its chains from the 2.0 view. Release 2.2 has a layout of its own too, so
+its chains differ from those of 2.1 in order and length, and a scan test
+takes them from the view of the chip's own release.
 
 Hand-off views
 --------------
@@ -683,8 +686,8 @@ gives each chain:
    shift_clock clk port clk period_ns 40 edge rising
    chains 8
 
-   chain 0 scan_in adc_data[0] scan_out evt_data[0] length 898
-   1 u_core.u_adc_reset.stage2_reg$_DFF_PN0_ sg13g2_sdfrbpq_1
+   chain 0 scan_in adc_data[0] scan_out evt_data[0] length 900
+   1 u_core.u_adc.capture_data[1]$_DFF_PN0_ sg13g2_sdfrbpq_1
    ...
 
 Position 1 is the flop next to the scan input. Each chain is traced in the

@@ -5,7 +5,8 @@ Every Neva-FEP release has the die, pad ring and pin order of the first.
 Release 1.1 changes 1.0 in metal only, 2.0 is a full-mask respin of 1.1 for
 lower power, and 2.1 signs the chip of 2.0 off at a second speed grade on a
 new layout. Releases 2.1.1 and 2.1.2 keep that layout and add hand-off
-views and timed simulations. Each release is a commit from which ``make
+views and timed simulations. Release 2.2 mends two processing faults of
+all earlier releases on a new layout in the same floorplan. Each release is a commit from which ``make
 release-build`` still rebuilds its ``final.def`` (section Rebuilding a
 release).
 
@@ -15,6 +16,11 @@ release).
    * - Release
      - Commit
      - Change
+   * - 2.2
+     - afc6016 (recorded runs; no release run yet)
+     - marks of one-period steps in step order, event centers saturated at
+       row 1023 and column 511, the lane's checks off in scan shift, and a
+       bound on the path to the SRAMs' ``BIST_EN`` pins
    * - 2.1.2
      - ed27e8c
      - delay views of the routed chip, and the final netlist simulated with
@@ -34,6 +40,46 @@ release).
    * - 1.0
      - c2471d0
      - the first release
+
+Release 2.2
+-----------
+
+Release 2.2 changes the RTL for the first time since 2.1 and is laid out
+anew in the floorplan of 2.1:
+
+- Ingress sends the marks of each sequencer step in a cycle of its own,
+  in the order the steps began, from a queue of four steps. Every earlier
+  release sent the marks of one-period steps that began while one sample
+  set was read in one cycle, which could lose a row (a frame mark followed
+  by a row mark) or a column step (a row mark followed by an empty pixel).
+- The lane saturates an event center's row and column by itself. Every
+  earlier release reported a center from row 1023 or column 511 on one row
+  or column back.
+- The lane's simulation checks are held off in scan shift, which changes
+  no netlist.
+- The path from ``mbist`` to the SRAMs' ``BIST_EN`` pins, which the macro
+  views leave without a check, is bounded at one clk period less 1 ns in
+  ``bist`` mode.
+- The SRAM clock branches tap only tree nets below the fanout limit. The
+  first layout of the new RTL had put two branches on one leaf and failed
+  sign-off's fanout check.
+
+Each mark step now costs one cycle of the sample stream, so at 115 MHz at
+most five one-period mark steps may follow each other (Neva-FEP interface,
+section Tags and marks). The tests of each change, failing before it and
+passing after it, are the locked testbench's saturated-rows frame, the
+lane bench's saturation frame and scan phase, and the unit bench of
+ingress with its fault copies. The equivalence runs with 1.1 and 2.0 take
+those releases' RTL with the two function changes patched in.
+
+Release 2.2 is the layout of commit afc6016 (``final.def`` 49d6440b…,
+``final.v`` 7ba05a52…), built by ``make`` in a fresh clone beside the
+locked limits and signed off there by recorded runs at both grades with
+every own check (run record Sign-off runs, section Release 2.2, recorded
+runs). No release run from a fresh clone against these records has been
+made, and ``make/releases.txt`` does not list 2.2 yet. The runs are
+recorded in Release 2.2: mark order, center saturation and the BIST_EN
+bound, and in Sign-off runs.
 
 Release 2.1.2
 -------------

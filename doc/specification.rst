@@ -957,8 +957,8 @@ Test
 Every flop is a scan flop with asynchronous clear (the ``sg13g2_sdfrbp``
 family), in eight balanced chains. Chain i runs from ``adc_data[i]`` to
 ``evt_data[i]``, where the test mux in ``pad_ring`` puts its scan output
-in test mode. The 7,178 flops make chains of 897 or 898, and a full load
-takes 898 shift clocks, 35.9 us at 25 MHz. The layout flow stitches the
+in test mode. The 7,195 flops of release 2.2 make chains of 899 or 900,
+and a full load takes 900 shift clocks, 36.0 us at 25 MHz. The layout flow stitches the
 chains by location after the first global placement, ordered by clock
 domain, so no lockup latch should be needed. Any that is placed is listed
 in the run record. A chain never ends on the first stage of a

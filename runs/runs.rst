@@ -304,3 +304,34 @@ macros; utilization is over the core.
      - 0
      - 1,856,388 (50.8%)
      - Sign-off runs, section Release 2.1
+   * - 2.2 RTL (mark queue, center saturation), first layout
+     - 88c0c6e
+     - routed, GDS; sign-off at 115 MHz only
+     - +0.179
+     - 0
+     - +0.143
+     - 4 edges
+     - 0
+     - 1,861,892 (51%)
+     - Release 2.2: mark order, center saturation and the BIST_EN bound,
+       section Layout (fanout 9 on one clock leaf)
+   * - the same, SRAM branches below the fanout limit
+     - afc6016
+     - routed, GDS
+     - +0.153 (sign-off +0.172 at 140 MHz)
+     - 0
+     - +0.144 (sign-off +0.124)
+     - 4 edges
+     - 0
+     - 1,862,190 (51%)
+     - Release 2.2: mark order, center saturation and the BIST_EN bound
+   * - sign-off of ``neva_fep2`` and ``neva_fep140`` (recorded)
+     - afc6016
+     - SIGNOFF PASS, both
+     - +1.725 and +0.172
+     - 0
+     - +0.124
+     - 
+     - 0
+     - 1,862,190 (51%)
+     - Sign-off runs, section Release 2.2, recorded runs
