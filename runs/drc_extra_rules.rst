@@ -63,8 +63,15 @@ Runs to the end
      - 863 and density
      - 0
      - 852 Pad.fR markers where a bond pad meets its I/O cell
+   * - release 2.2 layout (commit afc6016, ``final.def`` sha256
+       49d6440b…, GDS 7a5a551e…)
+     - 4
+     - 5,831 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
 
-All five runs read the GDS against the database first (0 shapes missing, 0
+All six runs read the GDS against the database first (0 shapes missing, 0
 cells differ). The Pad.fR markers lie inside the kit's pad and bond pad
 cells, which sign-off notes and does not count. The front-end part of the
 extra rules (wells, active, poly, implants and their fill) ran for 53
@@ -115,3 +122,12 @@ on the same 2.1 GDS from 15:07 to 15:46 UTC and found 0 markers in all 31
 rule categories. The release run's fresh clone of commit 405a8c6 built the
 same ``final.def`` and a GDS equal to the checked one record by record,
 time stamps aside (``scripts/gds_compare.py``).
+
+The 2.2 run used the same command on 4 cores, from 22:59 UTC on 27
+December to 00:36 UTC, on the GDS of the fresh clone of commit afc6016
+that the recorded 2.2 runs signed off, with those runs, their own checks
+and CI beside it, which explains the longer time. The front-end part took
+most of it on one core.
+
+The stricter antenna deck (``make check-antenna-strict``, 6 threads) ran
+on the same 2.2 GDS from 22:59 to 23:51 UTC and found 0 markers.
