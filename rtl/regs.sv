@@ -395,35 +395,30 @@ module regs (
         assign hot_table[i] = entry;
     end
 
-    // Hot-pixel compare, position first, then channel
-    logic [15:0] hot_match;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hot_match <= '0;
-        end else begin
-            for (int i = 0; i < 16; i++) begin
-                hot_match[i] <= hot_table[i][22] && hot_table[i][18:0] == {position_row, position_column};
-            end
-        end
-    end
-
+    // Hot-pixel compare
+    // Position and channel are taken from the entry in the same cycle. A word
+    // written between a registered match and its channel decode would mask the
+    // new channel at the old position.
     logic [7:0] hot_next;
 
     always_comb begin
         hot_next = '0;
         for (int i = 0; i < 16; i++) begin
-            if (hot_match[i]) begin
+            if (hot_table[i][22] && hot_table[i][18:0] == {position_row, position_column}) begin
                 hot_next[hot_table[i][21:19]] = 1'b1;
             end
         end
     end
 
+    logic [7:0] hot_found;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hot <= '0;
+            hot_found <= '0;
+            hot       <= '0;
         end else begin
-            hot <= hot_next;
+            hot_found <= hot_next;
+            hot       <= hot_found;
         end
     end
 
