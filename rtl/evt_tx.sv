@@ -284,12 +284,25 @@ module evt_tx (
     end
 
     // Words must be fetched before the byte that needs them. Scan shift opens
-    // every clock gate, so the state there follows no packet and is not checked.
+    // every clock gate, so from the first shift edge until the next reset the
+    // state follows no packet, in capture cycles too, and is not checked.
+`ifndef SYNTHESIS
+    bit shifted;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted <= 1'b0;
+        end else if (scan_en === 1'b1) begin
+            shifted <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en) begin
+        if (rst_n && scan_en === 1'b0 && !shifted) begin
             assert (!(take_word === 1'b1 && next_valid === 1'b0))
                 else $error("evt_tx: packet word not fetched in time");
         end
     end
+`endif
 
 endmodule

@@ -903,15 +903,28 @@ module lane #(
     end
 
     // Schedule checks
-    // Scan shift opens every clock gate, so the state there follows no pixel
-    // and is not checked.
+    // Scan shift opens every clock gate, so from the first shift edge until the
+    // next pipeline reset the state follows no pixel, in capture cycles too, and
+    // is not checked.
+`ifndef SYNTHESIS
+    bit shifted;
+
+    always @(posedge clk or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            shifted <= 1'b0;
+        end else if (scan_en === 1'b1) begin
+            shifted <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
-        if (pipe_rst_n && !scan_en) begin
+        if (pipe_rst_n && scan_en === 1'b0 && !shifted) begin
             assert (!(pixel_mark === 1'b1 && pipeline_active === 1'b1))
                 else $error("lane %0d: pixel mark before the previous pixel is finished", LANE_INDEX);
             assert (!(event_detected === 1'b1 && event_pending === 1'b1))
                 else $error("lane %0d: event found while the previous one is pending", LANE_INDEX);
         end
     end
+`endif
 
 endmodule
