@@ -11,7 +11,7 @@ RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('desig
 SDC      := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
 # Release that the hand-off views name
-RELEASE := 2.2
+RELEASE := 2.3
 
 # Synthesis and layout close at the 140 MHz grade, and the 115 MHz grade signs
 # off the same layout (specification, section Releases)
