@@ -188,10 +188,10 @@ equivalence: $(EQ_NETLIST)
 # holds, registers paired by name, scan_en and test_mode held at 0, and each
 # clock gate read as the enable of its bank. The golden side is a copy of the
 # release RTL with its EQ_CHANGES patch applied at fuzz 0, and any reject
-# fails. The patch carries the RTL's two function changes (the mark queue of
-# ingress and the lane's saturated event center) into the release, so the
-# jobs prove everything else equal, and the changes themselves are tested by
-# the benches. The patched code must keep the RTL's register names, or its
+# fails. The patch carries the RTL's three function changes (the mark queue of
+# ingress, the lane's saturated event center and the hot-pixel compare of
+# regs) into the release, so the jobs prove everything else equal, and the
+# changes themselves are tested by the benches. The patched code must keep the RTL's register names, or its
 # registers find no partner.
 #
 # The checker takes no word-level candidate, so each side also goes in as
