@@ -102,6 +102,71 @@ ingress-bench-fault:
 ingress-bench-reset-fault:
 	$(call ingress_fault,$(INGRESS_FAULT)_reset,tests/ingress/queue_not_reset.patch,queue entries never reset)
 
+# ---- regs bench ----
+# The hot-pixel compare of regs while an entry in use is rewritten, at both
+# core periods and two seeds (tests/regs/regs_tb.sv). A run passes when it
+# exits 0 and its last line is REGS PASS.
+REGS_DIR     ?= $(BUILD)/regs_bench
+REGS_FAULT   ?= $(BUILD)/regs_bench_fault
+REGS_PATCH   ?= tests/regs/registered_match.patch
+REGS_SEEDS   ?= 1 2
+REGS_PERIODS := 8.6955 7.1427
+REGS_RUNS     = $(words $(foreach period,$(REGS_PERIODS),$(REGS_SEEDS)))
+REGS_SRC     := tests/regs/regs_tb.sv
+REGS_MODELS  := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+regs_rtl      = $(1)/clock_gate.sv $(1)/sync_2ff.sv $(1)/regs.sv
+
+# Bench in folder $(1) on the RTL in folder $(2)
+define regs_build
+	@mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY $(BENCH_ARGS) \
+	  --top-module regs_tb $(REGS_MODELS) $(call regs_rtl,$(2)) $(REGS_SRC) -Mdir $(1)/obj -j 4 \
+	  > $(1)/build.log 2>&1 || { grep -A4 '%Error' $(1)/build.log | head -n 40; exit 1; }
+endef
+
+# Every period and seed with the bench in folder $(1), one verdict a run in
+# $(1)/verdicts: pass, fail (the bench's own FAIL summary and a non-zero
+# exit) or broken (anything else, such as a crash or the watchdog)
+define regs_runs
+	@rm -f $(1)/verdicts; \
+	for period in $(REGS_PERIODS); do for seed in $(REGS_SEEDS); do \
+	  log=$(1)/period$$period.seed$$seed.log; \
+	  $(1)/obj/Vregs_tb +period_ns=$$period +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $$log 2>&1; rc=$$?; \
+	  last=$$(grep -v -e '^[[:space:]]*$$' -e '^- ' $$log | tail -n 1); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "REGS PASS" ]; then verdict=pass; \
+	  elif [ $$rc -ne 0 ] && grep -qE '^REGS FAIL [0-9]+ errors$$' $$log; then verdict=fail; \
+	  else verdict=broken; fi; \
+	  echo $$verdict >> $(1)/verdicts; \
+	  printf '%-6s %s ns  seed %s  %s\n' $$verdict $$period $$seed \
+	    "$$(grep -m1 -o '[0-9]* offsets in [0-9]* scenarios, [0-9]* with a miss' $$log)"; \
+	  grep -m3 '^REGS FAIL .* ns: ' $$log | cut -c1-160 | sed 's/^/       /'; \
+	done; done
+endef
+
+$(REGS_DIR)/obj/Vregs_tb: $(REGS_SRC) $(call regs_rtl,rtl)
+	$(call regs_build,$(REGS_DIR),rtl)
+
+.PHONY: regs-bench regs-bench-fault
+regs-bench: $(REGS_DIR)/obj/Vregs_tb
+	$(call regs_runs,$(REGS_DIR))
+	@test "$$(grep -c '^pass$$' $(REGS_DIR)/verdicts)" = $(REGS_RUNS) \
+	  && echo "REGS PASS" || { echo "regs bench failed, logs in $(REGS_DIR)"; exit 1; }
+
+# The compare of release 2.2, whose registered match is decoded with the
+# channel of the next cycle. Every run must fail by the bench's own checks.
+regs-bench-fault:
+	rm -rf $(REGS_FAULT)
+	mkdir -p $(REGS_FAULT)
+	cp -r rtl $(REGS_FAULT)/rtl
+	patch -d $(REGS_FAULT) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- < $(REGS_PATCH)
+	$(call regs_build,$(REGS_FAULT),$(REGS_FAULT)/rtl)
+	$(call regs_runs,$(REGS_FAULT))
+	@test "$$(grep -c '^fail$$' $(REGS_FAULT)/verdicts)" = $(REGS_RUNS) \
+	  && echo "regs-bench-fault: every run fails with the registered match, as it must" \
+	  || { echo "regs-bench-fault: the bench did not fail every run with the registered match"; exit 1; }
+
 # ---- lane bench fault ----
 # The lane bench on a copy of the lane whose pixel mark never sets
 # column_past (sign-off's mutant 90 of the control draw, which the top-level
