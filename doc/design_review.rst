@@ -415,8 +415,10 @@ grades.
      - All 162 gates have their test enable on ``scan_en``, so each is open
        in shift and follows its enable in capture. None uses ``test_mode``,
        so no list of exceptions is needed. ``event_pending`` keeps its mux,
-       and the fetch check of ``evt_tx`` is off while ``scan_en`` is 1,
-       because the open gates change what the RTL does in shift.
+       and the fetch check of ``evt_tx``, like the lane's checks, is off
+       from the first shift edge until the next reset, because the open
+       gates change what the RTL does in shift and a capture starts from
+       the shifted state.
      - ``make scan-sim-final``: one capture through the gates with the
        enables computed from the loaded chain bits, in which every closed
        gate's bank must hold, and a copy with one closed gate's test

@@ -5,18 +5,21 @@ This page gives what a board, a host and a receiver see of Neva-FEP at its
 pads and registers. It is complete enough to write a testbench from. Sizes
 and rates are derived in the Neva-FEP specification.
 
-Releases 1.0, 1.1, 2.0, 2.1, 2.1.1, 2.1.2 and 2.2 have the same pads, pad
-positions and registers, and behave alike apart from the SRAMs in scan test
-(section Test mode) and two points of processing, which release 2.2 alone
-does as this page says: the order of marks of steps that begin while one
-sample set is read (section Tags and marks), and the row and column of an
-event center at row 1023 or column 511 and beyond (section Row, column and
-frame numbers). Earlier releases take such marks in one cycle, which can
-lose a row or a column step, and report such a center one row or column
-back. ``ID`` reads the same value in all of them. Since release 2.1 the
-same chip is also signed off with a 140 MHz core clock (level
-``neva_fep140``), where ``evt_clk`` and ``ccd_clk`` follow at 70 and 35
-MHz. Clock rates on this page are those of the 115 MHz grade
+Releases 1.0, 1.1, 2.0, 2.1, 2.1.1, 2.1.2, 2.2 and 2.3 have the same pads,
+pad positions and registers, and behave alike apart from the SRAMs in scan
+test (section Test mode) and three points of processing. Releases 2.2 and
+2.3 do as this page says for the order of marks of steps that begin while
+one sample set is read (section Tags and marks), and for the row and
+column of an event center at row 1023 or column 511 and beyond (section
+Row, column and frame numbers). Earlier releases take such marks in one
+cycle, which can lose a row or a column step, and report such a center one
+row or column back. Release 2.3 alone uses a hot-pixel entry that is
+written while in use as one word (section Shared resources). Earlier
+releases can, for one clk cycle, mask a pixel on the new entry's channel
+at the old entry's row and column. ``ID`` reads the same value in all of
+them. Since release 2.1 the same chip is also signed off with a 140 MHz
+core clock (level ``neva_fep140``), where ``evt_clk`` and ``ccd_clk``
+follow at 70 and 35 MHz. Clock rates on this page are those of the 115 MHz grade
 (``neva_fep2``), and the Neva-FEP specification, section Clocks, gives
 those of the other grade.
 
@@ -634,8 +637,7 @@ Shared resources
      - the new entry is used for every pixel whose pixel-mark step begins on
        ``ccd_phase`` after the word's last bit, the pixel in progress
        included. A pixel that ends up to ``TAG_DELAY`` plus 12 clk cycles
-       earlier (13 at 140 MHz) can use either entry, or be masked on the new
-       entry's channel at the old entry's row and column.
+       earlier (13 at 140 MHz) can use either entry.
    * - SPI write to a sequencer entry in use
      - a step whose first period begins 9 clk cycles or more after the
        word's last bit uses the new entry, and an earlier step either entry,

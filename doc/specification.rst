@@ -957,10 +957,10 @@ Test
 Every flop is a scan flop with asynchronous clear (the ``sg13g2_sdfrbp``
 family), in eight balanced chains. Chain i runs from ``adc_data[i]`` to
 ``evt_data[i]``, where the test mux in ``pad_ring`` puts its scan output
-in test mode. The 7,195 flops of release 2.2 make chains of 899 or 900,
-and a full load takes 900 shift clocks, 36.0 us at 25 MHz. The layout flow stitches the
-chains by location after the first global placement, ordered by clock
-domain, so no lockup latch should be needed. Any that is placed is listed
+in test mode. The 7,187 flops of release 2.3 make chains of 898 or 899,
+and a full load takes 899 shift clocks, 35.96 us at 25 MHz. The layout
+flow stitches the chains by location after the first global placement,
+ordered by clock domain, so no lockup latch should be needed. Any that is placed is listed
 in the run record. A chain never ends on the first stage of a
 synchronizer.
 
@@ -1107,6 +1107,21 @@ flight ends, is given in the Neva-FEP interface, section Resets.
 
 Releases
 --------
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is a new layout of the floorplan of 2.1 and 2.2, with the same
+flow and settings, of RTL that differs from 2.2 in two points:
+
+- ``regs`` takes each hot-pixel entry's position match and channel from
+  the same value of the entry, so a word written while the entry is in
+  use can no longer mask a pixel that neither the old nor the new word
+  names (Neva-FEP interface, section Shared resources). The compare keeps
+  its latency of two cycles and has 8 flops where it had 16.
+- The simulation checks of the lane and of ``evt_tx`` are held off from
+  the first scan shift edge until the next reset, capture cycles
+  included. This changes no netlist.
 
 Release 2.2
 ~~~~~~~~~~~

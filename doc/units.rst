@@ -258,7 +258,10 @@ their reset. The ADC side takes ``adc_reset_req`` through ``reset_sync``
 in adc_clk and acknowledges through ``sync_2ff``.
 
 ``regs`` also compares the pixel position from ``ingress`` with the 16
-hot-pixel entries and returns ``hot[7:0]``, registered. The position is
+hot-pixel entries and returns ``hot[7:0]`` two cycles later. Each entry's
+row, column and channel are taken in the same cycle and decoded into
+``hot_found`` before the second register, so an entry that is rewritten
+meanwhile acts as the old or the new word, never as a mix. The position is
 stable for the whole pixel, so ``ingress`` samples ``hot`` at the pixel
 mark.
 

@@ -674,6 +674,53 @@ and every run fails on a free entry that is not 0. CI runs all three
 targets. The bench does not check ``out_hot`` or the position outputs to
 ``regs``, and holds ``scan_en`` at 0.
 
+Regs bench
+----------
+
+``tests/regs/regs_tb.sv`` instantiates ``regs`` alone with a model of the
+SPI request side and of the position counters of ingress, and checks the
+hot-pixel compare while an entry in use is rewritten. ``make regs-bench``
+builds it in Verilator in about 20 s and runs it at both core periods with
+two seeds, about 4 s a run, and each run must end with ``REGS PASS``.
+Because the RTL has no delays, both periods give the same results.
+
+The position steps through frames of 8 rows by 5 columns as ingress moves
+it at its marks. A pixel lasts 12 to 40 clk cycles, chosen once a frame,
+with up to 4 cycles of spread, and some rows end with a row mark a few
+periods after the last pixel mark, which shows column 5 for a while. Each
+scenario moves one entry from an old word to a new one, both valid, with
+another channel and another place. The first is the case seen in the
+field, entry 15 from channel 6 at row 5, column 3 to channel 4 at row 7,
+column 3. The second is the reverse, and three random pairs follow, each
+both ways. Four other valid entries lie elsewhere in the frame, and an
+invalid one names the new channel at the old place. The write is timed to
+land in the entry at every offset from 20 cycles before to 19 cycles after
+the cycle in which the position comes to the old entry's pixel, and the
+same around the cycle in which it leaves, one frame per offset. The old
+word is written back after each frame. That makes 640 frames and about
+750,000 checked cycles a run.
+
+In every cycle ``hot`` belongs to the position two cycles earlier. A
+channel may be set only when an entry names it at that position in the
+word that the entry held in that cycle or in the cycle before or after
+it. It must be set when the entry held that word through all three
+cycles, so a ``hot`` stuck at 0 fails too. The bench measures the request
+latency (4 cycles from the toggle to the entry) and checks that each write
+landed at its offset. To find that cycle it reads the table inside
+``regs``, its one look inside.
+
+``make regs-bench-fault`` runs the same on a copy of the RTL with
+``tests/regs/registered_match.patch``, the compare of release 2.2, whose
+registered match is decoded with the entry's channel of the next cycle.
+Every run must fail by the bench's own checks, and each does, at 298 or
+300 of its 640 offsets. A write that lands after the position has been
+at the old pixel for a cycle or more, but not after it leaves, masks the
+new channel at the old place (channel 4 at row 5, column 3 in the field
+case). That is offsets from +1 on around the arrival and up to 0 around
+the departure, fewer where a short pixel ends sooner. CI runs both
+targets. The bench holds ``scan_en`` at 0 and ties off the pipeline reset,
+the counters, the bias maps and BIST.
+
 Mutants
 -------
 
@@ -792,7 +839,7 @@ only, so the project makes the comparison with 1.1 itself.
 ``make equivalence-1.1`` compares the RTL with the RTL of release 1.1 as
 it was folded into the main line, which ``reference/1.1/rtl`` holds as
 exported from commit 9260f8c. The function of the RTL differs from 1.1 in
-two places:
+three places:
 
 - Ingress queues the marks of different sequencer steps (``MARK_DEPTH`` =
   4 entries) and emits one step's marks per cycle in the order the steps
@@ -802,16 +849,19 @@ two places:
   (``row_past`` and ``column_past``). Release 1.1 takes ``mark_row - 1``
   and ``mark_column - 1`` from the saturated numbers of ingress, so a
   center on row 1023 or later reads 1022.
+- ``regs`` decodes each hot-pixel entry's channel in the cycle of its
+  position match (``hot_found``). Release 1.1 registers the match
+  (``hot_match``) and decodes it with the channel of the next cycle.
 
-``tests/equivalence/function_changes_1_1.patch`` carries both changes into
+``tests/equivalence/function_changes_1_1.patch`` carries the three changes into
 a copy of the 1.1 RTL in the build folder, in the RTL's own code and with
 its register names, so that every register finds its partner. The patch
 is applied without fuzz, and a hunk that does not apply fails the run. The
-patched copy is the golden side, so the run proves everything but the two
+patched copy is the golden side, so the run proves everything but the three
 changes equal to 1.1. The changes themselves are tested by the benches:
 the saturated-rows frame at the end of the processing runs (section Runs),
-the lane bench (section Lane bench) and the unit bench of ingress
-(``make ingress-bench``).
+the lane bench (section Lane bench), the unit bench of ingress (``make
+ingress-bench``) and the regs bench (section Regs bench).
 
 Registers are paired by name, ``scan_en`` and ``test_mode`` are held at 0,
 and each clock gate is read as the enable of its bank. The checker takes no
@@ -839,10 +889,12 @@ reads the low product bits of the lane multiplier in its word-level sum,
 where the gates have dropped that read. Against a reference a real
 difference then ends without an answer instead of as a difference. Every
 job must end equal, and a job without an answer fails like a difference.
-All three end equal, with 7,229 registers paired between the releases, in
-about 23 s. Without the patch the ``releases`` job ends without an answer,
-because the pending flags of 1.1 and the mark queue and saturation flags of
-the RTL find no partner.
+All three end equal, with 7,221 registers paired between the releases, in
+about 24 s. Without the patch the ``releases`` job ends without an answer,
+because the pending flags and match registers of 1.1 and the mark queue,
+saturation flags and ``hot_found`` of the RTL find no partner. With the
+patch of release 2.2, which lacks the hot-pixel change, the 2.0 run ends
+without an answer on the 16 ``hot_match`` registers.
 
 ``make equivalence-1.1-fault`` applies
 ``tests/equivalence/overscan_gate_frame_update.patch`` to a copy of the
@@ -854,10 +906,10 @@ so the proof sees a lost enable term. CI runs both targets.
 The comparison of the releases rests on synthesis's translation of each
 RTL into bit-level gates, which only the two jobs within a release tie
 back to the references. A fault in that translation that both jobs
-missed would reach the comparison unseen. The two changes are compared
+missed would reach the comparison unseen. The three changes are compared
 with themselves, so a fault within them is left to the benches, and any
 other difference that a patch carried would be hidden the same way. The
-patches are therefore kept to the two changes. Data gating would fail this run,
+patches are therefore kept to the three changes. Data gating would fail this run,
 because holding an operand register changes a paired register, and
 release 2.0 has none (Neva-FEP specification, section Clock gating).
 
@@ -869,9 +921,9 @@ keeps every register. ``make equivalence-2.0`` runs the same three jobs
 against the 2.0 RTL in ``reference/2.0/rtl``, which
 ``scripts/reference_2_0.sh`` writes from commit d01d133, with
 ``tests/equivalence/function_changes_2_0.patch`` applied to a copy. The
-patch carries the same two changes, and the patched 2.0 ingress equals the
+patch carries the same three changes, and the patched 2.0 ingress equals the
 ingress of the RTL apart from its header line. All three jobs end equal,
-with 7,229 registers paired between the releases, in about 20 s.
+with 7,221 registers paired between the releases, in about 18 s.
 ``make equivalence-2.0-fault`` runs them on a copy without the guard that
 keeps the rounding of the overscan mean off for ``log2_length`` = 0, and the
 releases differ in ``overscan_level``, as they must. CI runs both targets.
@@ -1143,9 +1195,12 @@ Running the bench
 ``make bench-verilator`` builds and runs the bench in Verilator, which
 sign-off uses. Both print one line for each run with its time, and keep the
 logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
-bench, with its log in ``build/lane_bench/``, and ``make ingress-bench``
-the ingress bench, with its logs in ``build/ingress_bench/``. CI runs both
-after the sign-off command's function checks. The commands are in ``tools/``.
+bench, with its log in ``build/lane_bench/``, ``make ingress-bench`` the
+ingress bench, with its logs in ``build/ingress_bench/``, and
+``make regs-bench`` the regs bench, with its logs in ``build/regs_bench/``.
+CI runs all three after the sign-off command's function checks. The
+commands of the top-level and lane benches are in ``tools/``, and those of
+the ingress and regs benches in ``make/bench.mk``.
 
 ``tb/`` holds the bench of release 1.1, which is the 1.0 bench with both
 bench patches of 1.1 applied, with the read index check and the timing
