@@ -192,7 +192,7 @@ check-placeholders-fault:
 	else echo "check-placeholders-fault: the copy with @FLOOD140@ was not caught"; exit 1; fi
 
 # ---- continuous integration ----
-# Function checks of both speed grades, the lane, ingress and regs benches on the RTL,
+# Function checks of both speed grades, the lane, ingress, regs and evt_tx benches on the RTL,
 # equivalence of the RTL with releases 1.1 and 2.0 and their fault runs,
 # the flow through placement with the scan flush and gated capture of its
 # netlist, equivalence of the placed netlist, the early sign-off of its
@@ -211,7 +211,8 @@ check-design-140:
 ci: check-design-140 check-placeholders check-placeholders-fault sram-models sram-models-fault
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 	signoff run $(GRADE_140_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)140_function
-	$(MAKE) lane-bench lane-bench-fault ingress-bench ingress-bench-fault ingress-bench-reset-fault regs-bench regs-bench-fault
+	$(MAKE) lane-bench lane-bench-fault lane-bench-capture-fault ingress-bench ingress-bench-fault ingress-bench-reset-fault
+	$(MAKE) regs-bench regs-bench-fault evt-tx-bench evt-tx-bench-fault
 	$(MAKE) equivalence-1.1 equivalence-1.1-fault
 	$(MAKE) equivalence-2.0 equivalence-2.0-fault
 	$(MAKE) place check-floorplan

@@ -186,3 +186,92 @@ lane-bench-fault:
 	@grep -m 3 '^LANE FAIL .* word 0: ' $(LANE_FAULT)/bench/lane.log \
 	  && echo "lane-bench-fault: the lane bench fails with column_past never set, as it must" \
 	  || { echo "lane-bench-fault: the lane bench did not fail on an event word, see $(LANE_FAULT)"; exit 1; }
+
+# The lane bench on a copy of the lane whose schedule checks are held off
+# only while scan_en is 1, as in release 2.2. A capture after shift is then
+# checked on the shifted state, and every seed must stop on a schedule check.
+LANE_CAPTURE_FAULT ?= $(BUILD)/lane_bench_capture_fault
+LANE_CAPTURE_SEEDS ?= 1 2 3 4
+LANE_CHECKS        := lane [0-9]+: (pixel mark before the previous pixel is finished|event found while the previous one is pending)
+
+.PHONY: lane-bench-capture-fault
+lane-bench-capture-fault:
+	rm -rf $(LANE_CAPTURE_FAULT)
+	mkdir -p $(LANE_CAPTURE_FAULT)
+	cp -r rtl $(LANE_CAPTURE_FAULT)/rtl
+	patch -d $(LANE_CAPTURE_FAULT) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/lane/checks_in_capture.patch
+	@for seed in $(LANE_CAPTURE_SEEDS); do \
+	  if $(MAKE) --no-print-directory lane-bench LANE_SEED=$$seed LANE_DIR=$(LANE_CAPTURE_FAULT)/bench \
+	      LANE_RTL="rtl/clock_gate.sv rtl/sram_1p.sv $(LANE_CAPTURE_FAULT)/rtl/lane.sv" \
+	      > $(LANE_CAPTURE_FAULT)/make.seed$$seed.log 2>&1; then \
+	    echo "lane-bench-capture-fault: seed $$seed passed with the checks on in capture"; exit 1; fi; \
+	  cp $(LANE_CAPTURE_FAULT)/bench/lane.log $(LANE_CAPTURE_FAULT)/lane.seed$$seed.log 2>/dev/null; \
+	  grep -m 1 -E '$(LANE_CHECKS)' $(LANE_CAPTURE_FAULT)/lane.seed$$seed.log | sed "s/^/seed $$seed: /" | grep . \
+	    || { echo "lane-bench-capture-fault: seed $$seed failed but not on a schedule check, see $(LANE_CAPTURE_FAULT)"; exit 1; }; \
+	done; \
+	echo "lane-bench-capture-fault: every seed stops on a schedule check in capture, as it must"
+
+# ---- evt_tx bench ----
+# evt_tx alone, with the core's clock divider and reset synchronizers, the
+# event FIFO and a model of the packetizer, at several seeds
+# (tests/evt_tx/evt_tx_tb.sv). A run passes when it exits 0 and its last
+# line is EVT_TX PASS.
+EVT_TX_DIR    ?= $(BUILD)/evt_tx_bench
+EVT_TX_FAULT  ?= $(BUILD)/evt_tx_bench_fault
+EVT_TX_SEEDS  ?= 1 2 3 4
+EVT_TX_SRC    := tests/evt_tx/evt_tx_tb.sv
+EVT_TX_MODELS := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 tb/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+evt_tx_rtl     = $(addprefix $(1)/,clock_gate.sv clock_mux.sv test_mux.sv reset_sync.sv clock_divider.sv sram_2p.sv evt_tx.sv)
+
+# Bench in folder $(1) on the RTL in folder $(2)
+define evt_tx_build
+	@mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY $(BENCH_ARGS) \
+	  --top-module evt_tx_tb $(EVT_TX_MODELS) $(call evt_tx_rtl,$(2)) $(EVT_TX_SRC) -Mdir $(1)/obj -j 4 \
+	  > $(1)/build.log 2>&1 || { grep -A4 '%Error' $(1)/build.log | head -n 40; exit 1; }
+endef
+
+# Every seed with the bench in folder $(1), one verdict a run in
+# $(1)/verdicts: pass, fail (a non-zero exit on the check of evt_tx that a
+# packet word is fetched in time) or broken (anything else)
+define evt_tx_runs
+	@rm -f $(1)/verdicts; \
+	for seed in $(EVT_TX_SEEDS); do \
+	  log=$(1)/seed$$seed.log; \
+	  $(1)/obj/Vevt_tx_tb +seed=$$seed > $$log 2>&1; rc=$$?; \
+	  last=$$(grep -v -e '^[[:space:]]*$$' -e '^- ' $$log | tail -n 1); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "EVT_TX PASS" ]; then verdict=pass; \
+	  elif [ $$rc -ne 0 ] && grep -q 'evt_tx: packet word not fetched in time' $$log; then verdict=fail; \
+	  else verdict=broken; fi; \
+	  echo $$verdict >> $(1)/verdicts; \
+	  printf '%-6s seed %s  %s\n' $$verdict $$seed "$$(grep -m1 -o '[0-9]* packets sent.*scan tests' $$log)"; \
+	  grep -m3 -e '^EVT_TX FAIL' -e 'not fetched in time' $$log | cut -c1-160 | sed 's/^/       /'; \
+	done
+endef
+
+$(EVT_TX_DIR)/obj/Vevt_tx_tb: $(EVT_TX_SRC) $(call evt_tx_rtl,rtl) tb/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+	$(call evt_tx_build,$(EVT_TX_DIR),rtl)
+
+.PHONY: evt-tx-bench evt-tx-bench-fault
+evt-tx-bench: $(EVT_TX_DIR)/obj/Vevt_tx_tb
+	$(call evt_tx_runs,$(EVT_TX_DIR))
+	@test "$$(grep -c '^pass$$' $(EVT_TX_DIR)/verdicts)" = $(words $(EVT_TX_SEEDS)) \
+	  && echo "EVT_TX PASS" || { echo "evt_tx bench failed, logs in $(EVT_TX_DIR)"; exit 1; }
+
+# The same runs on a copy of evt_tx whose check is held off only while
+# scan_en is 1, as in release 2.2. Every seed must stop on that check in a
+# capture.
+evt-tx-bench-fault:
+	rm -rf $(EVT_TX_FAULT)
+	mkdir -p $(EVT_TX_FAULT)
+	cp -r rtl $(EVT_TX_FAULT)/rtl
+	patch -d $(EVT_TX_FAULT) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/evt_tx/checks_in_capture.patch
+	$(call evt_tx_build,$(EVT_TX_FAULT),$(EVT_TX_FAULT)/rtl)
+	$(call evt_tx_runs,$(EVT_TX_FAULT))
+	@test "$$(grep -c '^fail$$' $(EVT_TX_FAULT)/verdicts)" = $(words $(EVT_TX_SEEDS)) \
+	  && echo "evt-tx-bench-fault: every seed stops on the word check in capture, as it must" \
+	  || { echo "evt-tx-bench-fault: the bench did not stop every seed on the word check"; exit 1; }

@@ -1,4 +1,4 @@
-// Lane-level testbench of the arithmetic, the saturated numbering and scan shift
+// Lane-level testbench of the arithmetic, the saturated numbering and scan test
 `timescale 1ns / 1ps
 
 module lane_tb;
@@ -18,7 +18,7 @@ module lane_tb;
   localparam int WIDE_COLUMNS = 518;
   localparam int PEAK = 30000;
 
-  localparam int SCAN_CYCLES = 600;
+  localparam int SCAN_TESTS = 6;
 
   // The lane finishes a pixel in 4 x 36 launch cycles plus its 9 stages
   localparam int PIXEL_CYCLES = 160;
@@ -96,6 +96,7 @@ module lane_tb;
 
   int errors;
   int max_reports;
+  int capture_count;
   int unsigned random_state;
 
   function automatic int unsigned random_word();
@@ -638,33 +639,53 @@ module lane_tb;
       fail("no center found from row 1023 and column 511 on");
   endtask
 
-  // Scan shift with the pipeline out of reset: every clock gate is open and
-  // the inputs are random, with a mark in nearly every cycle
-  task automatic scan_shift();
+  // Random inputs, with a mark in nearly every cycle
+  task automatic random_inputs();
+    {in_frame_mark, in_row_mark, in_pixel_mark} = 3'(random_word());
+    in_sample_valid = 1'(random_word());
+    in_channel = 3'(random_word());
+    in_tag = 2'(random_word());
+    in_sample = 16'(random_word());
+    in_column = 9'(random_word());
+    in_row = 10'(random_word());
+    in_frame = 2'(random_word());
+    in_hot = 8'(random_word());
+    event_threshold = 15'(random_word());
+    split_threshold = 16'(random_word());
+  endtask
+
+  task automatic shift(int cycles);
+    scan_en = 1;
+    repeat (cycles) begin
+      random_inputs();
+      @(negedge clk);
+    end
+  endtask
+
+  // Scan test with the pipeline out of reset. Shift opens every clock gate,
+  // and one to four captures (scan_en low for exactly one clk edge) come
+  // between shifts of random length, as a tester runs them. Each capture
+  // loads the lane from the state that shift left.
+  task automatic scan_test();
     int threshold;
     int split;
+    int captures;
     threshold = event_threshold;
     split = split_threshold;
     scan_phase = 1;
     @(negedge clk);
-    scan_en = 1;
-    repeat (SCAN_CYCLES) begin
-      {in_frame_mark, in_row_mark, in_pixel_mark} = 3'(random_word());
-      in_sample_valid = 1'(random_word());
-      in_channel = 3'(random_word());
-      in_tag = 2'(random_word());
-      in_sample = 16'(random_word());
-      in_column = 9'(random_word());
-      in_row = 10'(random_word());
-      in_frame = 2'(random_word());
-      in_hot = 8'(random_word());
-      event_threshold = 15'(random_word());
-      split_threshold = 16'(random_word());
-      @(negedge clk);
-    end
+    shift(random_range(100, 1000));
 
-    // Reset comes while scan_en is still high. A cycle with scan_en low on
-    // the shifted state is a capture, which the checks would see as well.
+    captures = random_range(1, 4);
+    repeat (captures) begin
+      scan_en = 0;
+      random_inputs();
+      @(negedge clk);
+      shift(random_range(1, 100));
+    end
+    capture_count += captures;
+
+    // Reset comes while scan_en is still high
     pipe_rst_n = 0;
     idle();
     @(negedge clk);
@@ -730,16 +751,19 @@ module lane_tb;
     repeat (100) @(negedge clk);
     check_drained("before scan shift");
 
-    // Frames again after scan shift and a pipeline reset
-    scan_shift();
-    for (int frame = 0; frame < FRAMES; frame++)
-      run_frame(frame);
-    repeat (100) @(negedge clk);
-    check_drained("at the end");
+    // Frames again after each scan test and its pipeline reset
+    capture_count = 0;
+    for (int test = 1; test <= SCAN_TESTS; test++) begin
+      scan_test();
+      for (int frame = 0; frame < FRAMES; frame++)
+        run_frame(frame);
+      repeat (100) @(negedge clk);
+      check_drained($sformatf("after scan test %0d", test));
+    end
 
     coverage_check();
-    $display("lane %0d: %0d events expected, %0d received, %0d errors", LANE_INDEX, expected_events,
-             received_events, errors);
+    $display("lane %0d: %0d events expected, %0d received, %0d captures in %0d scan tests, %0d errors",
+             LANE_INDEX, expected_events, received_events, capture_count, SCAN_TESTS, errors);
     if (errors == 0)
       $display("LANE PASS");
     else
