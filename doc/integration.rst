@@ -735,15 +735,20 @@ its own. Results go to ``build/``, which is not part of the repository.
        (``BENCH_PERIOD=7.1427`` for the fast grade), and the lane-level
        bench
    * - ``ingress-bench``, ``ingress-bench-fault``,
-       ``ingress-bench-reset-fault``, ``lane-bench-fault``
+       ``ingress-bench-reset-fault``, ``lane-bench-fault``,
+       ``lane-bench-capture-fault``
      - the unit bench of ingress at both core periods, the same on a copy
        whose ingress emits the marks of several steps together and on one
        whose mark queue is never reset, and the lane bench on a copy whose
-       column flag is never set, each of which must fail
+       column flag is never set and on one whose schedule checks run in
+       capture cycles, each of which must fail
    * - ``regs-bench``, ``regs-bench-fault``
      - the unit bench of the hot-pixel compare in regs at both core
        periods, and the same on a copy with the compare of release 2.2,
        which must fail
+   * - ``evt-tx-bench``, ``evt-tx-bench-fault``
+     - the unit bench of the event transmitter, and the same on a copy
+       whose word check runs in capture cycles, which must fail
    * - ``bench-compare``, ``bench-compare-fault``
      - every bench run at 8.6955 ns against the 2.0 bench with the read
        index check, pad by pad, and the same on a bench with one planted

@@ -615,13 +615,27 @@ forms it as the lane does. The first two pixel rows run with the threshold
 at 32767, because the line buffers still hold earlier frames' rows there. A
 frame of 6 by 12 follows and must number its rows from 0 again.
 
-Then ``scan_en`` is held at 1 for 600 cycles with the pipeline out of
-reset, with random inputs, random pops and a mark in nearly every cycle.
-The lane's schedule checks must stay quiet, and because Verilator stops at
-the first ``$error`` the run would end there. The pipeline reset is
-asserted before ``scan_en`` falls, since a capture cycle on the shifted
-state would be checked as well, and four more frames of 6 by 12 must then
-pass. On a copy of the lane that takes the center from the saturated
+Six scan tests follow, each with the pipeline out of reset. A test shifts
+for 100 to 1,000 cycles with ``scan_en`` at 1, random inputs, random pops
+and a mark in nearly every cycle. It then takes one to four captures, each
+with ``scan_en`` at 0 for exactly one clk edge and followed by 1 to 100
+more shift cycles, and asserts the pipeline reset while ``scan_en`` is
+still 1. Four frames of 6 by 12 must pass after each test. A capture loads
+the lane from the state that shift left, which follows no pixel, so the
+lane's schedule checks must stay quiet from the first shift edge until the
+pipeline reset. Verilator stops at the first ``$error``, so a check that
+fires ends the run.
+
+``make lane-bench-capture-fault`` runs seeds 1 to 4 on a copy of the lane
+whose checks are held off only while ``scan_en`` is 1, as in release 2.2
+(``tests/lane/checks_in_capture.patch``), and passes only when every seed
+stops on one of the schedule checks. In a run of 200 seeds on that copy
+every seed stopped at a capture edge, 181 on "pixel mark before the
+previous pixel is finished" and 19 on "event found while the previous one
+is pending". The same copy passes the bench's earlier form, which had one
+scan phase of 600 shift cycles and no capture. CI runs the target.
+
+On a copy of the lane that takes the center from the saturated
 numbers of ingress and runs its checks in shift, the bench reports wrong
 first words for the centers from row 1023 or column 511 on, which read 1022
 or 510, and then stops in scan shift on "pixel mark before the previous
@@ -720,6 +734,51 @@ case). That is offsets from +1 on around the arrival and up to 0 around
 the departure, fewer where a short pixel ends sooner. CI runs both
 targets. The bench holds ``scan_en`` at 0 and ties off the pipeline reset,
 the counters, the bias maps and BIST.
+
+Event transmitter bench
+-----------------------
+
+``tests/evt_tx/evt_tx_tb.sv`` instantiates ``evt_tx`` with the event FIFO
+(``sram_2p`` on the project's SRAM model), the core's clock divider and
+reset synchronizers, and a model of the packetizer. The model writes the
+six words of an event into the FIFO in six cycles, moves the committed
+write pointer with the sixth and then waits two cycles, as ``packetizer``
+does. It drops the whole event when more than 506 words were in use at
+its grant. The words are random. ``make evt-tx-bench`` builds the bench in
+Verilator in about 15 seconds and runs seeds 1 to 4, each in well under a
+second. Each run must exit 0 with ``EVT_TX PASS`` as its last line.
+
+A run sends 60 events with random gaps, from the packetizer's shortest
+spacing of nine cycles to a few packet lengths. A burst of 150 events at
+the shortest spacing follows, which fills the FIFO, and 37 or 38 of them
+are dropped. Then come 24 scan tests. Each sets ``test_mode``, shifts for
+100 to 1,000 cycles with random values in the packetizer's registers (the
+committed write pointer and the FIFO write port), and takes one to four
+captures as the lane bench does. It then asserts ``rst_n`` while
+``scan_en`` is still 1, and 15 events must pass in function mode
+afterwards.
+
+The bench takes the bytes from the port on ``evt_clk`` and checks every
+packet against the events sent. Bytes 0 to 21 must be the six words, most
+significant byte first, and bytes 22 and 23 the CRC-16 of bytes 0 to 21
+(polynomial 0x1021 from 0xFFFF). A packet must not break off, no port bit
+may be X, every kept event must arrive in order, and ``packet_start`` must
+pulse once for each packet. The port must also not stay idle while an
+event committed more than 12 cycles earlier waits. An idle port was seen
+to start a waiting packet at most 8 cycles after its commit.
+
+``make evt-tx-bench-fault`` runs the same seeds on a copy whose check
+that a packet word is fetched in time is held off only while ``scan_en``
+is 1, as in release 2.2 (``tests/evt_tx/checks_in_capture.patch``). Every
+run must stop on that check, and each stops at a capture edge. In a run of
+1,000 seeds on that copy, 999 stopped there and one passed. With the
+captures taken out of the bench the copy passes seeds 1 to 4. Three copies
+changed by hand were also seen to fail every seed on the bench's own
+checks: a CRC started from 0xFFFE (byte 22), byte 20 taken from the shift
+word instead of the last word (byte 20), and the first word of a packet
+fetched only once 12 words are committed (an idle port with a packet
+waiting). CI runs both targets. ``reset_req`` is held at 0, so the flush
+at a packet boundary and its acknowledge are not tested here.
 
 Mutants
 -------
@@ -1196,11 +1255,11 @@ Running the bench
 sign-off uses. Both print one line for each run with its time, and keep the
 logs in ``build/bench/``. ``make lane-bench`` builds and runs the lane
 bench, with its log in ``build/lane_bench/``, ``make ingress-bench`` the
-ingress bench, with its logs in ``build/ingress_bench/``, and
-``make regs-bench`` the regs bench, with its logs in ``build/regs_bench/``.
-CI runs all three after the sign-off command's function checks. The
-commands of the top-level and lane benches are in ``tools/``, and those of
-the ingress and regs benches in ``make/bench.mk``.
+ingress bench, ``make regs-bench`` the regs bench and ``make evt-tx-bench``
+the event transmitter bench, each with its logs in a folder of its own
+under ``build/``. CI runs all four after the sign-off command's function
+checks. The commands of the top-level and lane benches are in ``tools/``,
+and those of the other three in ``make/bench.mk``.
 
 ``tb/`` holds the bench of release 1.1, which is the 1.0 bench with both
 bench patches of 1.1 applied, with the read index check and the timing
@@ -1235,7 +1294,10 @@ Not covered
   shifted state. Capture is left to the scan shift simulation, which takes
   one capture through the clock gates and checks the flops, with stand-ins
   for the SRAMs. Its capture judges only gates whose enable logic is fed
-  by chain flops alone. In 1.0 the bench never raised ``scan_en``.
+  by chain flops alone. In 1.0 the bench never raised ``scan_en``. The
+  lane and event transmitter benches take captures from a shifted state
+  on the RTL of those units alone (sections Lane bench and Event
+  transmitter bench).
 - The SRAM enable gates in the RTL. There the scan chains are a wire from
   ``adc_data`` to ``evt_data``, and with the sequencer stopped no SRAM is
   accessed during the shift, so the ``test_mode`` run passes on the RTL
