@@ -24,8 +24,9 @@ F5 are from the 2.0 RTL and the recorded sign-off run of the 2.0 layout,
 and those of G1 to G3 from the 2.1 RTL and layout and its recorded
 sign-off runs at both grades. Results of H1 to H5 are from the timed runs
 of the 2.1 layout (run record Timed simulations of release 2.1.2). The
-result of S5 is from the 2.2 layout and its recorded sign-off runs at both
-grades.
+result of S5 is from the 2.3 layout and its recorded sign-off runs at both
+grades, and the check hold-off of F5 from the lane and ``evt_tx`` benches
+of 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,11 @@ grades.
        netlist 138 of 162 gates closed, 4,779 flops held (2,259 of them
        with other data at D), and the copy with the test enable of
        ``u_pixel_gate`` tied high failed with 127 hold errors (run record
-       Sign-off runs, section Release 2.0).
+       Sign-off runs, section Release 2.0). The lane and ``evt_tx`` benches
+       take captures between shifts and pass, and on copies with the
+       checks held off only while ``scan_en`` is 1 every seed stops at a
+       capture (``make lane-bench-capture-fault``,
+       ``evt-tx-bench-fault``).
    * - G1
      - high
      - The plan for 140 MHz moved the clock of each SRAM class early by

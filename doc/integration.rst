@@ -12,13 +12,14 @@ front-end board, and for the team that tests it. What the chip does at its
 pads and registers is in the Neva-FEP interface, and why it is built that
 way is in the Neva-FEP specification.
 
-The notes describe release 2.2, the low-power respin of release 1.1
+The notes describe release 2.3, the low-power respin of release 1.1
 (release 2.0) signed off at two speed grades on one layout, with hand-off
 views for each grade and delay views for timed simulation (section
-Hand-off views). Release 2.2 is a new layout in the floorplan of 2.1, and
-its processing differs from earlier releases in two points, the order of
-marks of one-period steps and the row and column of event centers past
-row 1023 or column 511 (Neva-FEP interface, opening section). At 115 MHz it
+Hand-off views). Release 2.3 is a new layout in the floorplan of 2.1, and
+its processing differs from earlier releases in three points, the order of
+marks of one-period steps, the row and column of event centers past row
+1023 or column 511, and a hot-pixel entry rewritten while in use, which
+it takes as one word (Neva-FEP interface, opening section). At 115 MHz it
 is a drop-in replacement for a 1.x chip. The die, pad cells, pad order,
 bond pad positions, registers and board timing are those of 1.x, so the
 package, the board and the host software stay as they are. At 140 MHz the
@@ -112,16 +113,16 @@ that grid.
 At 115 MHz the chip must draw at most 57.5 mW in the flood at the fast
 corner, pads included, against 63.85 mW for 1.1. The 28.3 mW of the pads
 are set by the board's loads and stay, so the core may draw at most
-29.2 mW. Release 2.2 draws 48.33 mW in the flood at 115 MHz, 20.03 mW of it
-in the core and 28.30 mW in the pads, and 57.04 mW at 140 MHz (23.36 and
-33.68 mW), against a goal of 63.8 mW for that grade (sign-off, recorded
+29.2 mW. Release 2.3 draws 48.49 mW in the flood at 115 MHz, 20.17 mW of it
+in the core and 28.31 mW in the pads, and 57.23 mW at 140 MHz (23.54 and
+33.70 mW), against a goal of 63.8 mW for that grade (sign-off, recorded
 runs). Sign-off weighs the SRAMs' accesses as if their enables were
 independent; charged at their full energy, the SRAMs add about 1.8 mW, so
 a board should allow about 50 mW at 115 MHz (run record Power of release
 2.0, section SRAM power against sign-off). The core alone, from zero-delay
-simulations of the 2.2 final netlist at the fast corner, with drop and
+simulations of the 2.3 final netlist at the fast corner, with drop and
 current density at 1.25 times each workload's power (own power-grid check
-of the recorded runs, run record Sign-off runs, section Release 2.2,
+of the recorded runs, run record Sign-off runs, section Release 2.3,
 recorded runs):
 
 .. list-table::
@@ -132,25 +133,25 @@ recorded runs):
      - Drop VDD / VSS at 1.25 x
      - Worst current density at 1.25 x
    * - flood, 115 MHz
-     - 22.3 mW (SRAMs 2.1 mW)
-     - 3.46 / 2.54 mV (0.26%)
-     - 22.4% (Metal1, VDD)
+     - 22.5 mW (SRAMs 2.1 mW)
+     - 2.93 / 2.53 mV (0.22%)
+     - 15.6% (Metal1, VSS)
    * - flood, 140 MHz
-     - 25.9 mW (SRAMs 2.3 mW)
-     - 4.13 / 3.04 mV (0.31%)
-     - 27.2% (Metal1, VDD)
+     - 26.1 mW (SRAMs 2.3 mW)
+     - 3.50 / 3.03 mV (0.26%)
+     - 19.0% (Metal1, VSS)
    * - scan shift, 25 MHz
-     - 31.7 mW (SRAMs 1.9 mW)
-     - 2.21 / 1.74 mV (0.17%)
-     - 8.8% (Metal1, VSS)
+     - 32.0 mW (SRAMs 2.0 mW)
+     - 2.10 / 1.85 mV (0.16%)
+     - 8.5% (Metal1, VDD)
    * - memory BIST, 115 MHz
-     - 99.2 mW (SRAMs 81.2 mW)
-     - 8.69 / 6.34 mV (0.66%)
-     - 25.8% (Metal1, VDD)
+     - 99.4 mW (SRAMs 81.2 mW)
+     - 8.35 / 6.47 mV (0.63%)
+     - 26.3% (Metal1, VDD)
    * - memory BIST, 140 MHz (the peak)
-     - 120.7 mW (SRAMs 98.9 mW)
-     - 10.57 / 7.71 mV (0.80%)
-     - 31.4% (Metal1, VDD)
+     - 120.9 mW (SRAMs 98.9 mW)
+     - 10.17 / 7.87 mV (0.77%)
+     - 32.0% (Metal1, VDD)
 
 These figures count the power of the SRAMs' address, data and byte-mask
 pins, which the 1.1 figures below leave out (about 1.8 mW in scan shift
@@ -204,7 +205,7 @@ flood, because the forwarded clocks and the event data toggle at a rate set
 by the core clock into the board's 10 pF on each pad, and more core current
 in BIST. These notes make no claim that a 1.x board can supply the fast
 grade. Each supply's power and current at the fast corner (VDD 1.32 V,
-IOVDD 3.6 V) is given below, for the 2.2 layout (``make power-supplies``
+IOVDD 3.6 V) is given below, for the 2.3 layout (``make power-supplies``
 after the own power-grid check of the recorded runs).
 
 .. list-table::
@@ -215,19 +216,19 @@ after the own power-grid check of the recorded runs).
      - Pad ``IOVDD``
      - Source
    * - flood, 115 MHz
-     - 20.1 mW, 15.2 mA
+     - 20.3 mW, 15.4 mA
      - 28.2 mW, 7.8 mA
      - sign-off
    * - flood, 140 MHz
-     - 23.4 mW, 17.8 mA
+     - 23.6 mW, 17.9 mA
      - 33.6 mW, 9.3 mA
      - sign-off
    * - memory BIST, 115 MHz
-     - 99.3 mW, 75.2 mA
+     - 99.5 mW, 75.4 mA
      - 13.9 mW, 3.9 mA
      - netlist simulation
    * - memory BIST, 140 MHz
-     - 120.7 mW, 91.5 mA
+     - 121.0 mW, 91.7 mA
      - 17.0 mW, 4.7 mA
      - netlist simulation
 
@@ -246,8 +247,8 @@ it counts the bond pads' own capacitance on top of the 10 pF.
 Against release 1.1, which drew 28.3 mW in its pads in the flood and
 110.2 mW in the core in BIST (about 116.5 mW with the SRAM bus pins
 counted), the 140 MHz grade draws 19% more IOVDD current in the flood and
-91.5 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
-1.25 times the 140 MHz BIST power, with a drop of 0.80% and at most 31.4%
+91.7 mA of VDD in BIST instead of 83.5 mA. The core grid still passes at
+1.25 times the 140 MHz BIST power, with a drop of 0.77% and at most 32.0%
 of the DC limit in any supply wire or via.
 
 Power-up and reset
@@ -434,8 +435,8 @@ Scan test
 ---------
 
 Every flop is a scan flop on one of eight chains. Chain i enters at
-``adc_data[i]`` and leaves at ``evt_data[i]``, and the chains hold 899 or
-900 flops, 7,195 in all. The tester sets up the chip as follows:
+``adc_data[i]`` and leaves at ``evt_data[i]``, and the chains hold 898 or
+899 flops, 7,187 in all. The tester sets up the chip as follows:
 
 .. list-table::
    :header-rows: 1
@@ -478,18 +479,19 @@ has no such gates. Its shift reads and writes the macros at random, so
 after scan test of a 1.0 chip the host reloads the bias maps, as after BIST
 (Neva-FEP interface, section Test mode).
 
-A full load or unload of the longest chain takes 900 shift clocks, 36.0 us
+A full load or unload of the longest chain takes 899 shift clocks, 35.96 us
 at 25 MHz. The scan description view lists each chain's flops in shift
 order. The chains of 2.0 are stitched by location in its own layout, so
 their order is not that of 1.x, and a scan test of a 2.0 chip must take
-its chains from the 2.0 view. Release 2.2 has a layout of its own too, so
-its chains differ from those of 2.1 in order and length, and a scan test
-takes them from the view of the chip's own release.
+its chains from the 2.0 view. Releases 2.2 and 2.3 have layouts of their
+own too, so their chains differ from those of 2.1 and from each other in
+order and length, and a scan test takes them from the view of the chip's
+own release.
 
 Hand-off views
 --------------
 
-``make`` builds the layout of release 2.2 and its views in
+``make`` builds the layout of release 2.3 and its views in
 ``build/views/``, with views for each speed grade and delay views for
 timed simulation. One layout serves both grades, so the layout,
 abstract, netlist, parasitics, delays, pad list and scan description are
@@ -686,8 +688,8 @@ gives each chain:
    shift_clock clk port clk period_ns 40 edge rising
    chains 8
 
-   chain 0 scan_in adc_data[0] scan_out evt_data[0] length 900
-   1 u_core.u_adc.capture_data[1]$_DFF_PN0_ sg13g2_sdfrbpq_1
+   chain 0 scan_in adc_data[0] scan_out evt_data[0] length 899
+   1 u_core.u_adc.capture_data[0]$_DFF_PN0_ sg13g2_sdfrbpq_1
    ...
 
 Position 1 is the flop next to the scan input. Each chain is traced in the

@@ -5,10 +5,10 @@ Every Neva-FEP release has the die, pad ring and pin order of the first.
 Release 1.1 changes 1.0 in metal only, 2.0 is a full-mask respin of 1.1 for
 lower power, and 2.1 signs the chip of 2.0 off at a second speed grade on a
 new layout. Releases 2.1.1 and 2.1.2 keep that layout and add hand-off
-views and timed simulations. Release 2.2 mends two processing faults of
-all earlier releases on a new layout in the same floorplan. Each release is a commit from which ``make
-release-build`` still rebuilds its ``final.def`` (section Rebuilding a
-release).
+views and timed simulations. Releases 2.2 and 2.3 mend processing faults
+of all earlier releases, each on a new layout in the same floorplan. Each
+release is a commit from which ``make release-build`` still rebuilds its
+``final.def`` (section Rebuilding a release).
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,10 @@ release).
    * - Release
      - Commit
      - Change
+   * - 2.3
+     - bf4d86b layout, 2a5f8e8 sign-off (recorded runs; no release run yet)
+     - a hot-pixel entry rewritten in use acts as one word, and the
+       simulation checks are off from the first scan shift edge until reset
    * - 2.2
      - afc6016 (recorded runs; no release run yet)
      - marks of one-period steps in step order, event centers saturated at
@@ -40,6 +44,36 @@ release).
    * - 1.0
      - c2471d0
      - the first release
+
+Release 2.3
+-----------
+
+Release 2.3 changes the RTL in two points and is laid out anew in the
+floorplan of 2.1, with the flow and settings of 2.2:
+
+- ``regs`` takes each hot-pixel entry's position match and channel from
+  the same value of the entry. In every earlier release a word written
+  into an entry in use, in the cycle in which the old word matched,
+  masked the new entry's channel at the old entry's row and column for
+  that pixel, a pixel that neither word names.
+- The simulation checks of the lane and of ``evt_tx`` are held off from
+  the first scan shift edge until the next reset, so a capture cycle
+  between shifts no longer stops a simulation. This changes no netlist.
+
+The tests of each change, failing before it and passing after it, are the
+regs bench and the capture cycles of the lane bench and of the new
+``evt_tx`` bench, each with a fault copy of the 2.2 RTL. The equivalence
+runs with 1.1 and 2.0 take those releases' RTL with all three function
+changes of 2.2 and 2.3 patched in.
+
+Release 2.3 is the layout of commit bf4d86b (``final.def`` 95804de7…,
+``final.v`` 95bf7ac7…), built by ``make`` in a fresh clone beside the
+locked limits and signed off there at commit 2a5f8e8, on the same layout,
+by recorded runs at both grades with every own check (run record Sign-off
+runs, section Release 2.3, recorded runs). No release run from a fresh
+clone against these records has been made, and ``make/releases.txt`` does
+not list 2.3 yet. The runs are recorded in Release 2.3: hot-pixel entry
+as one word, checks held off after shift, and in Sign-off runs.
 
 Release 2.2
 -----------

@@ -424,8 +424,9 @@ gated bank then loads in each cycle. Two places had to allow for it:
   transmitter failed its check. The bench of 1.1 is locked for 2.0, so
   the flag keeps its mux on ``clk``. These are the 2 enable flops left in
   the lanes.
-- The check in ``evt_tx`` that a packet word is fetched in time is off
-  while ``scan_en`` is 1, because its state then follows no packet.
+- The check in ``evt_tx`` that a packet word is fetched in time, like the
+  lane's schedule checks, is off from the first shift edge until the next
+  reset, because its state then follows no packet, in capture cycles too.
 
 In each channel the accumulator gate of 1.1 became two, one for the
 baseline sums and one for the signal sums. The overscan registers were

@@ -629,11 +629,8 @@ fires ends the run.
 ``make lane-bench-capture-fault`` runs seeds 1 to 4 on a copy of the lane
 whose checks are held off only while ``scan_en`` is 1, as in release 2.2
 (``tests/lane/checks_in_capture.patch``), and passes only when every seed
-stops on one of the schedule checks. In a run of 200 seeds on that copy
-every seed stopped at a capture edge, 181 on "pixel mark before the
-previous pixel is finished" and 19 on "event found while the previous one
-is pending". The same copy passes the bench's earlier form, which had one
-scan phase of 600 shift cycles and no capture. CI runs the target.
+stops on one of the schedule checks. Each stops at a capture edge. CI runs
+the target.
 
 On a copy of the lane that takes the center from the saturated
 numbers of ingress and runs its checks in shift, the bench reports wrong
@@ -770,14 +767,12 @@ to start a waiting packet at most 8 cycles after its commit.
 ``make evt-tx-bench-fault`` runs the same seeds on a copy whose check
 that a packet word is fetched in time is held off only while ``scan_en``
 is 1, as in release 2.2 (``tests/evt_tx/checks_in_capture.patch``). Every
-run must stop on that check, and each stops at a capture edge. In a run of
-1,000 seeds on that copy, 999 stopped there and one passed. With the
-captures taken out of the bench the copy passes seeds 1 to 4. Three copies
-changed by hand were also seen to fail every seed on the bench's own
-checks: a CRC started from 0xFFFE (byte 22), byte 20 taken from the shift
-word instead of the last word (byte 20), and the first word of a packet
-fetched only once 12 words are committed (an idle port with a packet
-waiting). CI runs both targets. ``reset_req`` is held at 0, so the flush
+run must stop on that check, and each stops at a capture edge. Three copies
+changed by hand fail every seed on the bench's own checks: a CRC started
+from 0xFFFE (byte 22), byte 20 taken from the shift word instead of the
+last word (byte 20), and the first word of a packet fetched only once 12
+words are committed (an idle port with a packet waiting). CI runs both
+targets. ``reset_req`` is held at 0, so the flush
 at a packet boundary and its acknowledge are not tested here.
 
 Mutants

@@ -70,8 +70,15 @@ Runs to the end
      - 863 and density
      - 0
      - 852 Pad.fR markers where a bond pad meets its I/O cell
+   * - release 2.3 layout (commit bf4d86b, ``final.def`` sha256
+       95804de7…, GDS d122f6f4…)
+     - 4
+     - 6,125 s
+     - 863 and density
+     - 0
+     - 852 Pad.fR markers where a bond pad meets its I/O cell
 
-All six runs read the GDS against the database first (0 shapes missing, 0
+All seven runs read the GDS against the database first (0 shapes missing, 0
 cells differ). The Pad.fR markers lie inside the kit's pad and bond pad
 cells, which sign-off notes and does not count. The front-end part of the
 extra rules (wells, active, poly, implants and their fill) ran for 53
@@ -131,3 +138,10 @@ most of it on one core.
 
 The stricter antenna deck (``make check-antenna-strict``, 6 threads) ran
 on the same 2.2 GDS from 22:59 to 23:51 UTC and found 0 markers.
+
+The 2.3 run used the same command on 4 cores, from 02:32 to 04:15 UTC on
+28 December, on the GDS of the fresh clone of commit bf4d86b that the
+recorded 2.3 runs signed off, with those runs and CI beside it.
+
+The stricter antenna deck (``make check-antenna-strict``, 4 threads) ran
+on the same 2.3 GDS from 02:32 to 03:32 UTC and found 0 markers.

@@ -335,3 +335,24 @@ macros; utilization is over the core.
      - 0
      - 1,862,190 (51%)
      - Sign-off runs, section Release 2.2, recorded runs
+   * - 2.3 RTL (hot-pixel compare, checks held off after shift)
+     - bf4d86b
+     - routed, GDS
+     - +0.148 (sign-off +0.132 at 140 MHz)
+     - 0
+     - +0.143 (sign-off +0.123)
+     - 1 edge
+     - 0
+     - 1,868,116 (51%)
+     - Release 2.3: hot-pixel entry as one word, checks held off after
+       shift
+   * - sign-off of ``neva_fep2`` and ``neva_fep140`` (recorded)
+     - 2a5f8e8 (layout of bf4d86b)
+     - SIGNOFF PASS, both; own checks 26 of 27
+     - +1.550 and +0.132
+     - 0
+     - +0.123
+     - 
+     - 0
+     - 1,868,116 (51%)
+     - Sign-off runs, section Release 2.3, recorded runs

@@ -37,33 +37,33 @@ neva_fep140,bench_event_cycles,48
 neva_fep140,bench_flood_end_ns,637533
 neva_fep140,bench_flood_start_ns,301313
 neva_fep140,bench_pixel_rate_mpix,6.2501
-neva_fep140,cell_area_um2,754901
+neva_fep140,cell_area_um2,760827
 neva_fep140,core_area_um2,3.65686e+06
 neva_fep140,die_area_um2,7.106e+06
-neva_fep140,excepted_endpoints,29968
+neva_fep140,excepted_endpoints,29936
 neva_fep140,exceptions,31
-neva_fep140,hold_slack_ns,0.124247
+neva_fep140,hold_slack_ns,0.12281
 neva_fep140,max_delays_ns,13.286
 neva_fep140,period_ns,7.1427
-neva_fep140,power_mw,57.0368
-neva_fep140,setup_slack_ns,0.17198
-neva_fep140,synth_cells,26452
-neva_fep140,timed_endpoints,76020
-neva_fep140,wire_length_um,2.81447e+06
+neva_fep140,power_mw,57.2328
+neva_fep140,setup_slack_ns,0.132312
+neva_fep140,synth_cells,26470
+neva_fep140,timed_endpoints,75940
+neva_fep140,wire_length_um,2.87717e+06
 neva_fep2,bench_event_cycles,48
 neva_fep2,bench_flood_end_ns,637533
 neva_fep2,bench_flood_start_ns,301313
 neva_fep2,bench_pixel_rate_mpix,6.2501
-neva_fep2,cell_area_um2,754901
+neva_fep2,cell_area_um2,760827
 neva_fep2,core_area_um2,3.65686e+06
 neva_fep2,die_area_um2,7.106e+06
-neva_fep2,excepted_endpoints,29968
+neva_fep2,excepted_endpoints,29936
 neva_fep2,exceptions,31
-neva_fep2,hold_slack_ns,0.124247
+neva_fep2,hold_slack_ns,0.12281
 neva_fep2,max_delays_ns,16.391
 neva_fep2,period_ns,8.6955
-neva_fep2,power_mw,48.327
-neva_fep2,setup_slack_ns,1.72478
-neva_fep2,synth_cells,26452
-neva_fep2,timed_endpoints,76020
-neva_fep2,wire_length_um,2.81447e+06
+neva_fep2,power_mw,48.4869
+neva_fep2,setup_slack_ns,1.55028
+neva_fep2,synth_cells,26470
+neva_fep2,timed_endpoints,75940
+neva_fep2,wire_length_um,2.87717e+06
