@@ -144,8 +144,8 @@ check-antenna-strict: $(LAYOUT_DIR)/final.gds scripts/antenna_strict.py
 # failed. `signoff` signs off the layout at both speed grades.
 OWN_CHECKS := check-tm2 check-power-grid check-clocks check-clocks-fault check-clocks-cut-fault check-utilization check-reset scan-sim-final check-pins \
               check-views check-views-fault check-annotation check-annotation-fault sram-models sram-models-fault bist-kit-models \
-              timed-bist timed-function timed-bist-fault timed-function-fault timed-ingress-fault timed-reader-fault \
-              reset-timed reset-timed-fault \
+              timed-bist timed-function timed-bist-fault timed-held-fault timed-function-fault timed-ingress-fault \
+              timed-reader-fault reset-timed reset-timed-fault \
               scan-timed timed-ntc timed-ntc-fault
 
 # The final netlist's flush, with one capture through the clock gates, and a
@@ -172,6 +172,41 @@ signoff-run:
 	for check in $(OWN_CHECKS); do start=$$(date +%s); \
 	  $(MAKE) -j $(OWN_CHECK_JOBS) $$check || { echo "FAILED $$check"; status=1; }; \
 	  echo "own check $$check: $$(( $$(date +%s) - start )) s"; done; \
+	exit $$status
+
+# ---- timed check on bad input ----
+# The violations check of the BIST run at 6.22 ns read again with two copies
+# of its log: one with every RESET_B net held high, where the data checks
+# left out as held in reset must count again, and one without the RESET_B
+# lines, which must fail.
+TIMED_HELD_FAULT := $(TIMED_DIR)/held_fault
+
+.PHONY: timed-held-fault
+timed-held-fault:
+	@rm -rf $(TIMED_HELD_FAULT); mkdir -p $(TIMED_HELD_FAULT); dir=$(TIMED_HELD_FAULT); \
+	run=$(TIMED_DIR)/bist_demo_$(TIMED_DEMO_PERIOD); \
+	for file in $$run/run.log $$run/timing_violations.tsv $$run/check.txt; do \
+	  test -s $$file || { echo "timed-held-fault: no $$file (run timed-bist-fault first)"; exit 1; }; done; \
+	held=$$(sed -nE 's/^  held in reset +([0-9]+) .*/\1/p' $$run/check.txt); \
+	counted=$$(sed -nE 's/.*, not exempt ([0-9]+);.*/\1/p' $$run/check.txt); \
+	test -n "$$counted" && test "$${held:-0}" -gt 0 \
+	  || { echo "timed-held-fault: $$run/check.txt holds no data checks held in reset"; exit 1; }; \
+	sed -E 's/^(TIMED RESET_B [^ ]+) 0 /\1 1 /' $$run/run.log > $$dir/high.log; \
+	grep -v '^TIMED RESET_B ' $$run/run.log > $$dir/none.log; \
+	status=0; \
+	for copy in high none; do \
+	  python3 scripts/timed_check.py --violations $$run/timing_violations.tsv --log $$dir/$$copy.log \
+	    --sdf $(VIEWS_DIR)/$(TOP)_slow.sdf --corner $(call timed_corner,slow) --netlist $(TIMED_NETLIST) \
+	    --mode bist --scope neva_fep_tb.dut --reset-pins > $$dir/$$copy.txt 2>&1; echo $$? > $$dir/$$copy.status; \
+	done; \
+	again=$$(sed -nE 's/.*, not exempt ([0-9]+);.*/\1/p' $$dir/high.txt); \
+	if [ "$$(cat $$dir/high.status)" = 1 ] && [ "$$again" = $$((counted + held)) ] \
+	   && grep -q '^  held in reset  *0 ' $$dir/high.txt; then \
+	  echo "timed-held-fault: with RESET_B high, $$held data checks count again ($$counted not exempt before, $$again now)"; \
+	else echo "timed-held-fault: with RESET_B high, not exempt $${again:-?}, not $$counted + $$held"; status=1; fi; \
+	if [ "$$(cat $$dir/none.status)" = 1 ] && grep -q 'gives no RESET_B changes' $$dir/none.txt; then \
+	  echo "timed-held-fault: without the RESET_B lines the check fails, as it must"; \
+	else echo "timed-held-fault: without the RESET_B lines the check did not fail"; status=1; fi; \
 	exit $$status
 
 # ---- documents ----

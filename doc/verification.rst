@@ -1010,6 +1010,24 @@ the widest setup time of the SDF before their clock is a sample of
 changing data, and ``out_sample_valid`` must then be low at the next
 falling edge of its clock.
 
+The monitor also prints every change of each net on the flops' ``RESET_B``
+pins. A setup or hold violation at the ``D``, ``SCD`` or ``SCE`` pin of a
+flop whose ``RESET_B`` is low at the clock edge of the check is not
+counted, because the flop's output stays at its reset value whatever its
+data pins do. The net must have been low since the SDF's largest
+interconnect delay to the pin (22 ps at most) before the edge. The kit's
+flop models check their data pins without looking at ``RESET_B``, and an
+asynchronous reset that arrives at any phase of its domain's clock
+produces such violations. For example, when the ADC domain is reset after
+a soft reset or BIST, one register's output falls just before a clock edge
+of the next register, which is already held. These violations are listed
+separately as held in reset, with their flops. Recovery and removal at
+``RESET_B`` still count, and a run whose log has no ``RESET_B`` lines
+fails. ``make timed-held-fault`` checks the 6.22 ns BIST run again with
+every ``RESET_B`` net forced high in a copy of its log, where the three
+violations held in reset must count again, and with the ``RESET_B`` lines
+taken out, where the check must fail.
+
 The bench's ``chip_reset`` checks the outputs 1 ns after ``rst_n`` falls,
 which holds only at zero delay: from the X start of a run the outputs
 reach their reset values up to 18.9 ns later at the slow corner, the

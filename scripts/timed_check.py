@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ("SETUP", "HOLD", "RECOVERY", "REMOVAL", "WIDTH", "PERIOD", "SKEW", "NOCHANGE")
+DATA_PINS = {"D", "SCD", "SCE"}
 TICK_NS = 1e-5
 COLUMNS = "time_ns\tinstance\tcell\tcheck\treference_ns\tevent_ns\tlimit_ns\tshort_ns"
 
@@ -23,6 +24,8 @@ parser.add_argument("--mode", required=True, choices=("func", "bist", "shift"))
 parser.add_argument("--scope", required=True, help="instance path of the chip in the run")
 parser.add_argument("--summary", help="file for the table of violations")
 parser.add_argument("--reset-table", help="each register's reset source, for runs that log their reset sources")
+parser.add_argument("--reset-pins", action="store_true",
+                    help="the log gives every change of each net on the flops' RESET_B pins")
 args = parser.parse_args()
 failures = []
 
@@ -35,11 +38,15 @@ def fail(message):
 # instances of the netlist
 instances = {}
 instance_pins = {}
+reset_net = {}
 for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", Path(args.netlist).read_text(),
                          re.M | re.S):
     name = match.group(2).lstrip("\\")
     instances[name] = match.group(1)
     instance_pins[name] = set(re.findall(r"\.(\w+)\s*\(", match.group(3)))
+    net = re.search(r"\.RESET_B\s*\(\s*(\\\S+|[^\s()]+)\s*\)", match.group(3))
+    if net:
+        reset_net[name] = net.group(1).lstrip("\\")
 if not instances:
     sys.exit(f"timed_check: no cell instances in {args.netlist}")
 
@@ -103,11 +110,52 @@ def held_in_reset(name, first, last):
                for asserted, released in reset_spans.get(reset_of.get(name, "-"), []))
 
 
-# the checks of each instance in the SDF, with their values
+# A flop whose RESET_B is low at the clock edge of a data check keeps its
+# output at 0, so the check cannot matter. The monitor logs the nets on the
+# RESET_B pins, and a pin follows its net by the SDF's interconnect delay, so
+# the net must be low from that delay before the edge.
+reset_changes = defaultdict(list)
+if args.reset_pins:
+    for match in re.finditer(r"^TIMED RESET_B (\S+) ([01xXzZ]) ([\d.]+)$", log, re.M):
+        reset_changes[match.group(1)].append((round(float(match.group(3)) / TICK_NS), match.group(2)))
+    if not reset_changes:
+        fail("the run's log gives no RESET_B changes for the held-in-reset rule")
+    unknown_nets = sorted(set(reset_changes) - set(reset_net.values()))
+    if unknown_nets:
+        fail(f"the run's log gives RESET_B changes of nets that no flop has on RESET_B: {unknown_nets[:5]}")
+unlogged_nets = set()
+
+
+def reset_low_at(name, moment):
+    net = reset_net[name]
+    if net not in reset_changes:
+        if reset_changes and net not in unlogged_nets:
+            unlogged_nets.add(net)
+            fail(f"the run's log gives no RESET_B changes of net {net} ({name})")
+        return False
+    since = moment - reset_wire.get(name, 0)
+    level = None
+    for when, value in reset_changes[net]:
+        if when > moment:
+            break
+        if when > since:
+            return False
+        level = value
+    return level == "0"
+
+
+# the checks of each instance in the SDF, with their values, and the largest
+# interconnect delay to each RESET_B pin in ticks
 sdf_checks = defaultdict(list)
+reset_wire = {}
 cell = None
 value_index = 0 if args.corner == "min" else -1
 for line in Path(args.sdf).read_text().splitlines():
+    match = re.match(r"\s*\(INTERCONNECT \S+ (\S+)\.RESET_B ((?:\s*\([-\d.:]*\))+)\)\s*$", line)
+    if match:
+        values = [float(value) for value in re.findall(r"-?[\d.]+", match.group(2))]
+        reset_wire[match.group(1).replace("\\", "")] = round(max(values + [0.0]) / TICK_NS)
+        continue
     match = re.match(r"\s*\(INSTANCE (.*)\)\s*$", line)
     if match:
         cell = match.group(1).replace("\\", "")
@@ -132,6 +180,7 @@ counted = Counter()
 exempt = Counter()
 before = 0
 held = 0
+held_at = Counter()
 prefix = args.scope + "."
 for line in table[1:]:
     fields = line.split("\t")
@@ -171,6 +220,11 @@ for line in table[1:]:
     if not row and kind in ("SETUP", "HOLD") and held_in_reset(name, min(t_ref, t_event), max(t_ref, t_event)):
         held += 1
         continue
+    if (not row and args.reset_pins and kind in ("SETUP", "HOLD") and pin_names and pin_names <= DATA_PINS
+            and name in reset_net and reset_low_at(name, t_ref)):
+        held += 1
+        held_at[name] += 1
+        continue
     if row:
         row["hits"] += 1
         exempt[key] += 1
@@ -192,10 +246,16 @@ summary = [f"violations from the release of rst_n: {sum(counted.values()) + sum(
            f"exempt {sum(exempt.values())}, not exempt {sum(counted.values())}; before it {before}"]
 if args.reset_table:
     summary.append(f"  held in reset {held:>6}  data checks of registers whose reset source was asserted")
+if args.reset_pins:
+    names = sorted(held_at)
+    summary.append(f"  held in reset {held:>6}  data checks at {len(names)} flops with RESET_B low at the clock edge"
+                   + (": " + ", ".join(names[:8]) + (f" and {len(names) - 8} more" if len(names) > 8 else "")
+                      if names else ""))
 for row in rows:
     if row["hits"]:
         summary.append(f"  exempt {row['hits']:>6}  {row['pattern']} ({row['crossing']})")
-text = "\n".join(summary + ["not exempt:"] + lines) + "\n"
+held_lines = [f"{count:>6}  {name} ({instances[name]})" for name, count in sorted(held_at.items())]
+text = "\n".join(summary + (["held in reset:"] + held_lines if held_lines else []) + ["not exempt:"] + lines) + "\n"
 if args.summary:
     Path(args.summary).write_text(text)
 print("\n".join(summary))

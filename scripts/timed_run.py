@@ -87,7 +87,7 @@ table.write_text(read.stdout)
 
 check = subprocess.run([sys.executable, str(ROOT / "scripts/timed_check.py"), "--violations", str(table), "--log", str(log),
                         "--sdf", args.sdf, "--corner", args.corner, "--netlist", args.netlist, "--mode", args.mode,
-                        "--scope", "neva_fep_tb.dut", "--summary", str(out / "summary.txt")],
+                        "--scope", "neva_fep_tb.dut", "--reset-pins", "--summary", str(out / "summary.txt")],
                        capture_output=True, text=True)
 (out / "check.txt").write_text(check.stdout + check.stderr)
 counts = re.search(r"violations from the release of rst_n: (\d+), exempt (\d+), not exempt (\d+); before it (\d+)",
