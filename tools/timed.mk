@@ -14,7 +14,9 @@ TIMED_MODELS  := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(TIMED_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 TIMED_SIM      = poppy sim --timescale-override 1ns/10fs --seed 1 --threads $(TIMED_THREADS) \
                  -f @FILES@ --top @TOP@ -sdf @SDF@ -tchk_report @REPORT@ $(TIMED_MODELS)
-timed_corner   = $(if $(filter fast,$(1)),min,max)
+# SDF values of a corner: min for fast, max otherwise. The corner is often a
+# shell variable of a recipe loop, so the choice is made by the shell.
+timed_corner   = $$(test "$(1)" = fast && echo min || echo max)
 TIMED_READER  := python3 tools/timed_reader.py
 
 # ---- annotation ----
