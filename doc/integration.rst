@@ -782,7 +782,7 @@ its own. Results go to ``build/``, which is not part of the repository.
        ``reset-timed``, ``scan-timed`` and the fault twins
        ``check-annotation-fault``, ``timed-bist-fault``,
        ``timed-function-fault``, ``timed-ingress-fault``,
-       ``reset-timed-fault``, ``timed-reader-fault``
+       ``timed-held-fault``, ``reset-timed-fault``, ``timed-reader-fault``
      - the SDF of each corner held to the netlist and the kit's models;
        the final netlist simulated with its delays and the kit's models:
        BIST, the workload run, the reset releases and scan, each with its

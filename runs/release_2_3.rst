@@ -139,9 +139,10 @@ includes them.
 Not checked
 -----------
 
-- The own check ``timed-bist-fault`` fails on this layout on three setup
-  violations at ADC FIFO entries that the reset held at the clock edge
-  (run record Sign-off runs, section Release 2.3, recorded runs).
+- The timed runs of the fast corner read the max values of the fast SDF
+  until commit 5b172c5, in the recorded run of 2.3 as in those of 2.1.2
+  and 2.2. The runs of 5b172c5 read its min values (run record Sign-off
+  runs, section Release 2.3, recorded runs).
 - No release run of 2.3 (``--release`` from a fresh clone against the
   recorded figures) has been made.
 - The interface's window for a hot-pixel entry written in use with marks

@@ -348,7 +348,7 @@ macros; utilization is over the core.
        shift
    * - sign-off of ``neva_fep2`` and ``neva_fep140`` (recorded)
      - 2a5f8e8 (layout of bf4d86b)
-     - SIGNOFF PASS, both; own checks 26 of 27
+     - SIGNOFF PASS, both; 28 own checks pass (11 run again at 5b172c5)
      - +1.550 and +0.132
      - 0
      - +0.123
